@@ -1,0 +1,135 @@
+Design review
+=============
+
+The plan was reviewed before design work by engineers who had no part in it and worked only from the requirements
+and the plan. A second review of the plan followed during the first implementation. Each row gives the failing case
+that was shown, its severity, the change to the specification, and the testbench run (``+test=NAME``) or flow run
+that covers it. The runs are described in :doc:`plan` and their results in ``runs/``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - At offset 1 a sample became due before the later sample of its pair arrived, and beam 0 delivered sample 758
+       in place of 1014. At offset 0 every even sample failed, and at the largest offset the word was overwritten
+       before it was read.
+     - high
+     - Total delay D = 2R - 4 and legal offsets 0 to D - 4, so that every due sample is at least one whole pair
+       behind the newest written word and two samples inside the ring. Illegal offsets are refused. The RTL asserts
+       that no read addresses a word in a pair register or write queue.
+     - ``offsets`` (both ends of the range, every slot, both beams of a bank with synchronous valids), ``apb``
+       (illegal offset refused)
+   * - R2
+     - The offset was taken as a lead, so with the strobe at cycle 1,000 and beam 2 at offset 40 the slot started
+       80 samples early and cut into the next symbol.
+     - high
+     - The offset is the beam's lag. Sample number ``offset`` after the strobe starts the slot, and every beam is
+       delayed to the same total D.
+     - ``offsets`` (offsets 0, 40 and 200, first data samples of symbols 0 and 1)
+   * - R3
+     - Beam 5, enabled at offset 200, delivered samples taken while its ingress was gated, with ``demod_valid`` high
+       and stale data.
+     - medium
+     - A beam starts writing at the strobe that applies its enable, and its read side starts at sample D, so only
+       words written since the enable are read.
+     - ``enables``, and the four-state simulation (no X on ``demod_data`` while ``demod_valid`` is high)
+   * - R4
+     - With fixed regions of 128 words, 12 beams had a window of 256 samples against the required 341, and offset
+       300 read a sample overwritten 44 samples earlier.
+     - high
+     - Regions of floor(2048/BEAMS) words end to end over all banks, windows of 340, 256 and 204 samples at 12, 16
+       and 20 beams. Beams that share a read slot stay 341 words or more apart.
+     - the testbench at 12 and 20 beams (``make bench-sizes``) with offsets at the top of the range
+   * - R5
+     - A reset of one domain alone made or missed a transfer by the parity of earlier commits, so one APB reset
+       disabled every beam at the next strobe.
+     - high
+     - Four-phase handshake with request and acknowledge reset low, sent from a holding register, so a reset ends a
+       handshake and never starts one. The core asks for a resend after its reset.
+     - ``resets`` (each reset alone in mid-traffic after odd and even commit counts, an access in the first cycle
+       after release)
+   * - R6
+     - The datasheet forbids access in the cycle before and after ``A_BIST_EN`` changes, and a switch-over met a
+       functional access in about 37% of cases. In shift the scanned memory-test registers toggled the macro's BIST
+       pins.
+     - medium
+     - The macro's BIST port is tied off. Memory test enters through the functional multiplexers and owns every bank
+       while ``bist_en`` is high. ``test_mode`` holds ``A_MEN`` low.
+     - ``bist``, the SRAM-wrapper assertion, and the scan shift simulation
+   * - R7
+     - With separate memory-test buses a channel carried about 340 wires where its Metal3 had 214 tracks.
+     - high
+     - Memory test shares the functional write and read wires. A channel carries the two banks' write and read
+       buses and about 40 other nets on Metal3 and Metal5, with the Metal5 supply stripes kept off the channels.
+     - global-route overflow per channel after the first placement (``runs/``)
+   * - R8
+     - 836 flops filled 75% of a 90 um channel before muxes, clock and hold cells, and the column left 35 um of a
+       1,390 um core.
+     - medium
+     - Write queues, write multiplexers and the memory-test stage at the west mouth. Only read-data registers, the
+       arbiter, mask gates and hold padding in a channel. Pairs back to back 5 um apart, a column of 1,245 um.
+     - density per channel after global placement, and the floorplan check
+   * - R9
+     - Macro input hold is 1.05 ns at the slow corner, and a register beside the pin gave about 0.3 ns, so slack was
+       near -0.8 ns on up to 1,160 inputs.
+     - medium
+     - Hold is budgeted at both corners. The macro clocks are taken early from the tree, and delay cells are counted
+       in the channel area. The flow repairs hold at both corners.
+     - timing after the clock tree, hold at the macro pins at the slow corner
+   * - R10
+     - A first count of 28,600 cells at 16 beams would make 20 beams nearest 32,000, and 35,000 would make 12.
+     - none
+     - No change. The count at 16 beams is recorded at the first synthesis, and the chosen beam count and its
+       meaning for the four instances are stated in the README and the integration notes.
+     - first synthesis at 16 beams (``runs/``), the testbench at 12, 16 and 20 beams
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - With D = 240, a commit that moved an offset from 10 to 30 at a strobe took effect at once and skipped 20
+       samples of the last symbol of the slot before. A disable at the strobe left the demodulator 784 of 1,024
+       samples.
+     - high
+     - Offset, plan and disable take effect at each beam's switchover, the arrival of its sample D after the strobe.
+       A disabled beam keeps writing and reading until then.
+     - ``enables`` (offset 10 to 30 with a new plan, and a disable, each with the last symbol checked whole)
+   * - S2
+     - With a toggle handshake, an APB reset just after the core acknowledged a commit made the core take a second
+       transfer from cleared registers, and the request could circulate while the reset lasted.
+     - high
+     - Four-phase handshake with both sides reset low. A request starts only while the acknowledge is low, and the
+       data come from a holding register that ``presetn`` does not clear.
+     - ``resets`` (APB reset during and after a commit)
+   * - S3
+     - Memory test reaches all 64 mask pins of each macro, which adds 128 mask wires to a channel's west end. The
+       channel would need 104 um, and the column would fill the core height.
+     - high
+     - The mask for the bank under test rides on the idle facing bank's write-data bus, gated at the mask pins by an
+       OR per bit, so the mask is all ones outside memory test. No mask wire runs along a channel.
+     - ``bist`` (masked writes on every bank), global-route overflow per channel
+   * - S4
+     - With no committed copy, a core reset while software had written 8 of 16 new offsets gave the core a mix of old
+       and new offsets, and a strobe long after a commit could sample registers that ``pclk`` was changing.
+     - high
+     - A commit copies the working registers into the holding register, which feeds the transfer and every resend.
+       A second commit while one is in flight is refused.
+     - ``resets`` (core reset with uncommitted edits), ``apb`` (write and commit while a transfer is in flight)

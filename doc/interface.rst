@@ -1,0 +1,436 @@
+Interface
+=========
+
+This document gives what is seen at the ports and registers of ``bta``, fully enough to verify the block from it.
+Sizes follow ``BEAMS`` as in :doc:`plan` (``SLOTS`` K, ``REGION`` R, ``DELAY`` D, ``OFFSET_MAX``). Figures in
+examples are for 16 beams.
+
+Conventions
+-----------
+
+Rising edges of ``clk_core`` are numbered. An input is taken at the edge that samples it. An output is given at an
+edge when its output register loads at that edge, and it holds the value until the next edge. Every input and output
+is registered at its edge of the block, so an input taken at edge a acts in the cycle after it.
+
+Every output is 0 while its domain's reset is low. East and memory-test outputs that carry no valid data are 0.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Edge
+     - Function
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - north
+     - core clock, 120 MHz
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - north
+     - core reset, active low
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - north
+     - APB clock, 40 MHz, asynchronous to ``clk_core``
+   * - ``presetn``
+     - in
+     - 1
+     - async
+     - north
+     - APB reset, active low
+   * - ``beam_valid``
+     - in
+     - BEAMS
+     - ``clk_core``
+     - west
+     - bit b: a sample of beam b is on ``beam_data``
+   * - ``beam_data``
+     - in
+     - 32 x BEAMS
+     - ``clk_core``
+     - west
+     - bits 32b+31 to 32b: sample of beam b, I in the upper 16 bits and Q in the lower
+   * - ``slot_strobe``
+     - in
+     - 1
+     - ``clk_core``
+     - north
+     - common slot boundary, one cycle high
+   * - ``paddr``
+     - in
+     - 12
+     - ``pclk``
+     - north
+     - APB3 byte address
+   * - ``psel``, ``penable``, ``pwrite``
+     - in
+     - 1 each
+     - ``pclk``
+     - north
+     - APB3 control
+   * - ``pwdata``
+     - in
+     - 32
+     - ``pclk``
+     - north
+     - APB3 write data
+   * - ``prdata``
+     - out
+     - 32
+     - ``pclk``
+     - north
+     - APB3 read data, 0 unless ``pready`` is high on a read
+   * - ``pready``
+     - out
+     - 1
+     - ``pclk``
+     - north
+     - APB3 ready
+   * - ``pslverr``
+     - out
+     - 1
+     - ``pclk``
+     - north
+     - APB3 error, valid with ``pready``, else 0
+   * - ``demod_valid``
+     - out
+     - 4
+     - ``clk_core``
+     - east
+     - bit p: port p delivers a sample
+   * - ``demod_start``
+     - out
+     - 4
+     - ``clk_core``
+     - east
+     - bit p: the sample is the first data sample of its symbol
+   * - ``demod_data``
+     - out
+     - 128
+     - ``clk_core``
+     - east
+     - bits 32p+31 to 32p: the sample of port p, as it arrived
+   * - ``demod_beam``
+     - out
+     - 20
+     - ``clk_core``
+     - east
+     - bits 5p+4 to 5p: beam number
+   * - ``demod_symbol``
+     - out
+     - 16
+     - ``clk_core``
+     - east
+     - bits 4p+3 to 4p: symbol number within the slot
+   * - ``bist_en``
+     - in
+     - 1
+     - ``clk_core``
+     - south
+     - memory test owns the banks
+   * - ``bist_bank``
+     - in
+     - 3
+     - ``clk_core``
+     - south
+     - bank under test
+   * - ``bist_men``, ``bist_wen``, ``bist_ren``
+     - in
+     - 1 each
+     - ``clk_core``
+     - south
+     - memory enable, write enable, read enable
+   * - ``bist_addr``
+     - in
+     - 8
+     - ``clk_core``
+     - south
+     - word address in the bank
+   * - ``bist_din``, ``bist_bm``
+     - in
+     - 64 each
+     - ``clk_core``
+     - south
+     - write data and bit mask (bit i is written where the mask bit is 1)
+   * - ``bist_dout``
+     - out
+     - 64
+     - ``clk_core``
+     - south
+     - read data
+   * - ``scan_en``
+     - in
+     - 1
+     - both
+     - south
+     - scan shift enable
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - south
+     - test mode: macros idle, reset synchronizers bypassed
+   * - ``scan_in``
+     - in
+     - 16
+     - both
+     - south
+     - chain inputs, chain 15 on ``pclk``
+   * - ``scan_out``
+     - out
+     - 16
+     - both
+     - south
+     - chain outputs, undefined outside scan shift
+
+Beam ingress
+------------
+
+A beam delivers a sample by holding ``beam_valid[b]`` high for one cycle with the sample on its 32 bits of
+``beam_data``. There is no backpressure. The block is sized for consecutive samples of one beam at least 7 cycles apart,
+as the channelizer gives them at 15.36 Msps (7 or 8 cycles apart). A sample of a beam whose write side is stopped is
+ignored.
+
+Slot strobe
+-----------
+
+``slot_strobe`` high at edge s is a strobe at s. The samples of each beam are numbered from the strobe: a sample taken
+at edge s is number 0. Strobes normally come every slot (1 ms, or 120,000 cycles). Any spacing is accepted, and an
+early, late or missing strobe has the outcome given below.
+
+Delivery rule
+-------------
+
+This is the rule that the reference model implements. All state is per beam b, except the strobes, the staged and
+applied configuration and the plan banks.
+
+Configuration in force. A set that the core has taken is staged. At a strobe at edge s with a staged set, the set is
+applied: each beam's offset and enable are loaded, and the plan goes into the plan bank that is not the newest, which
+becomes the newest. Sets that are not applied at a strobe have no effect.
+
+Write side. A beam's write side is running or stopped, and stopped after reset. At a strobe at edge s where the applied
+enable of a stopped beam is 1, its write side starts, and samples taken at s and later are written. The beam's count
+restarts at 0 at every strobe. Each written sample gets the next sample number.
+
+Switchover. When the sample numbered D arrives (taken at edge a), the beam switches: its read side takes the applied
+enable and offset, the lag ``L = D - offset``, the newest plan bank, and the plan position of symbol 0, offset 0. If
+the read side is now disabled, the write side stops and sample D is not written. If a strobe comes before sample D,
+the count restarts and the switchover waits for sample D of the new strobe.
+
+Due samples. While the read side is enabled, every written sample (taken at edge a), the switchover's sample
+included, makes the sample L places earlier in the beam's written sequence due at the current plan position, and
+the position advances by one. For symbol j with prefix length ``cp_j`` (long if bit j of the long mask is set), a
+position ``x`` in ``0 .. cp_j + fft - 1`` is prefix if ``x < cp_j`` and data otherwise. The first data position
+(``x = cp_j``) carries the start flag. After ``cp_j + fft`` positions the next symbol begins at ``x = 0``. After the
+last symbol every position is past the end. Prefix and past-the-end positions are skipped. Data positions are
+issued.
+
+Issue. A data position due at the arrival taken at edge a enters the beam's due queue at edge a + 2. The queue holds
+two samples. A due sample that finds two samples waiting is lost and counted as dropped. The head of the queue is
+issued at the first edge c at or after a + 3 whose slot is ``b mod K``, and later than the issue of the sample before
+it. The slot of edge c is ``(c - s - 2) mod K``, where s is the latest strobe edge with ``s <= c - 2``.
+
+Delivery. A sample issued at edge c is given on east port ``floor(b/K)`` at edge c + 6, with ``demod_valid`` high, its
+data exactly as it arrived, its beam number, its symbol number and its start flag.
+
+Example at 16 beams, D = 252: beam 5 (port 1, slot 1) at offset 40. The strobe is at edge 1000 and sample 252 of
+beam 5 is taken at edge 2970. Sample 40, the first prefix sample of symbol 0, becomes due and is skipped. With the
+15 kHz plan the first data sample of symbol 0 is sample 120, due when sample 332 arrives, and leaves port 1 with
+``demod_start`` high six edges after the first slot-1 edge at or after three edges past that arrival.
+
+Reset of the core. While ``rst_core_n`` is low and at the first two edges after it rises, the beam, strobe and
+memory-test inputs are ignored. The reset stops every write and read side, empties every due queue and every write
+queue, and clears the staged and applied configuration to the defaults (every beam disabled). Inputs are taken from
+the third edge at which ``rst_core_n`` is high.
+
+East ports
+----------
+
+Port p serves beams ``pK`` to ``pK + K - 1`` (beams 4p to 4p+3 at 16 beams), each in its own slot, so a port gives at
+most one sample per cycle. When ``demod_valid[p]`` is low, the port's data, beam, symbol and start bits are 0. Two due
+samples of one port belong to different beams, which own different slots, so each is issued in its own slot and
+neither waits for the other.
+
+APB registers
+-------------
+
+The APB3 slave answers every transfer with two wait states: ``pready`` is high at the third ``pclk`` edge of the
+access phase, counting the first access edge, and low at every other edge. A write takes effect at the edge that
+raises ``pready``. ``prdata`` holds the read value and ``pslverr`` the error flag while ``pready`` is high, and both are
+0 otherwise. An access with an error has no effect. Addresses are byte addresses of 32-bit registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``INFO``
+     - read
+     - 
+     - [7:0] BEAMS, [15:8] SLOTS, [31:16] DELAY
+   * - 0x004
+     - ``COMMIT``
+     - write
+     - 
+     - [0] write 1 to commit the working registers. Reads give 0. Writing 0 does nothing
+   * - 0x008
+     - ``STATUS``
+     - read
+     - 0
+     - [0] BUSY: a transfer to the core is in flight. [1] HELD: a committed set is held. [2] STAGED: the core holds
+       a set that waits for a strobe
+   * - 0x00C
+     - ``ENABLE``
+     - read, write
+     - 0
+     - [BEAMS-1:0] beam enables
+   * - 0x010
+     - ``PLAN_FFT``
+     - read, write
+     - 1024
+     - [11:0] data length of a symbol, 1 to 2,048
+   * - 0x014
+     - ``PLAN_SYMBOLS``
+     - read, write
+     - 14
+     - [4:0] symbols in a slot, 1 to 16
+   * - 0x018
+     - ``PLAN_CP``
+     - read, write
+     - 0x0050_0048
+     - [9:0] short prefix, [25:16] long prefix, 0 to 1,023 each
+   * - 0x01C
+     - ``PLAN_LONG``
+     - read, write
+     - 0x0081
+     - [15:0] bit j: symbol j has the long prefix
+   * - 0x020
+     - ``DROPPED``
+     - read
+     - 0
+     - [15:0] samples lost, saturating at 65,535
+   * - 0x024
+     - ``QUEUE_FULL``
+     - read
+     - 0
+     - [15:0] cycles in which some write queue was full, saturating at 65,535
+   * - 0x100 + 4b
+     - ``OFFSET_b``
+     - read, write
+     - 0
+     - [8:0] offset of beam b in samples, 0 to OFFSET_MAX (248 at 16 beams)
+
+The working registers (``ENABLE``, the plan and the offsets) read back as last written. Bits outside a field are
+ignored on write and read as 0. The defaults describe the 15 kHz plan.
+
+A transfer ends with ``pslverr`` high and no effect when:
+
+* the address is not in the table, including ``OFFSET_b`` for b of BEAMS or more, or ``paddr[1:0]`` is not 0
+* it writes ``INFO``, ``STATUS``, ``DROPPED`` or ``QUEUE_FULL``
+* it writes ``PLAN_FFT`` outside 1 to 2,048, ``PLAN_SYMBOLS`` outside 1 to 16, or an offset above OFFSET_MAX, the
+  field bits alone being judged
+* it writes 1 to ``COMMIT`` while ``STATUS.BUSY`` is 1
+
+Commit and status timing
+------------------------
+
+A commit copies the working registers into the holding register, sets ``HELD`` and ``BUSY``, and sends the set to
+the core. ``BUSY`` falls once the core has taken the set and the handshake has returned to rest. The core takes the set
+within 12 ``clk_core`` edges of the ``pclk`` edge that raised ``pready`` on the commit. A strobe taken at least 16
+``clk_core`` edges after that ``pclk`` edge applies it. One taken earlier applies it or leaves it staged for the next
+strobe. Once ``BUSY`` reads 0 after a commit, the next strobe applies it.
+
+``STATUS.STAGED``, ``DROPPED`` and ``QUEUE_FULL`` show the core's state as it was no more than 32 ``pclk`` cycles
+earlier. The counters count from the last core reset.
+
+Outcomes where requests meet
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - APB write to a working register while a commit is in flight
+     - The register changes. The transfer carries the holding register, so the write reaches the core only with the
+       next commit.
+   * - Commit while ``BUSY`` is 1
+     - Refused with ``pslverr``. The set in flight is unchanged.
+   * - Commit while the core is in reset
+     - Accepted. ``BUSY`` stays 1 until the core leaves reset and takes the set, which the next strobe applies.
+   * - Two commits taken by the core before one strobe
+     - The later set replaces the staged one. The strobe applies the later set.
+   * - Commit near a strobe
+     - A strobe at least 16 ``clk_core`` edges after the commit completes applies it. One closer may apply it or the
+       previous set.
+   * - APB write of an illegal offset, length or symbol count
+     - Refused with ``pslverr``. The register keeps its value.
+   * - ``presetn`` alone, in mid-traffic
+     - The core keeps its configuration and traffic goes on unchanged. The working registers return to their defaults
+       and ``HELD`` is 0. A transfer that the core had taken completes. One that it had not is dropped. ``pready``
+       stays low during the reset and for two ``pclk`` edges after it, and a transfer begun then completes
+       afterwards.
+   * - ``rst_core_n`` alone, in mid-traffic
+     - East outputs are 0 at once. The core returns to its defaults, and after release it asks for a resend, which
+       the core takes within 48 ``clk_core`` edges of the release when ``HELD`` is 1. A strobe taken at least 64 edges
+       after the release applies the resent set. Enabled beams start writing at that strobe and deliver from their
+       sample D. The APB registers are unchanged.
+   * - A second strobe before a beam's switchover
+     - The beam's count restarts, and the switchover waits for sample D of the later strobe.
+   * - Strobe in mid-symbol (early strobe)
+     - At each beam's switchover the symbol in progress is cut, and the new slot starts with symbol 0. The
+       demodulator sees the next start flag early.
+   * - Late or missing strobe
+     - After the plan's last symbol no sample is delivered until the switchover of the next strobe.
+   * - Configurations applied at two strobes less than D samples apart
+     - A beam that has not switched reads the rest of its slot with the later plan's symbol labels.
+   * - New offset, plan or disable at a strobe
+     - Takes effect at each beam's switchover. The last symbol of the slot before is delivered whole with the old
+       offset and plan.
+   * - Two due samples of one port
+     - They belong to different beams and slots, so each is issued in its own slot.
+   * - A due sample that finds two waiting in its beam's due queue
+     - Lost, and counted in ``DROPPED``.
+   * - A completed pair that finds its beam's write queue full
+     - Lost, and counted in ``DROPPED`` as two samples.
+   * - ``bist_en`` high while beams run
+     - Every functional read and write is blocked. Due samples are lost when they reach their issue edge, and write
+       queues fill and then lose words. Both are counted. Traffic resumes when ``bist_en`` falls, with the words lost
+       in between missing from the delay line.
+   * - Memory-test read and write at once (``bist_wen`` and ``bist_ren``)
+     - Write-through: the word is written under the mask and the read returns the new word.
+
+Memory test
+-----------
+
+A request is taken at edge t when ``bist_en`` and ``bist_men`` are both 1. It addresses word ``bist_addr`` of bank
+``bist_bank``. It writes ``bist_din`` where ``bist_bm`` is 1 if ``bist_wen`` is 1, and reads if ``bist_ren`` is 1. The
+word read is given on ``bist_dout`` at edge t + 4, and ``bist_dout`` holds it until the next read's word arrives. Every
+functional access is blocked at edge t + 1 of every edge t at which ``bist_en`` is 1. Requests while ``test_mode`` is
+high do nothing.
+
+Software disables every beam, waits until its switchover has passed, raises ``bist_en``, tests the banks, lowers
+``bist_en``, and then enables the beams again with a commit.
+
+Scan
+----
+
+``test_mode`` high holds every macro idle and bypasses both reset synchronizers. ``scan_en`` high shifts the chains:
+chain i runs from ``scan_in[i]`` to ``scan_out[i]``, chains 0 to 14 on ``clk_core`` and chain 15 on ``pclk``. In shift
+mode both clocks run at 25 MHz. ``scan_out`` is undefined in functional mode.

@@ -1,0 +1,526 @@
+Hamal-BTA specification
+=======================
+
+The block is a 16-beam uplink timing aligner for the regenerative payload processor. Every beam arrives from the
+channelizer at 15.36 Msps with its own residual delay. The block writes each beam into a delay line, reads it back so
+that every beam leaves with the same total delay after the common slot strobe, strips the cyclic prefix and delivers
+whole symbols, tagged with beam and symbol numbers, to four east ports that feed the FFT demodulators. The chip holds
+four instances.
+
+The block is one flat level named ``bta`` with top module ``bta``. It is built on IHP SG13G2 with eight single-port
+SRAM macros (``RM_IHPSG13_1P_256x64_c2_bm_bist``) and standard cells, and runs ``clk_core`` at 120 MHz and the APB
+clock ``pclk`` at 40 MHz. What is seen at the ports and registers is given in :doc:`interface`. This document gives
+the architecture, the derivation of the main sizes and the rules that the reference model and the RTL share.
+
+Sizing
+------
+
+The parameter ``BEAMS`` sets the beam count. It is 16 as planned, and the RTL builds and passes the testbench at any
+value from 12 to 20. It is set by the define ``BTA_BEAMS`` in ``rtl/bta_pkg.sv``, from which every other size follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Rule
+     - 12 beams
+     - 16 beams
+     - 20 beams
+   * - ``SLOTS`` (K)
+     - ceil(BEAMS/4)
+     - 3
+     - 4
+     - 5
+   * - ``REGION`` (R), words
+     - floor(2048/BEAMS)
+     - 170
+     - 128
+     - 102
+   * - ``WINDOW``, samples
+     - 2R
+     - 340
+     - 256
+     - 204
+   * - ``DELAY`` (D), samples
+     - 2R - 4
+     - 336
+     - 252
+     - 200
+   * - ``OFFSET_MAX``, samples
+     - D - 4
+     - 332
+     - 248
+     - 196
+   * - Window at 15.36 Msps
+     - WINDOW / 15.36 MHz
+     - 22.1 us
+     - 16.7 us
+     - 13.3 us
+
+The input load is 0.128 samples per cycle per beam (15.36 Msps at 120 MHz, one sample every 7.8125 cycles), which is
+2.05 samples per cycle at 16 beams. Each east port carries up to one sample per cycle.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Instances
+     - Contents
+   * - Beam ingress
+     - ``bta_ingress``
+     - BEAMS
+     - input register at the pin, pair packing into 64-bit words, write queue of two words, sample counter and
+       ring index, clock gate on the beam's write side
+   * - Delay-line bank
+     - ``bta_bank``
+     - 8
+     - SRAM wrapper, bank arbiter, bank input register (address, control and write data), read-data register at the
+       macro pins, mask gating for memory test
+   * - SRAM wrapper
+     - ``bta_sram``
+     - 8
+     - one ``RM_IHPSG13_1P_256x64_c2_bm_bist`` with its own BIST port tied off, ``A_DLY`` tied high and ``A_MEN``
+       held low in test mode
+   * - Read scheduler
+     - ``bta_scheduler``
+     - 1
+     - slot counter, per-beam strobe count, read pointer, plan position and due sample, per-port issue, configuration
+       in force and the two plan banks
+   * - Crossbar
+     - ``bta_crossbar``
+     - 1
+     - eight 64-bit banks into four ports, selected by the issue pipeline
+   * - Egress port
+     - ``bta_egress``
+     - 4
+     - half-word select, tags, start of symbol, output register at the pin
+   * - APB registers
+     - ``bta_apb``
+     - 1
+     - APB3 slave on ``pclk``, working and committed configuration, status
+   * - Configuration crossing
+     - ``bta_config_sync``
+     - 1
+     - four-phase handshake that moves the committed configuration into ``clk_core`` and the status back
+   * - Memory-test access
+     - ``bta_bist``
+     - 1
+     - memory-test bus from the south edge into every bank's input multiplexers, read-data return
+   * - Wrappers
+     - ``bta_sync``, ``bta_reset_sync``, ``bta_clock_gate``
+     - many
+     - two-flop synchronizer, reset synchronizer with test bypass, ``sg13g2_slgcp_1`` clock gate
+
+Delay-line banks
+----------------
+
+The qualified memory release offers single-port macros of 256x64 and 512x32. The 256x64 is used because it keeps the
+64-bit word that ingress packs, so the crossbar stays at eight banks of 64 bits and each macro holds exactly two
+beams at 16 beams. Eight macros of 256 words hold 2,048 words or 4,096 samples, the capacity of the withdrawn plan
+of four 512x64 macros. The read latency is unchanged (one macro access between the issue register and the read-data
+register), and so is the write latency.
+
+Bank mapping
+~~~~~~~~~~~~
+
+The eight banks form one space of 2,048 words, bank 0 first. Each beam owns a region of R words, laid end to end in
+beam order, so that a region may continue into the next bank:
+
+* word address of beam ``b`` at ring index ``i``: ``A = b*R + floor(i/2)``, with ``0 <= i < 2R``
+* bank ``floor(A/256)``, macro address ``A mod 256``
+* the sample of even ring index lies in bits 31 to 0 of the word, the odd one in bits 63 to 32
+
+.. list-table:: Regions at 16 beams
+   :header-rows: 1
+
+   * - Bank
+     - Words
+     - Beams
+   * - k (0 to 7)
+     - 256k to 256k + 255
+     - 2k (first half), 2k + 1 (second half)
+
+At 12 beams a bank holds parts of up to three beams, and at 20 beams parts of up to four. At 12 and 20 beams the
+last ``2048 - BEAMS*R`` words (8 at both) are unused. Functional writes are whole pairs, so the bit mask is all ones
+outside memory test.
+
+Each beam has a ring index that starts at 0 when its write side starts and advances by one for every written sample,
+modulo 2R. Pairs are formed by ring index: the even sample waits in the pair register until the odd one arrives,
+and the word then enters the beam's write queue.
+
+Read slots
+~~~~~~~~~~
+
+A slot counter counts K cycles and restarts at every slot strobe. Beam ``b`` may issue a read only in slot
+``b mod K``, and it is served by east port ``floor(b/K)``. Two beams that own one slot are K beams apart, so any of
+their words are at least ``(K-1)R + 1`` words apart: 341 at 12 beams, 385 at 16 and 409 at 20, and at least 341 for
+every value from 12 to 20. Two words closer than 256 are needed to share a bank, so two reads in one cycle never meet
+in a bank, and they lie on different ports. In any cycle each bank sees at most one read, and each port issues at
+most one sample.
+
+A write goes to its bank in any cycle in which no read is issued there. The write queues whose head word lies in one
+bank take turns (round robin). At 16 beams a bank's two beams own two of the four slots, and each beam reads at
+most once per arrival, so at least two write cycles are free in every four. Bank conflicts between reads cannot
+occur, and a write never delays a read, so the read latency is the same for every sample.
+
+Offsets and total delay
+-----------------------
+
+Samples are counted on each beam from the slot strobe: the first sample at or after the strobe's clock edge is
+number 0. The offset ``offset_b`` is the beam's lag behind the common slot boundary. Sample number ``offset_b`` is
+the first sample of the beam's slot, the first prefix sample of symbol 0.
+
+Every beam is given the same total delay of D samples. When sample number D of a beam arrives after a strobe, the
+first sample of that beam's slot (number ``offset_b``) becomes due. From then on each arrival makes the next sample
+due, so the beam is read ``L_b = D - offset_b`` samples behind its newest sample, and every beam leaves aligned to
+its own sample D after the strobe. The delay through the block is the same for every beam and every slot.
+
+Legal range
+~~~~~~~~~~~
+
+The lag must keep every due sample in a word that is already written and not yet overwritten.
+
+* Lower end. When sample m arrives, the newest written word may be the pair before the one that m completes, and a
+  word may wait in its queue. The due sample must lie at least one whole pair behind the newest written word. With
+  m odd (ring index 2k+1) the newest complete word is k-1 and the due sample must lie in word k-2 or earlier, so
+  ``L >= 4``. This also covers the pair that waits one sample period in the pair register, and a word that waits in
+  its queue for less than two sample periods.
+* Upper end. Writing word k overwrites the samples of ring index 2k and 2k+1 from one window earlier. The read of
+  the sample due at m happens within 9 cycles of m's arrival, before the next word of the beam is complete. The due
+  sample must lie in a word newer than the one that the completion of m's word overwrites, so ``L <= 2R - 1``. Two
+  samples are kept in reserve, so ``L <= 2R - 4``.
+
+D is fixed at the upper end, ``D = 2R - 4``, so offsets run from 0 to ``OFFSET_MAX = D - 4``. At 16 beams D is 252
+samples (16.4 us) and offsets run from 0 to 248. An APB write of a larger offset is refused with an error and leaves
+the register unchanged.
+
+Switchover at sample D
+~~~~~~~~~~~~~~~~~~~~~~
+
+A configuration changes the read side of a beam only at its switchover, the arrival of its sample number D after
+the strobe at which the configuration is applied. Until then the beam's read side finishes the slot before with its
+old lag, plan and enable. This keeps the last symbol of the previous slot whole: with D = 252 and an offset moved
+from 10 to 30 at a strobe, the old slot's last 242 samples are still read with the lag of 242, and the new lag of
+222 is taken only when sample 252 arrives, at which point the new slot starts with sample 30.
+
+At the switchover the beam takes its offset, its enable and the newest plan bank. If the read side stays enabled,
+its read pointer is set to the ring index of sample D less the new lag, and its plan position is set to the start
+of symbol 0. A strobe that comes before a beam's switchover restarts its count, and the beam switches at sample D of
+the newer strobe.
+
+Enable and disable
+~~~~~~~~~~~~~~~~~~
+
+A beam that a configuration enables starts writing at the strobe at which that configuration is applied: its first
+written sample is number 0, with ring index 0. A beam whose write side is still running (disabled at an earlier
+strobe and not yet at its switchover) keeps writing with its ring index unchanged. Its read side starts at its switchover, so every sample that it
+delivers was written after the enable, and no word from before the enable can be read.
+
+A beam that a configuration disables keeps writing and reading until its switchover, so the slot before is
+delivered whole. At the switchover its read side stops, its write side stops (sample D and later are not written,
+and a half-filled pair is discarded), and its ingress clock is gated.
+
+Symbol plan
+-----------
+
+The plan is common to all beams and describes one slot: the number of symbols (1 to 16), the data length of a
+symbol (1 to 2,048 samples), a short and a long cyclic-prefix length (0 to 1,023 samples), and a 16-bit mask whose
+bit j gives symbol j the long prefix. Symbol j occupies ``cp_j + fft`` samples, the prefix first.
+
+.. list-table:: Plans used in the tests
+   :header-rows: 1
+
+   * - Numerology
+     - Data length
+     - Prefixes
+     - Long mask
+     - Symbols
+     - Samples per slot
+   * - 15 kHz
+     - 1024
+     - 80 long, 72 short
+     - symbols 0 and 7
+     - 14
+     - 15,360 (1 ms)
+   * - 30 kHz
+     - 512
+     - 44 long, 36 short
+     - symbol 0
+     - 14
+     - 7,680 (0.5 ms)
+
+From its switchover each beam walks the plan, one position for each due sample. A position in a prefix is skipped
+without a read. A position in the data part is issued with the beam, the symbol number and a start flag on the first
+data sample of the symbol. After the last symbol, due samples are skipped until the next switchover. A strobe that
+comes before the plan's end cuts the symbol in progress at the switchover, and the next slot starts with its own
+start flag.
+
+Two plan banks hold the plan in force and the newest one. A configuration applied at a strobe writes its plan into
+the bank that is not the newest and makes it the newest, and each beam moves to the newest bank at its switchover.
+If two configurations are applied at strobes less than D samples apart, a beam that has not yet switched reads the
+rest of its slot with the later plan's labels.
+
+Due samples and the input pattern
+---------------------------------
+
+The channelizer delivers each beam at 15.36 Msps, with consecutive samples of one beam 7 or 8 cycles apart and no
+backpressure. The block is sized for that pattern, with at least 7 cycles between samples of a beam:
+
+* a due sample waits at most K - 1 cycles for its slot, and K is at most 5, so it is issued before the next sample
+  of the beam becomes due
+* a beam completes a word at most once every 14 cycles and its queue holds two words, so a word would have to wait
+  14 cycles to fill the queue. At 16 beams a word waits at most 3 cycles (two read cycles of the bank and one turn of
+  the other queue). At 12 and 20 beams a bank serves up to three or four queues, and the testbench runs at those
+  sizes count full queues.
+
+Outside that pattern the block counts what it loses. A due sample that is replaced by a newer due sample of the same
+beam before it is issued is lost. A word that finds its queue full is lost as two samples. Both add to the
+``DROPPED`` counter, and every cycle in which some queue is full adds to ``QUEUE_FULL``.
+
+Pipelines and latencies
+-----------------------
+
+Clock edges of ``clk_core`` are numbered. An input is taken at the edge that samples it, and an output is given at the
+edge that loads its output register.
+
+.. list-table:: Write path
+   :header-rows: 1
+
+   * - Edge
+     - Register
+   * - a
+     - input register at the west pin
+   * - a + 1
+     - pair register, or word complete with its address
+   * - a + 2
+     - write queue at the channel's west mouth
+   * - a + 3
+     - bank input register (address, data, write enable)
+   * - a + 4
+     - macro write
+
+The sample is on the pin in the cycle before edge a, and the macro writes it at edge a + 4, five cycles after it
+appeared on the pin, which meets the bound of 5 cycles without contention. The bound counts from the later sample of
+a pair. The earlier one waits one sample period in the pair register.
+
+.. list-table:: Read path
+   :header-rows: 1
+
+   * - Edge
+     - Register
+   * - a + 1
+     - arrival event from ingress
+   * - a + 2
+     - due sample in the scheduler
+   * - c (first edge at or after a + 3 whose slot is ``b mod K``)
+     - issue: bank input register with the read, and the issue pipeline with port, half and tags
+   * - c + 1
+     - macro read
+   * - c + 2
+     - read-data register at the macro pins
+   * - c + 3
+     - channel mouth register at the east end of the channel
+   * - c + 4
+     - crossbar register
+   * - c + 5
+     - unpack register
+   * - c + 6
+     - output register at the east pin
+
+The issue decision is made in the cycle before edge c, and the sample is on the east pin from edge c + 6, seven
+cycles after the issue cycle began. The seven register stages from issue to pin are the same for every sample, so
+bank placement never changes the delivery time. The slot of edge c is ``(c - s - 2) mod K``, where s is the latest
+strobe edge with ``s <= c - 2``.
+
+The delivery edge of a sample therefore depends only on the arrival edge of the sample that makes it due, the
+strobe edges, the offsets, the slot rule and the plan. The reference model uses these rules and knows nothing of
+banks.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+     - Domain
+   * - ``clk_core``
+     - 8.333 ns (120 MHz)
+     - north pin
+     - every flop outside the APB registers, and every macro's ``A_CLK``
+   * - ``pclk``
+     - 25 ns (40 MHz), asynchronous to ``clk_core``
+     - north pin
+     - APB registers and the APB side of the crossing
+
+The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 40 ns (25 MHz) and ``scan_en`` is timed as an
+input. In ``func``, ``scan_en`` and ``test_mode`` are held low by case analysis.
+
+Each domain has its own active-low asynchronous reset (``rst_core_n``, ``presetn``). Assertion is asynchronous, and
+release passes a two-flop reset synchronizer, which ``test_mode`` bypasses.
+
+Configuration crossing
+~~~~~~~~~~~~~~~~~~~~~~
+
+Software writes the working registers and then commits them. A commit copies every configuration register into a
+holding register on the APB side, which the crossing and every later resend read, so that a configuration reaches
+the core only as a committed set. ``presetn`` does not clear the holding register. It clears only its valid flag, so a
+transfer in flight reads stable data.
+
+The holding register crosses by a four-phase handshake whose request (``pclk``) and acknowledge (``clk_core``) are
+both reset low. The APB side raises the request only while the synchronized acknowledge is low and the holding
+register is valid, and lowers it when the acknowledge is seen high. The core takes the holding register when it sees
+the synchronized request high with its acknowledge low, raises the acknowledge, and lowers it when the request is
+seen low. A reset therefore drives its own side low, which the other side reads as the end of a handshake, never as
+the start of one.
+
+The core keeps the set that it took as staged. At the next strobe the staged set is applied: offsets and enables
+are loaded, the plan goes into the free plan bank, and the beams switch at their sample D as above.
+
+* A reset of the APB domain alone leaves the core running with its configuration. A transfer that the core has
+  already taken completes. One that it has not taken is dropped. The working registers return to their defaults, and
+  the holding register is marked invalid until the next commit.
+* A reset of the core alone stops all traffic and returns the core to its defaults, with every beam disabled. After
+  release the core asks for a resend, and the APB side sends the holding register again if it is valid. The resent
+  set is staged and applied at the next strobe. If no committed set exists, the core stays disabled until the next
+  commit.
+* A commit made while the core is in reset waits and is taken when the core leaves reset.
+* A second commit while a transfer is in flight is refused with an error. A commit that reaches the core while an
+  earlier one is still staged replaces it.
+
+Status crosses back by a snapshot handshake of the same four-phase form: the core copies its counters and flags into
+a snapshot register, raises its request, and the APB side copies the snapshot when it sees the request.
+
+No port accepts a transfer while the logic behind it is in reset. While ``presetn`` is low and for two ``pclk`` edges
+after it rises, ``pready`` stays low. While ``rst_core_n`` is low and for two ``clk_core`` edges after it rises, the
+beam, strobe and memory-test inputs are ignored and every east and memory-test output is 0.
+
+Test mode
+~~~~~~~~~
+
+While ``test_mode`` is high every macro's ``A_MEN`` is held low, so the macros stay idle during shift and capture,
+and the reset synchronizers pass the reset pins directly.
+
+Memory test
+-----------
+
+The macro's own BIST port is tied off with ``A_BIST_EN`` low, so the datasheet's rule against access in the cycle
+before and after a change of ``A_BIST_EN`` never applies. The memory-test bus enters through the functional pins. It
+is registered at the south edge and again in the addressed bank's input register, where it takes the bank's
+address, control and write-data multiplexers. While ``bist_en`` is high, no functional read or write is made to any
+bank. Software must disable the beams before ``bist_en`` rises. If it does not, due samples are lost and writes wait
+in their queues and are lost when the queues fill, and both are counted.
+
+Only one bank is tested at a time, so the bit mask for the tested bank is carried on the write-data bus of the other
+bank of its channel, which is idle. At the macro's mask pins an OR gate per bit forces the mask high outside memory
+test. The channels therefore carry no separate mask bus.
+
+Read data return through the bank's read-data register to a multiplexer in the east region and a register at the
+south edge. A read taken at edge t gives its word on ``bist_dout`` from edge t + 4.
+
+Scan and clock gating
+---------------------
+
+Every flop is a scan flop. There are 16 chains of balanced length, 15 on ``clk_core`` and one on ``pclk``, stitched by
+location after the first global placement. No chain ends on a synchronizer's first stage. Clock gates with a test
+enable (``sg13g2_slgcp_1``, test enable on ``scan_en``) serve each ingress write side, each egress port, the scheduler's
+beam state and the APB register banks, and synthesis may infer more. Scan ports are declared in the RTL, with the
+outputs tied low until the chains are stitched.
+
+Floorplan
+---------
+
+The outline is a rectangle whose west-east span is 1.4 times its height, with 52% of its core taken by cells and
+macros at the floorplan. The core area is ``(A_cells + A_macros) / 0.52``, where ``A_macros`` is 8 x 93,180.5 um2 =
+0.745 mm2 and ``A_cells`` is the synthesized cell area after the scan swap. The outline is derived from the frozen
+netlist's area at RTL freeze.
+
+The eight macros stand in one column in the middle of the die, bank 0 at the north. They are paired: the upper macro
+of each pair in R0 with its pins along its bottom edge, the lower one mirrored (MX) so that both face a shared
+horizontal channel. The backs of neighbouring pairs stand 5 um apart.
+
+Channel height
+~~~~~~~~~~~~~~
+
+A channel holds its two banks' read-data registers, arbiter and address register near the address pins, the mask
+gates, and the hold padding of the macro inputs. Its bank input register for write data, the write queues and the
+memory-test stage stand at the west mouth. Along the channel run the two 64-bit write-data buses from the west and
+the two 64-bit read-data buses to the east. The data pins are spread over the macro's width, so a write bit leaves
+the channel where a read bit joins it, and a cut across the channel at any point meets about 128 data wires, plus
+about 40 address, control, clock and memory-test nets, 168 in all. The mask for memory test rides on the facing
+bank's write-data bus and adds no wire.
+
+Metal2 and Metal4 run north-south, so the channel's wires run on Metal3 and Metal5, both at a 0.42 um pitch, and the
+Metal5 supply stripes are kept off the channels. At 60% use a channel of height h offers ``2 x 0.6 x h / 0.42``
+tracks, and 168 wires need h >= 59 um. The channel is 70 um, which leaves room for the channel's cells (about
+11,000 um2 against 54,900 um2 of channel area).
+
+The column is ``8 x 118.78 + 4 x 70 + 3 x 5 = 1,245 um`` tall. The floorplan check compares it with the core height
+from the synthesized area before the outline is fixed, and requires at least two rows of standard cells north and
+south of the column.
+
+Regions
+~~~~~~~
+
+Ingress lies west of the column at the height of its bank, so beams 0 to 3 enter channel 0 from the west. The
+scheduler, crossbar, the memory-test read multiplexer and egress lie to the east, and the APB registers and the
+slot-strobe register in the north-east corner. The memory-test bus runs north from the south edge on the west side of
+the column to the west mouths, and its read data return on the east side. Write data reach every macro through its
+own channel and never cross a macro.
+
+Routing and power
+~~~~~~~~~~~~~~~~~
+
+Signals route from Metal1 to TopMetal1. TopMetal2 belongs to the chip. The power grid has Metal1 rails, Metal5
+stripes over the macros and the logic regions that also cross the macros' Metal4 supply pins at their east ends, and
+TopMetal1 stripes that are the block's supply pins and reach the channel rows by stacked vias. Static IR drop is at
+most 3% of 1.2 V (36 mV) on each rail, with the block fed where the chip's TopMetal2 stripes are expected to cross its
+TopMetal1 pins.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Budget
+   * - Setup at the slow corner (1.08 V, 125 C)
+     - 8.333 ns less 0.25 ns uncertainty, with 5% derate early and late
+   * - Hold at both corners
+     - 50 ps uncertainty and 5% derate
+   * - SRAM read path
+     - 5.22 ns clock to output at the slow corner, leaving about 2.5 ns for the read-data register
+   * - Macro input hold
+     - about 1.05 ns at the slow corner and 0.41 ns at the fast one. The macro clock pins are fed from the upper
+       levels of the clock tree, which gives them an earlier clock than the flops and also lengthens the read path's
+       budget. Delay cells, counted in the channel area, cover the rest.
+   * - West inputs
+     - 3.3 ns after the mean clock arrival at the input registers
+   * - Slot strobe
+     - 3.75 ns
+   * - East outputs
+     - 4.2 ns before the next edge at the pin, 20 fF load
+   * - APB
+     - 10 ns in and out on ``pclk``
+   * - Memory test and scan
+     - half the period in and out
+   * - IR drop
+     - 3% of 1.2 V on each rail
+
+Verification
+------------
+
+The specification and the reference model (``model/``) come first. The model is written from this document and
+:doc:`interface` and knows nothing of banks. The self-checking testbench (``tb/``) compares every east-port sample
+with the model, cycle for cycle. One run is the sustained workload, under 50,000 cycles, with every beam at 15.36 Msps
+and offsets that put both beams of each macro in the same symbol. It prints ``FIGURE cycles``,
+``FIGURE beam_rate_per_kcycle`` (input samples per 1,000 cycles of the slowest beam), ``FIGURE delivered_ratio``
+(samples delivered over those that the model delivers), ``FIGURE dropped_samples`` and
+``FIGURE write_queue_full_cycles``, the last two read from the block's status over APB.
