@@ -1,0 +1,36 @@
+set crossing_bound 8.333
+
+# receiving registers of the crossings: the core side of the configuration crossing, and the apb registers
+set crossing_core_side {}
+foreach register [all_registers -clock clk_core -cells] {
+    if {[string match "u_config_sync.*" [get_full_name $register]]} {
+        lappend crossing_core_side $register
+    }
+}
+set crossing_apb_side {}
+foreach register [all_registers -clock pclk -cells] {
+    if {[string match "u_apb.*" [get_full_name $register]]} {
+        lappend crossing_apb_side $register
+    }
+}
+
+# configuration into clk_core
+# The handshake request enters a two-flop synchronizer and the holding register is taken only after the synchronized request, so the path needs a bound of one clk_core period and no clock relation.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks pclk] -to $crossing_core_side
+# the clocks are asynchronous, so no hold relation exists on the configuration crossing
+set_false_path -hold -from [get_clocks pclk] -to $crossing_core_side
+
+# acknowledge, resend and status into pclk
+# The acknowledge, resend and snapshot request enter two-flop synchronizers and the snapshot is copied only after its request, so the path needs a bound of one clk_core period and no clock relation.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to $crossing_apb_side
+# the clocks are asynchronous, so no hold relation exists on the status crossing
+set_false_path -hold -from [get_clocks clk_core] -to $crossing_apb_side
+
+# asynchronous resets
+# Each reset gets a zero input delay on its own clock, so that every input is constrained, and the bound below replaces the recovery relation.
+set_input_delay {*}$core_outside 0.0 [get_ports rst_core_n]
+set_input_delay {*}$apb_outside 0.0 [get_ports presetn]
+# rst_core_n and presetn are asynchronous and released through reset synchronizers, so they get a bound of one clk_core period in place of a clock relation.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {rst_core_n presetn}]
+# no hold relation exists for an asynchronous reset
+set_false_path -hold -from [get_ports {rst_core_n presetn}]

@@ -1,0 +1,5 @@
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+# demodulator inputs across the die
+set_load 0.020 [get_ports demod_*]
