@@ -1,0 +1,137 @@
+module bta_config_sync
+  import bta_pkg::*;
+(
+  input  logic clk,
+  input  logic reset_n,
+
+  // configuration handshake, request from the APB side
+  input  logic request,
+  input  config_t holding,
+  output logic acknowledge,
+  output logic resend,
+
+  // staged set, applied at a strobe
+  output logic staged_valid,
+  output config_t staged,
+  input  logic apply,
+
+  // losses
+  input  logic [BEAMS-1:0] due_lost,
+  input  logic [BEAMS-1:0] issue_lost,
+  input  logic [BEAMS-1:0] word_lost,
+  input  logic [BEAMS-1:0] queue_full,
+
+  // status handshake, acknowledge from the APB side
+  output logic status_request,
+  output status_t snapshot,
+  input  logic status_acknowledge
+);
+
+  localparam int SUM_BITS = 8;
+
+  logic request_seen;
+  logic take;
+  logic status_acknowledge_seen;
+  logic [BEAMS-1:0] due_lost_held;
+  logic [BEAMS-1:0] issue_lost_held;
+  logic [BEAMS-1:0] word_lost_held;
+  logic full_held;
+  logic [SUM_BITS-1:0] lost_sum;
+  logic [COUNT_BITS:0] dropped_sum;
+  logic [COUNT_BITS-1:0] dropped;
+  logic [COUNT_BITS-1:0] queue_full_cycles;
+
+  bta_sync u_request_sync (
+    .clk(clk),
+    .reset_n(reset_n),
+    .data_in(request),
+    .data_out(request_seen)
+  );
+
+  bta_sync u_status_sync (
+    .clk(clk),
+    .reset_n(reset_n),
+    .data_in(status_acknowledge),
+    .data_out(status_acknowledge_seen)
+  );
+
+  // take the holding register once per request
+  assign take = request_seen & ~acknowledge;
+
+  // resend is asked from reset until a set is taken
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      acknowledge <= 1'b0;
+      resend <= 1'b1;
+      staged_valid <= 1'b0;
+    end else begin
+      acknowledge <= request_seen;
+      if (take) begin
+        resend <= 1'b0;
+      end
+      if (take) begin
+        staged_valid <= 1'b1;
+      end else if (apply) begin
+        staged_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      staged <= holding;
+    end
+  end
+
+  // loss counters, saturating
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      due_lost_held <= '0;
+      issue_lost_held <= '0;
+      word_lost_held <= '0;
+      full_held <= 1'b0;
+    end else begin
+      due_lost_held <= due_lost;
+      issue_lost_held <= issue_lost;
+      word_lost_held <= word_lost;
+      full_held <= |queue_full;
+    end
+  end
+
+  always_comb begin
+    lost_sum = '0;
+    for (int b = 0; b < BEAMS; b++) begin
+      lost_sum = lost_sum + SUM_BITS'(due_lost_held[b]) + SUM_BITS'(issue_lost_held[b]) + SUM_BITS'({word_lost_held[b], 1'b0});
+    end
+  end
+
+  assign dropped_sum = {1'b0, dropped} + (COUNT_BITS + 1)'(lost_sum);
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      dropped <= '0;
+      queue_full_cycles <= '0;
+    end else begin
+      dropped <= dropped_sum[COUNT_BITS] ? {COUNT_BITS{1'b1}} : dropped_sum[COUNT_BITS-1:0];
+      if (full_held && queue_full_cycles != {COUNT_BITS{1'b1}}) begin
+        queue_full_cycles <= queue_full_cycles + 1'b1;
+      end
+    end
+  end
+
+  // status snapshot, held while its request is high
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      status_request <= 1'b0;
+      snapshot <= '0;
+    end else if (!status_request && !status_acknowledge_seen) begin
+      status_request <= 1'b1;
+      snapshot.staged <= staged_valid;
+      snapshot.dropped <= dropped;
+      snapshot.queue_full <= queue_full_cycles;
+    end else if (status_request && status_acknowledge_seen) begin
+      status_request <= 1'b0;
+    end
+  end
+
+endmodule
