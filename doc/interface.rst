@@ -201,7 +201,9 @@ Beam ingress
 A beam delivers a sample by holding ``beam_valid[b]`` high for one cycle with the sample on its 32 bits of
 ``beam_data``. There is no backpressure. The block is sized for consecutive samples of one beam at least 7 cycles apart,
 as the channelizer gives them at 15.36 Msps (7 or 8 cycles apart). A sample of a beam whose write side is stopped is
-ignored.
+ignored. Outside that pattern the delivery rule still gives which samples leave, when, and with which tags, and the
+losses are counted, but the data of a delivered sample are not guaranteed, since its word may not yet be written or
+may already be overwritten.
 
 Slot strobe
 -----------
@@ -238,7 +240,8 @@ last symbol every position is past the end. Prefix and past-the-end positions ar
 issued.
 
 Issue. A data position due at the arrival taken at edge a enters the beam's due queue at edge a + 2. The queue holds
-two samples. A due sample that finds two samples waiting is lost and counted as dropped. The head of the queue is
+two samples. A due sample that finds two samples waiting before edge a + 2 is lost and counted as dropped, even if the
+head leaves at that edge. The head of the queue is
 issued at the first edge c at or after a + 3 whose slot is ``b mod K``, and later than the issue of the sample before
 it. The slot of edge c is ``(c - s - 2) mod K``, where s is the latest strobe edge with ``s <= c - 2``.
 
@@ -399,7 +402,9 @@ Outcomes where requests meet
    * - Late or missing strobe
      - After the plan's last symbol no sample is delivered until the switchover of the next strobe.
    * - Configurations applied at two strobes less than D samples apart
-     - A beam that has not switched reads the rest of its slot with the later plan's symbol labels.
+     - A beam that has not switched reads the rest of its slot with the later plan. Its symbol number and position
+       are kept. A position at or past the last position of its symbol under the later plan ends the symbol at the
+       next due sample, and a symbol number at or above the later plan's symbol count is past the end.
    * - New offset, plan or disable at a strobe
      - Takes effect at each beam's switchover. The last symbol of the slot before is delivered whole with the old
        offset and plan.
