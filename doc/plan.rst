@@ -15,8 +15,12 @@ the architecture, the derivation of the main sizes and the rules that the refere
 Sizing
 ------
 
-The parameter ``BEAMS`` sets the beam count. It is 16 as planned, and the RTL builds and passes the testbench at any
-value from 12 to 20. It is set by the define ``BTA_BEAMS`` in ``rtl/bta_pkg.sv``, from which every other size follows.
+The parameter ``BEAMS`` sets the beam count. It was planned at 16, and the RTL builds and passes the testbench at
+any value from 12 to 20. It is set by the define ``BTA_BEAMS`` in ``rtl/bta_pkg.sv``, from which every other size
+follows. The plan fixes it after the first synthesis at the value whose cell count comes nearest 32,000. That count
+was 37,839 logic cells at 16 beams and 33,054 at 12 (``runs/synth_sizes.rst``), so the block is built with 12 beams.
+Four instances then serve 48 beams, and the payload's 64 beams need six instances, or the four instances built at
+16 beams, which the RTL and testbench support unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -478,8 +482,11 @@ Routing and power
 ~~~~~~~~~~~~~~~~~
 
 Signals route from Metal1 to TopMetal1. TopMetal2 belongs to the chip. The power grid has Metal1 rails, Metal5
-stripes over the macros and the logic regions that also cross the macros' Metal4 supply pins at their east ends, and
-TopMetal1 stripes that are the block's supply pins and reach the channel rows by stacked vias. Static IR drop is at
+stripes over the macros that cross the macros' Metal4 supply pins, and TopMetal1 stripes that are the block's supply
+pins. The TopMetal1 stripes feed the Metal5 stripes over the macros and reach the Metal1 rails of every row, the
+channel rows included, by stacked vias. Metal5 carries no supply over the logic, because it is the only horizontal
+layer above Metal3 and the channels and the east-west spans need it for signals. A Metal1 rail then runs at most
+half a TopMetal1 pitch (37.8 um) from its nearest via stack. Static IR drop is at
 most 3% of 1.2 V (36 mV) on each rail, with the block fed where the chip's TopMetal2 stripes are expected to cross its
 TopMetal1 pins.
 

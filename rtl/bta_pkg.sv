@@ -1,5 +1,5 @@
 `ifndef BTA_BEAMS
-`define BTA_BEAMS 16
+`define BTA_BEAMS 12
 `endif
 
 package bta_pkg;
