@@ -26,7 +26,10 @@ MACRO_LIBERTIES = $(foreach macro,$(MACROS),$(KIT_LIB_DIR)/sg13g2_sram/lib/$(mac
 EQUIV_DIR := $(realpath $(BUILD))/equivalence
 EQUIV_BUDGET := 3600
 
-.PHONY: eqcheck
+.PHONY: eqcheck equivalence
+
+# the name the rest of the flow uses
+equivalence: eqcheck
 
 eqcheck: $(B)/$(LAST_NETLIST)
 	rm -rf $(EQUIV_DIR)
