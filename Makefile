@@ -120,3 +120,6 @@ clean:
 	rm -rf $(B) $(BUILD)/early $(BUILD)/equivalence
 
 FORCE:
+
+include verify.mk
+include checks/checks.mk

@@ -1,0 +1,87 @@
+#!/usr/bin/env python3
+
+import argparse
+import pathlib
+import re
+import shutil
+import sys
+
+
+def cut_scan_input(args):
+    """Ties the scan data input of one scan flop low, in a copy of a netlist."""
+    text = pathlib.Path(args.netlist).read_text()
+    flops = list(re.finditer(r"^ (sg13g2_sdf\w+) (\\\S+ |\S+)\s*\((.*?)\);", text, re.M | re.S))
+    if not flops:
+        sys.exit(f"{args.netlist}: no scan flops")
+    flop = flops[len(flops) // 2 if args.index is None else args.index]
+    pins = flop.group(3)
+    cut, count = re.subn(r"\.SCD\((\\\S+ |[^)]*)\)", ".SCD(1'b0)", pins)
+    if count != 1:
+        sys.exit(f"{flop.group(2).strip()}: {count} scan data pins")
+    pathlib.Path(args.out).write_text(text[:flop.start(3)] + cut + text[flop.end(3):])
+    print(f"scan data input of {flop.group(2).strip()} ({flop.group(1)}, scan flop {flops.index(flop)} of {len(flops)}) "
+          f"tied low in {args.out}")
+
+
+def drop_line(args):
+    """Copies the RTL and deletes one line, which must occur exactly once in the named file."""
+    out = pathlib.Path(args.out)
+    shutil.rmtree(out, ignore_errors=True)
+    shutil.copytree(args.rtl, out)
+    path = out / args.file
+    lines = path.read_text().splitlines(keepends=True)
+    hits = [i for i, line in enumerate(lines) if line.strip() == args.line]
+    if len(hits) != 1:
+        sys.exit(f"{args.file}: '{args.line}' occurs {len(hits)} times")
+    del lines[hits[0]]
+    path.write_text("".join(lines))
+    print(f"line {hits[0] + 1} of {args.file} ('{args.line}') deleted in {out}")
+
+
+def swap_pins(args):
+    """Swaps the placements of two pins in a copy of a DEF."""
+    text = pathlib.Path(args.def_file).read_text()
+    places = []
+    for name in args.pins:
+        match = re.search(rf"^    - {re.escape(name)} .*?\+ (FIXED|PLACED) (\( -?\d+ -?\d+ \) \S+) ;", text, re.M | re.S)
+        if not match:
+            sys.exit(f"{args.def_file}: no placed pin {name}")
+        places.append(match)
+    first, second = places
+    if first.start() > second.start():
+        first, second = second, first
+    text = (text[:first.start(2)] + second.group(2) + text[first.end(2):second.start(2)] + first.group(2)
+            + text[second.end(2):])
+    pathlib.Path(args.out).write_text(text)
+    print(f"pins {' and '.join(args.pins)} swapped in {args.out}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Writes deliberately broken copies of design inputs.")
+    commands = parser.add_subparsers(dest="command", required=True)
+
+    scan = commands.add_parser("cut-scan-input")
+    scan.add_argument("--netlist", required=True)
+    scan.add_argument("--out", required=True)
+    scan.add_argument("--index", type=int, help="scan flop in netlist order; the middle one by default")
+    scan.set_defaults(run=cut_scan_input)
+
+    reset = commands.add_parser("drop-line")
+    reset.add_argument("--rtl", required=True)
+    reset.add_argument("--out", required=True)
+    reset.add_argument("--file", required=True)
+    reset.add_argument("--line", required=True)
+    reset.set_defaults(run=drop_line)
+
+    pins = commands.add_parser("swap-pins")
+    pins.add_argument("--def", dest="def_file", required=True)
+    pins.add_argument("--out", required=True)
+    pins.add_argument("--pins", nargs=2, required=True)
+    pins.set_defaults(run=swap_pins)
+
+    args = parser.parse_args()
+    args.run(args)
+
+
+if __name__ == "__main__":
+    main()

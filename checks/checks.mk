@@ -1,0 +1,117 @@
+PYTHON ?= python3
+BUILD ?= build/flow
+B ?= $(BUILD)/bta
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+RTL_FILES ?= $(shell $(PYTHON) flow/sources.py files)
+
+include tools/checks_tools.mk
+
+CHECKS := build/checks
+CHECK_TIME_LIMIT := 600
+KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELL_MODELS := $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+SRAM_MODELS := $(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+    $(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v
+CHECK_PACKAGE := $(filter %_pkg.sv,$(RTL_FILES))
+
+.PHONY: checks checks-fails check-scan check-scan-fails check-four-state check-four-state-fails check-latency \
+    check-latency-fails check-targets check-targets-fails
+
+checks: check-scan check-four-state check-latency check-targets
+checks-fails: check-scan-fails check-four-state-fails check-latency-fails check-targets-fails
+
+# scan shift through every chain of the placed netlist
+SCAN_CHAINS := 16
+SCAN_APB_CHAIN := 15
+
+# $(call scan_shift,netlist,log)
+define scan_shift
+	mkdir -p $(dir $(2))
+	timeout $(CHECK_TIME_LIMIT) $(call CHECK_SIM_RUN,scan_shift_tb,checks/scan_shift_tb.sv $(1) $(CELL_MODELS) \
+	    $(SRAM_MODELS)) > $(2) 2>&1 || (tail -20 $(2); exit 1)
+endef
+
+check-scan: $(B)/7_detail_place.v
+	$(call scan_shift,$<,$(CHECKS)/scan/shift.log)
+	$(PYTHON) checks/scan_report.py --log $(CHECKS)/scan/shift.log --netlist $< --chains $(SCAN_CHAINS) \
+	    --apb-chain $(SCAN_APB_CHAIN)
+
+# one scan data input tied low must break its chain
+check-scan-fails: $(B)/7_detail_place.v
+	mkdir -p $(CHECKS)/bad
+	$(PYTHON) checks/bad_inputs.py cut-scan-input --netlist $< --out $(CHECKS)/bad/scan_cut.v
+	$(call scan_shift,$(CHECKS)/bad/scan_cut.v,$(CHECKS)/bad/scan_cut.log)
+	! $(PYTHON) checks/scan_report.py --log $(CHECKS)/bad/scan_cut.log --netlist $(CHECKS)/bad/scan_cut.v \
+	    --chains $(SCAN_CHAINS) --apb-chain $(SCAN_APB_CHAIN) > $(CHECKS)/bad/scan_cut.txt
+	grep -E '^(chain .* broken|FAIL|scan shift)' $(CHECKS)/bad/scan_cut.txt
+	grep -q '^FAIL .* chains repeat the pattern at scan_out' $(CHECKS)/bad/scan_cut.txt
+
+# no unknown control output from an all-X start, on the RTL and on the synthesized netlist; three beams and a
+# plan without prefixes, so that samples leave soon after the switchover
+FOUR_STATE_RUN := +enable=821 +fft=64 +symbols=2 +cp_short=0 +cp_long=0 +deliver=64 +edges=6000
+
+# $(call four_state,files,log)
+define four_state
+	mkdir -p $(dir $(2))
+	timeout $(CHECK_TIME_LIMIT) $(call CHECK_SIM_RUN,traffic_tb,$(1) checks/traffic_tb.sv $(CELL_MODELS) \
+	    $(SRAM_MODELS),$(FOUR_STATE_RUN)) > $(2) 2>&1 || (tail -20 $(2); exit 1)
+	grep -E '^(unknown|edges|XCHECK)' $(2)
+endef
+
+check-four-state: $(B)/1_synth.v
+	$(call four_state,$(RTL_FILES),$(CHECKS)/four_state/rtl.log)
+	grep -qx 'XCHECK PASS' $(CHECKS)/four_state/rtl.log
+	$(call four_state,$(CHECK_PACKAGE) $<,$(CHECKS)/four_state/synth.log)
+	grep -qx 'XCHECK PASS' $(CHECKS)/four_state/synth.log
+
+# a memory-test output register without its reset must show unknown
+check-four-state-fails:
+	mkdir -p $(CHECKS)/bad
+	$(PYTHON) checks/bad_inputs.py drop-line --rtl rtl --out $(CHECKS)/bad/rtl --file bta_bist.sv \
+	    --line "bist_dout <= '0;"
+	$(call four_state,$(addprefix $(CHECKS)/bad/,$(RTL_FILES)),$(CHECKS)/bad/four_state.log)
+	grep -qx 'XCHECK FAIL' $(CHECKS)/bad/four_state.log
+	grep -q '^unknown at .*bist_dout x' $(CHECKS)/bad/four_state.log
+
+# west pin to macro write and read issue to east pin, from monitors bound to the banks, under the workload's traffic
+LATENCY_FILES = $(RTL_FILES) checks/latency_pkg.sv checks/latency_port_monitor.sv checks/latency_bank_monitor.sv \
+    checks/latency_bind.sv checks/traffic_tb.sv $(CELL_MODELS) $(SRAM_MODELS)
+LATENCY_RUN := +edges=20000 +offset_step=29
+
+# $(call latency,plusargs,log)
+define latency
+	mkdir -p $(dir $(2))
+	timeout $(CHECK_TIME_LIMIT) $(call CHECK_SIM_RUN,traffic_tb,$(LATENCY_FILES),$(LATENCY_RUN) $(1)) > $(2) 2>&1 \
+	    || (tail -20 $(2); exit 1)
+	grep -vE '^latency fault at' $(2)
+	grep -E '^latency fault at' $(2) | head -5
+endef
+
+check-latency:
+	$(call latency,+write_bound=5 +read_cycles=7,$(CHECKS)/latency/latency.log)
+	grep -qx 'LATENCY PASS' $(CHECKS)/latency/latency.log
+
+# a write bound of 4 cycles must fail
+check-latency-fails:
+	$(call latency,+write_bound=4 +read_cycles=7,$(CHECKS)/bad/latency.log)
+	grep -qx 'LATENCY FAIL' $(CHECKS)/bad/latency.log
+	grep -q 'written 5 cycles after the west pin while its bank was free' $(CHECKS)/bad/latency.log
+
+# outline, starting utilization and pin edges against the specification's targets; the outline is rounded to
+# whole rows and sites, which moves the aspect and the utilization by less than 0.005
+TARGETS_ARGS := --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
+    --interface doc/interface.rst --aspect 1.4 --aspect-tolerance 0.005 --utilization 0.52 \
+    --utilization-tolerance 0.005
+
+check-targets: $(B)/7_detail_place.def $(B)/3_scan_swap.def
+	$(PYTHON) checks/targets.py --def $(B)/7_detail_place.def --floorplan $(B)/3_scan_swap.def $(TARGETS_ARGS)
+
+# beams 0 and 11 swapped on the west edge must fail
+check-targets-fails: $(B)/7_detail_place.def $(B)/3_scan_swap.def
+	mkdir -p $(CHECKS)/bad
+	$(PYTHON) checks/bad_inputs.py swap-pins --def $(B)/7_detail_place.def --out $(CHECKS)/bad/pins_swapped.def \
+	    --pins 'beam_valid[0]' 'beam_valid[11]'
+	! $(PYTHON) checks/targets.py --def $(CHECKS)/bad/pins_swapped.def --floorplan $(B)/3_scan_swap.def \
+	    $(TARGETS_ARGS) > $(CHECKS)/bad/targets.txt
+	cat $(CHECKS)/bad/targets.txt
+	grep -q '^FAIL  west pins grouped by beam' $(CHECKS)/bad/targets.txt

@@ -1,0 +1,30 @@
+# verification and sign-off targets, included by the Makefile
+
+SIGNOFF_CONFIG := signoff/$(BLOCK).toml
+BEAMS_BUILT := $(shell sed -n 's/^`define BTA_BEAMS //p' rtl/bta_pkg.sv)
+VERIFY_BUILD := build/verify
+
+.PHONY: bench bench-sizes signoff-ci ci signoff signoff-timing
+
+# the testbench at the built beam count, and at the other ends of the accepted range
+bench:
+	tb/run.sh $(or $(BEAMS),$(BEAMS_BUILT))
+
+bench-sizes:
+	BTA_TB_BUILD=$(realpath build)/tb/sizes16 tb/run.sh 16
+	BTA_TB_BUILD=$(realpath build)/tb/sizes20 tb/run.sh 20
+
+# the part of sign-off that needs only the sources
+signoff-ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(VERIFY_BUILD)/function
+
+# every landing: sources, the other beam counts, the flow through placement, equivalence, early sign-off and the
+# floorplan targets
+ci: signoff-ci bench-sizes place equivalence early floorplan_check floorplan_check_fails checks checks-fails
+
+# the whole sign-off on a rebuilt layout
+signoff: all
+	signoff run $(SIGNOFF_CONFIG)
+
+signoff-timing:
+	signoff run $(SIGNOFF_CONFIG) --only timing,electrical --out $(VERIFY_BUILD)/timing
