@@ -1,0 +1,1799 @@
+`timescale 1ns/1ps
+
+package bta_bench_pkg;
+
+  import bta_pkg::BEAMS;
+  import bta_pkg::PORTS;
+  import bta_pkg::BANKS;
+  import bta_pkg::BANK_WORDS;
+  import bta_pkg::SLOTS;
+  import bta_pkg::DELAY;
+  import bta_pkg::OFFSET_MAX;
+  import bta_model_pkg::*;
+
+  typedef struct packed {
+    bit        en;
+    bit [2:0]  bank;
+    bit        men;
+    bit        wen;
+    bit        ren;
+    bit [7:0]  addr;
+    bit [63:0] din;
+    bit [63:0] bm;
+  } bist_request_t;
+
+  typedef struct packed {
+    longint    edge_number;
+    bit [3:0]  symbol;
+    bit        start;
+    bit [31:0] data;
+  } delivery_t;
+
+  class bta_bench;
+
+    // register map
+    localparam logic [11:0] INFO = 12'h000;
+    localparam logic [11:0] COMMIT = 12'h004;
+    localparam logic [11:0] STATUS = 12'h008;
+    localparam logic [11:0] ENABLE = 12'h00C;
+    localparam logic [11:0] PLAN_FFT = 12'h010;
+    localparam logic [11:0] PLAN_SYMBOLS = 12'h014;
+    localparam logic [11:0] PLAN_CP = 12'h018;
+    localparam logic [11:0] PLAN_LONG = 12'h01C;
+    localparam logic [11:0] DROPPED = 12'h020;
+    localparam logic [11:0] QUEUE_FULL = 12'h024;
+    localparam logic [11:0] OFFSET_BASE = 12'h100;
+
+    localparam bit [BEAMS-1:0] ALL_BEAMS = '1;
+    localparam int LAST_BEAM = BEAMS - 1;
+
+    string test_name = "workload";
+    real period_ns = 8.333;
+    int seed = 1;
+    int errors = 0;
+    longint watchdog_edges = 60000;
+    longint core_edge = 0;
+
+    function void fail(string text);
+      errors++;
+      if (errors <= 30)
+        $display("ERROR edge %0d: %s", core_edge, text);
+      if (errors == 200) begin
+        $display("BENCH FAIL %s: too many errors", test_name);
+        $finish;
+      end
+    endfunction
+
+    function bit [63:0] mix(bit [63:0] x);
+      x = x ^ (x >> 33);
+      x = x * 64'hFF51AFD7ED558CCD;
+      x = x ^ (x >> 33);
+      x = x * 64'hC4CEB9FE1A85EC53;
+      x = x ^ (x >> 33);
+      return x;
+    endfunction
+
+    function bit [31:0] sample_value(int b, longint n);
+      bit [63:0] x = mix({24'(seed), 8'(b), 32'(n)});
+      return x[31:0];
+    endfunction
+    // core-domain state, driven by the bench module at each falling edge of clk_core
+
+    int high_edges = 0;
+    bit inputs_taken = 0;
+    bit core_reset_hold = 1;
+    bit checking = 0;
+    bit release_inputs = 0;
+    longint release_edge = 0;
+    realtime edge_time [64];
+
+    bit beam_on [BEAM_ROWS];
+    int burst_left [BEAM_ROWS];
+    longint next_arrival [BEAM_ROWS];
+    int accumulator [BEAM_ROWS];
+    int gap_mode [BEAM_ROWS];
+    longint sample_index [BEAM_ROWS];
+
+    longint window_start = -1;
+    longint window_end = -1;
+    longint window_samples [BEAM_ROWS];
+
+    longint strobe_at = -1;
+    longint last_strobe = -1;
+
+    // arrivals since the latest strobe
+    longint arrival_edge [BEAM_ROWS][$];
+    bit [31:0] arrival_data [BEAM_ROWS][$];
+
+    bist_request_t bist_queue [$];
+    bit bist_level = 0;
+    bit bist_hold = 0;
+    longint bist_checks = 0;
+
+    delivery_t trace [BEAM_ROWS][$];
+    longint dut_delivered = 0;
+
+    function int gap(int b);
+      case (gap_mode[b])
+        1: return 7 + int'($urandom_range(1));
+        2: return 7;
+        3: return 8;
+
+        // burst: every edge but those whose due sample would enter the queue at an issue edge of the beam
+        4: begin
+          longint next = next_arrival[b] + 1;
+          while ((next - last_strobe) % SLOTS == b % SLOTS)
+            next++;
+          burst_left[b]--;
+          if (burst_left[b] <= 0)
+            gap_mode[b] = 0;
+          return int'(next - next_arrival[b]);
+        end
+        default: begin
+          accumulator[b] += 125;
+          gap = accumulator[b] / 16;
+          accumulator[b] = accumulator[b] % 16;
+        end
+      endcase
+    endfunction
+
+    function void check_east(east_t [PORTS-1:0] expected, logic [3:0] demod_valid, logic [3:0] demod_start,
+                             logic [127:0] demod_data, logic [19:0] demod_beam, logic [15:0] demod_symbol);
+      logic valid;
+      logic start;
+      logic [31:0] data;
+      logic [4:0] beam;
+      logic [3:0] symbol;
+      for (int p = 0; p < PORTS; p++) begin
+        valid = demod_valid[p];
+        start = demod_start[p];
+        data = demod_data[32*p +: 32];
+        beam = demod_beam[5*p +: 5];
+        symbol = demod_symbol[4*p +: 4];
+        if ($isunknown({valid, start, data, beam, symbol})) begin
+          fail($sformatf("port %0d unknown output valid %b data %h", p, valid, data));
+          continue;
+        end
+        if ({valid, start, data, beam, symbol} !== {expected[p].valid, expected[p].start, expected[p].data,
+                                                     expected[p].beam, expected[p].symbol})
+          fail($sformatf("port %0d (strobe +%0d): expected v%b s%b beam %0d symbol %0d data %h, got v%b s%b beam %0d symbol %0d data %h",
+                         p, core_edge - last_strobe, expected[p].valid, expected[p].start, expected[p].beam,
+                         expected[p].symbol, expected[p].data, valid, start, beam, symbol, data));
+        if (valid === 1'b1) begin
+          dut_delivered++;
+          if (beam < BEAMS)
+            trace[beam].push_back('{core_edge, symbol, start, data});
+        end
+      end
+    endfunction
+
+    // waits
+
+    task wait_core(int n);
+      repeat (n) @(negedge vif.clk_core);
+    endtask
+
+    task wait_edge(longint e);
+      while (core_edge < e)
+        @(negedge vif.clk_core);
+    endtask
+
+    task wait_pclk(int n);
+      repeat (n) @(negedge vif.pclk);
+    endtask
+
+    // strobe taken at edge e, returns once it has passed
+    task strobe_at_edge(longint e);
+      if (e <= core_edge + 1)
+        fail($sformatf("strobe for edge %0d scheduled too late", e));
+      strobe_at = e;
+      wait_edge(e);
+    endtask
+
+    task strobe_now();
+      strobe_at_edge(core_edge + 2);
+    endtask
+
+    task strobe_not_before(longint e);
+      strobe_at_edge(e > core_edge + 2 ? e : core_edge + 2);
+    endtask
+
+    task wait_bist_idle();
+      while (bist_queue.size() > 0)
+        @(negedge vif.clk_core);
+      wait_core(6);
+    endtask
+
+    // first edge after a time
+    function longint edge_after(realtime t);
+      longint e = core_edge;
+      while (e > core_edge - 60 && edge_time[(e - 1) % 64] > t)
+        e--;
+      return e;
+    endfunction
+
+    // beam sources
+
+    task beams_start(longint first, bit pairs);
+      for (int b = 0; b < BEAMS; b++) begin
+        beam_on[b] = 1;
+        gap_mode[b] = 0;
+        next_arrival[b] = first + (b * 3) % 8;
+        accumulator[b] = (b * 5) % 16;
+        if (pairs && b % 2 == 1) begin
+          next_arrival[b] = next_arrival[b - 1];
+          accumulator[b] = accumulator[b - 1];
+        end
+      end
+    endtask
+
+    // same phase for every beam, no gap shorter than 7 cycles
+    task align_beams();
+      longint first = core_edge + 8;
+      @(negedge vif.clk_core);
+      for (int b = 0; b < BEAMS; b++)
+        if (next_arrival[b] + 8 > first)
+          first = next_arrival[b] + 8;
+      for (int b = 0; b < BEAMS; b++) begin
+        next_arrival[b] = first;
+        accumulator[b] = 0;
+        gap_mode[b] = 0;
+      end
+    endtask
+
+    task beams_stop();
+      for (int b = 0; b < BEAMS; b++)
+        beam_on[b] = 0;
+    endtask
+
+    // registers
+
+    beam_config_t working;
+    beam_config_t held;
+    bit write_all = 1;
+
+    task reg_write(logic [11:0] address, logic [31:0] value, bit expect_error = 0, bit late = 0, bit now = 0);
+      bit error;
+      apb_write(address, value, error, late, now);
+      if (error !== expect_error)
+        fail($sformatf("write %h to %h: pslverr %b, expected %b", value, address, error, expect_error));
+    endtask
+
+    task reg_read(logic [11:0] address, output logic [31:0] value, input bit expect_error = 0,
+                  input bit late = 0, input bit now = 0);
+      bit error;
+      apb_read(address, value, error, late, now);
+      if (error !== expect_error)
+        fail($sformatf("read of %h: pslverr %b, expected %b", address, error, expect_error));
+    endtask
+
+    task reg_check(logic [11:0] address, logic [31:0] expected, bit late = 0, bit now = 0);
+      logic [31:0] value;
+      reg_read(address, value, 0, late, now);
+      if (value !== expected)
+        fail($sformatf("read of %h gave %h, expected %h", address, value, expected));
+    endtask
+
+    function logic [31:0] cp_word(symbol_plan_t plan);
+      return {6'h0, plan.cp_long, 6'h0, plan.cp_short};
+    endfunction
+
+    task write_config(beam_config_t settings, bit all = 0);
+      all = all || write_all;
+      write_all = 0;
+      if (all || settings.enable != working.enable)
+        reg_write(ENABLE, 32'(settings.enable));
+      if (all || settings.plan.fft != working.plan.fft)
+        reg_write(PLAN_FFT, 32'(settings.plan.fft));
+      if (all || settings.plan.symbols != working.plan.symbols)
+        reg_write(PLAN_SYMBOLS, 32'(settings.plan.symbols));
+      if (all || settings.plan.cp_short != working.plan.cp_short || settings.plan.cp_long != working.plan.cp_long)
+        reg_write(PLAN_CP, cp_word(settings.plan));
+      if (all || settings.plan.long_mask != working.plan.long_mask)
+        reg_write(PLAN_LONG, 32'(settings.plan.long_mask));
+      for (int b = 0; b < BEAMS; b++)
+        if (all || settings.offset[b] != working.offset[b])
+          reg_write(OFFSET_BASE + 12'(4 * b), 32'(settings.offset[b]));
+      working = settings;
+    endtask
+
+    task wait_not_busy();
+      logic [31:0] status;
+      int polls = 0;
+      do begin
+        reg_read(STATUS, status);
+        polls++;
+      end while (status[0] === 1'b1 && polls < 100);
+      if (status[0] !== 1'b0)
+        fail("STATUS.BUSY stays 1");
+    endtask
+
+    // commit, wait until the core has taken the set, and stage it in the model
+    task commit(bit late = 0, bit now = 0);
+      reg_write(COMMIT, 32'h1, 0, late, now);
+      held = working;
+      wait_not_busy();
+      model.stage(held);
+    endtask
+
+    task configure(beam_config_t settings);
+      write_config(settings);
+      commit();
+    endtask
+
+    // status crosses back within 32 pclk cycles
+    task status_settle();
+      wait_pclk(40);
+    endtask
+
+    task init();
+      working = default_config();
+      held = default_config();
+      // both resets are released and fall again, so that every asynchronous reset sees an edge also in a
+      // simulator that starts its flops at 0
+      wait_pclk(4);
+      @(negedge vif.pclk);
+      vif.presetn = 1;
+      core_reset_hold = 0;
+      wait_pclk(4);
+      core_reset_hold = 1;
+      vif.presetn = 0;
+      wait_pclk(4);
+      @(negedge vif.pclk);
+      vif.presetn = 1;
+      core_reset_hold = 0;
+      wait_pclk(4);
+      wait_core(8);
+    endtask
+
+    // configurations
+
+    function beam_config_t make_config(bit [BEAMS-1:0] enable, symbol_plan_t plan);
+      beam_config_t settings = default_config();
+      settings.enable = enable;
+      settings.plan = plan;
+      return settings;
+    endfunction
+
+    function int clamp(int offset);
+      if (offset > OFFSET_MAX)
+        return OFFSET_MAX;
+      if (offset < 0)
+        return 0;
+      return offset;
+    endfunction
+
+    // offset 0 or OFFSET_MAX so that every slot holds both
+    function int extreme_offset(int b);
+      if (b >= BEAMS - 2)
+        return OFFSET_MAX;
+      return ((b % SLOTS + b / SLOTS) % 2 == 1) ? OFFSET_MAX : 0;
+    endfunction
+
+    function int spread_offset(int b, int step);
+      return (b * step) % (OFFSET_MAX + 1);
+    endfunction
+
+    // trace checks, independent of the model
+
+    function int delivered_between(int b, longint from, longint to);
+      int total = 0;
+      for (int i = 0; i < trace[b].size(); i++)
+        if (trace[b][i].edge_number >= from && trace[b][i].edge_number < to)
+          total++;
+      return total;
+    endfunction
+
+    function int east_between(longint from, longint to);
+      int total = 0;
+      for (int b = 0; b < BEAMS; b++)
+        total += delivered_between(b, from, to);
+      return total;
+    endfunction
+
+    // data samples per symbol, and start flags per symbol
+    task symbol_counts(int b, longint from, longint to, output int counts [16], output int starts [16]);
+      for (int j = 0; j < 16; j++) begin
+        counts[j] = 0;
+        starts[j] = 0;
+      end
+      for (int i = 0; i < trace[b].size(); i++)
+        if (trace[b][i].edge_number >= from && trace[b][i].edge_number < to) begin
+          counts[trace[b][i].symbol]++;
+          if (trace[b][i].start)
+            starts[trace[b][i].symbol]++;
+        end
+    endtask
+
+    task check_whole_slot(int b, longint from, longint to, symbol_plan_t plan, string label);
+      int counts [16];
+      int starts [16];
+      symbol_counts(b, from, to, counts, starts);
+      for (int j = 0; j < 16; j++) begin
+        if (j < plan.symbols && (counts[j] != plan.fft || starts[j] != 1))
+          fail($sformatf("%s: beam %0d symbol %0d gave %0d samples and %0d starts, expected %0d and 1",
+                         label, b, j, counts[j], starts[j], plan.fft));
+        if (j >= plan.symbols && counts[j] != 0)
+          fail($sformatf("%s: beam %0d symbol %0d past the plan gave %0d samples", label, b, j, counts[j]));
+      end
+    endtask
+
+    // issue edge of a sample made due at arrival edge a, for the strobe at s
+    function longint issue_edge(int b, longint a, longint s);
+      longint c = a + 3;
+      while ((c - s - 2) % SLOTS != b % SLOTS)
+        c++;
+      return c;
+    endfunction
+
+    // first data sample of symbol j, at plan position q, from the arrival log of the latest strobe
+    task check_symbol_start(int b, int offset, int q, int j, string label);
+      longint due_arrival;
+      longint expected_edge;
+      bit [31:0] expected_data;
+      bit found = 0;
+      if (DELAY + q >= arrival_edge[b].size()) begin
+        fail($sformatf("%s: beam %0d has too few arrivals for position %0d", label, b, q));
+        return;
+      end
+      due_arrival = arrival_edge[b][DELAY + q];
+      expected_edge = issue_edge(b, due_arrival, last_strobe) + 6;
+      expected_data = arrival_data[b][offset + q];
+      for (int i = 0; i < trace[b].size(); i++)
+        if (trace[b][i].edge_number == expected_edge) begin
+          found = 1;
+          if (!trace[b][i].start || trace[b][i].symbol != j || trace[b][i].data != expected_data)
+            fail($sformatf("%s: beam %0d at edge %0d gave start %b symbol %0d data %h, expected symbol %0d start of data %h",
+                           label, b, expected_edge, trace[b][i].start, trace[b][i].symbol, trace[b][i].data, j,
+                           expected_data));
+        end
+      if (!found)
+        fail($sformatf("%s: beam %0d delivered nothing at edge %0d (symbol %0d start)", label, b, expected_edge, j));
+    endtask
+
+    function int symbol_position(symbol_plan_t plan, int j);
+      int q = 0;
+      for (int i = 0; i < j; i++)
+        q += plan.fft + (plan.long_mask[i] ? plan.cp_long : plan.cp_short);
+      return q + (plan.long_mask[j] ? plan.cp_long : plan.cp_short);
+    endfunction
+
+    task check_starts(beam_config_t settings, int symbols, string label);
+      for (int b = 0; b < BEAMS; b++)
+        if (settings.enable[b])
+          for (int j = 0; j < symbols; j++)
+            check_symbol_start(b, settings.offset[b], symbol_position(settings.plan, j), j, label);
+    endtask
+
+    // counters over APB, compared with the losses that the model predicts
+    // exact: DROPPED equals the model's losses and no write queue was ever full
+    task check_counters(bit exact, output logic [31:0] dropped, output logic [31:0] queue_full,
+                        input bit exact_dropped = 0);
+      status_settle();
+      reg_read(DROPPED, dropped);
+      reg_read(QUEUE_FULL, queue_full);
+      if ((exact || exact_dropped) && dropped != 32'(model.dropped()))
+        fail($sformatf("DROPPED %0d, expected %0d", dropped, model.dropped()));
+      if (exact && queue_full != 0)
+        fail($sformatf("QUEUE_FULL %0d, expected 0", queue_full));
+    endtask
+
+    task finish();
+      if (model.model_errors != 0)
+        fail($sformatf("%0d model errors", model.model_errors));
+      if (vif.protocol_errors != 0)
+        fail($sformatf("%0d APB protocol errors", vif.protocol_errors));
+      $display("run %s: %0d edges, %0d samples delivered, model %0d, dropped %0d", test_name, core_edge,
+               dut_delivered, model.delivered_total, model.dropped());
+      if (errors == 0)
+        $display("BENCH PASS");
+      else
+        $display("BENCH FAIL %s: %0d errors", test_name, errors);
+      $finish;
+    endtask
+
+    // workload: every beam at 15.36 Msps, both beams of each pair in the same symbol
+
+    task test_workload();
+      beam_config_t settings;
+      logic [31:0] dropped;
+      logic [31:0] queue_full;
+      real rate;
+      real lowest;
+      int step;
+
+      watchdog_edges = 49000;
+      init();
+      beams_start(core_edge + 4, 0);
+      settings = make_config(ALL_BEAMS, default_plan());
+      step = OFFSET_MAX / (BEAMS / 2 - 1);
+      for (int b = 0; b < BEAMS; b++)
+        settings.offset[b] = 9'((b / 2) * step);
+      configure(settings);
+      strobe_now();
+
+      window_start = core_edge + 100;
+      window_end = window_start + 125 * 356;
+      wait_edge(window_end);
+      beams_stop();
+      wait_core(20);
+      check_counters(1, dropped, queue_full);
+      check_starts(settings, 5, "workload");
+
+      lowest = 1.0e9;
+      for (int b = 0; b < BEAMS; b++) begin
+        rate = 1000.0 * real'(window_samples[b]) / real'(window_end - window_start);
+        if (rate < lowest)
+          lowest = rate;
+      end
+      $display("FIGURE cycles %0d", core_edge);
+      $display("FIGURE beam_rate_per_kcycle %0.3f", lowest);
+      $display("FIGURE delivered_ratio %0.4f", model.delivered_total == 0 ? 0.0 :
+               real'(dut_delivered) / real'(model.delivered_total));
+      $display("FIGURE dropped_samples %0d", dropped);
+      $display("FIGURE write_queue_full_cycles %0d", queue_full);
+      if (model.delivered_total < 1000 * BEAMS)
+        fail($sformatf("model delivered only %0d samples", model.delivered_total));
+    endtask
+
+    // offsets at both ends of the range, then 0, 40 and 200 on separate beams
+
+    task test_offsets();
+      beam_config_t settings;
+      logic [31:0] dropped;
+      logic [31:0] queue_full;
+      int low_beams [SLOTS];
+      int high_beams [SLOTS];
+      int beam_low;
+      int beam_mid;
+      int beam_high;
+      longint s0;
+      longint s1;
+
+      watchdog_edges = 26000;
+      init();
+      beams_start(core_edge + 4, 1);
+
+      // both ends, pairs of beams with synchronous valids
+      settings = make_config(ALL_BEAMS, make_plan(200, 16, 20, 24, 'h0001));
+      for (int i = 0; i < SLOTS; i++) begin
+        low_beams[i] = 0;
+        high_beams[i] = 0;
+      end
+      for (int b = 0; b < BEAMS; b++) begin
+        settings.offset[b] = 9'(extreme_offset(b));
+        if (settings.offset[b] == 0)
+          low_beams[b % SLOTS]++;
+        else
+          high_beams[b % SLOTS]++;
+      end
+      for (int i = 0; i < SLOTS; i++)
+        if (low_beams[i] == 0 || high_beams[i] == 0)
+          fail($sformatf("slot %0d lacks an offset at one end of the range", i));
+      configure(settings);
+      strobe_now();
+      s0 = core_edge;
+      wait_edge(s0 + 2000 + 800 * 8);
+      for (int b = 0; b < BEAMS; b++)
+        if (delivered_between(b, s0, core_edge) < 600)
+          fail($sformatf("beam %0d delivered only %0d samples at offset %0d", b, delivered_between(b, s0, core_edge),
+                         settings.offset[b]));
+
+      // 0, 40 and 200 on beams of different slots and ports, the 15 kHz plan
+      beam_low = 1;
+      beam_mid = SLOTS + 2;
+      beam_high = 2 * SLOTS;
+      settings = make_config(ALL_BEAMS, default_plan());
+      for (int b = 0; b < BEAMS; b++)
+        settings.offset[b] = 9'(spread_offset(b, 29));
+      settings.offset[beam_low] = 0;
+      settings.offset[beam_mid] = 40;
+      settings.offset[beam_high] = 9'(clamp(200));
+      configure(settings);
+      strobe_now();
+      s1 = core_edge;
+      wait_edge(s1 + 125 * (DELAY + 1176 + 16) / 16 + 200);
+      check_symbol_start(beam_low, settings.offset[beam_low], 80, 0, "offset 0");
+      check_symbol_start(beam_low, settings.offset[beam_low], 1176, 1, "offset 0");
+      check_symbol_start(beam_mid, settings.offset[beam_mid], 80, 0, "offset 40");
+      check_symbol_start(beam_mid, settings.offset[beam_mid], 1176, 1, "offset 40");
+      check_symbol_start(beam_high, settings.offset[beam_high], 80, 0, "offset 200");
+      check_symbol_start(beam_high, settings.offset[beam_high], 1176, 1, "offset 200");
+      check_starts(settings, 2, "offsets");
+      check_counters(1, dropped, queue_full);
+    endtask
+
+    // enables and disables at both ends of the range, and an offset moved from 10 to 30 with a new plan
+
+    task test_enables();
+      beam_config_t first;
+      beam_config_t second;
+      beam_config_t third;
+      logic [31:0] dropped;
+      logic [31:0] queue_full;
+      symbol_plan_t plan_one;
+      symbol_plan_t plan_two;
+      int beam_x;
+      int beam_y;
+      int beam_z;
+      int beam_w;
+      int beam_r;
+      int period_one;
+      int period_two;
+      int counts [16];
+      int starts [16];
+      longint s0;
+      longint s1;
+      longint s2;
+      longint s3;
+      longint s4;
+      longint s5;
+      beam_config_t fourth;
+      int beam_v;
+      longint switch_time;
+
+      watchdog_edges = 30000;
+      plan_one = make_plan(128, 4, 16, 32, 'h1);
+      plan_two = make_plan(96, 5, 32, 40, 'h3);
+      period_one = plan_samples(plan_one) * 125 / 16;
+      period_two = plan_samples(plan_two) * 125 / 16;
+      switch_time = 125 * DELAY / 16;
+      beam_x = 0;
+      beam_y = SLOTS + 1;
+      beam_z = 2 * SLOTS + 2;
+      beam_w = BEAMS - 1;
+      beam_r = 3;
+      beam_v = 2 * SLOTS + 1;
+
+      init();
+      beams_start(core_edge + 4, 0);
+
+      first = make_config(ALL_BEAMS, plan_one);
+      for (int b = 0; b < BEAMS; b++)
+        first.offset[b] = 9'(spread_offset(b, 13));
+      first.offset[beam_x] = 0;
+      first.offset[beam_z] = 0;
+      first.offset[beam_y] = 9'(OFFSET_MAX);
+      first.offset[beam_w] = 9'(OFFSET_MAX);
+      first.offset[beam_r] = 10;
+      first.enable[beam_x] = 0;
+      first.enable[beam_y] = 0;
+      configure(first);
+      strobe_now();
+      s0 = core_edge;
+
+      second = first;
+      second.plan = plan_two;
+      second.offset[beam_r] = 30;
+      second.enable[beam_x] = 1;
+      second.enable[beam_y] = 1;
+      second.enable[beam_z] = 0;
+      second.enable[beam_w] = 0;
+      configure(second);
+      strobe_at_edge(s0 + period_one);
+      s1 = core_edge;
+      wait_edge(s1 + switch_time + 200 + 125 * 70 / 16);
+      check_symbol_start(beam_r, 30, 40, 0, "offset 10 to 30");
+
+      third = second;
+      third.enable[beam_x] = 0;
+      third.enable[beam_y] = 0;
+      third.enable[beam_z] = 1;
+      third.enable[beam_w] = 1;
+      configure(third);
+      strobe_at_edge(s1 + period_two);
+      s2 = core_edge;
+
+      wait_edge(s2 + period_two - 100);
+      strobe_at_edge(s2 + period_two);
+      s3 = core_edge;
+      wait_edge(s3 + switch_time + 600);
+
+      // slots before a disable and before the change of plan are whole
+      check_whole_slot(beam_z, s0, s1 + switch_time + 100, plan_one, "disabled at the second strobe");
+      check_whole_slot(beam_w, s0, s1 + switch_time + 100, plan_one, "disabled at the second strobe");
+      check_whole_slot(beam_r, s0, s1 + switch_time + 100, plan_one, "slot before the change of offset");
+      check_whole_slot(beam_x, s1, s2 + switch_time + 100, plan_two, "enabled for one slot");
+      check_whole_slot(beam_y, s1, s2 + switch_time + 100, plan_two, "enabled for one slot");
+      check_whole_slot(beam_r, s1 + switch_time + 100, s2 + switch_time + 100, plan_two, "slot after the change");
+      check_whole_slot(beam_w, s2 + switch_time - 20, s3 + switch_time + 100, plan_two, "enabled again");
+      if (delivered_between(beam_x, 0, s1 + switch_time) != 0 || delivered_between(beam_y, 0, s1 + switch_time) != 0)
+        fail("a beam delivered before its enable");
+      if (delivered_between(beam_z, s1 + switch_time + 100, s2 + switch_time) != 0 ||
+          delivered_between(beam_w, s1 + switch_time + 100, s2 + switch_time) != 0)
+        fail("a disabled beam delivered after its switchover");
+      if (delivered_between(beam_x, s2 + switch_time + 100, core_edge + 1) != 0)
+        fail("a disabled beam delivered after its switchover");
+      check_counters(1, dropped, queue_full);
+
+      // a beam disabled in mid-slot, then enabled again: nothing until the switchover of its enable
+      fourth = third;
+      fourth.enable[beam_v] = 0;
+      configure(fourth);
+      strobe_at_edge(s3 + 125 * (DELAY + plan_samples(plan_two)) / 32);
+      s4 = core_edge;
+      wait_edge(s4 + switch_time + 300);
+      fourth.enable[beam_v] = 1;
+      configure(fourth);
+      strobe_now();
+      s5 = core_edge;
+      wait_edge(s5 + switch_time + 125 * plan_samples(plan_two) / 16 + 100);
+      symbol_counts(beam_v, s3 + switch_time + 20, s4 + switch_time + 20, counts, starts);
+      if (starts[0] != 1 || counts[plan_two.symbols - 1] != 0)
+        fail($sformatf("beam %0d was not stopped in mid-slot by its disable", beam_v));
+      if (delivered_between(beam_v, s4 + switch_time + 100, s5 + switch_time) != 0)
+        fail($sformatf("beam %0d delivered %0d samples between its enable and its switchover", beam_v,
+                       delivered_between(beam_v, s4 + switch_time + 100, s5 + switch_time)));
+      check_whole_slot(beam_v, s5 + switch_time - 20, core_edge + 1, plan_two, "enabled after a mid-slot disable");
+    endtask
+
+    // the 15 kHz and 30 kHz plans
+
+    task test_plans();
+      beam_config_t settings;
+      logic [31:0] dropped;
+      logic [31:0] queue_full;
+      symbol_plan_t plan_30;
+      longint s0;
+      longint s1;
+      int length;
+
+      watchdog_edges = 48000;
+      init();
+      beams_start(core_edge + 4, 0);
+
+      settings = make_config(ALL_BEAMS, default_plan());
+      for (int b = 0; b < BEAMS; b++)
+        settings.offset[b] = 9'(spread_offset(b, 16));
+      configure(settings);
+      strobe_now();
+      s0 = core_edge;
+
+      // symbols 0 (long prefix), 1 and 2 (short)
+      length = symbol_position(settings.plan, 2) + 40;
+      wait_edge(s0 + 125 * (DELAY + length) / 16 + 20);
+      check_starts(settings, 3, "15 kHz");
+
+      // 30 kHz from an early strobe, symbols 0 to 3
+      plan_30 = make_plan(512, 14, 36, 44, 'h1);
+      settings.plan = plan_30;
+      for (int b = 0; b < BEAMS; b++)
+        settings.offset[b] = 9'(OFFSET_MAX - spread_offset(b, 16));
+      configure(settings);
+      strobe_now();
+      s1 = core_edge;
+      length = symbol_position(plan_30, 3) + 40;
+      wait_edge(s1 + 125 * (DELAY + length) / 16 + 20);
+      check_starts(settings, 4, "30 kHz");
+      check_counters(1, dropped, queue_full);
+    endtask
+
+    // each reset alone in mid-traffic
+
+    task core_reset_pulse(int hold_edges);
+      core_reset_hold = 1;
+      wait_core(hold_edges);
+      core_reset_hold = 0;
+      wait (vif.rst_core_n === 1'b1);
+    endtask
+
+    task test_resets();
+      beam_config_t first;
+      beam_config_t second;
+      beam_config_t third;
+      beam_config_t fourth;
+      beam_config_t fifth;
+      beam_config_t sixth;
+      beam_config_t seventh;
+      logic [31:0] value;
+      logic [31:0] dropped;
+      logic [31:0] queue_full;
+      bist_request_t request;
+      bit error;
+      longint s;
+      symbol_plan_t plan;
+      int commits = 0;
+
+      watchdog_edges = 36000;
+      plan = make_plan(128, 16, 16, 24, 'h0101);
+      init();
+      beams_start(core_edge + 4, 0);
+
+      // known words in a bank region that no enabled beam writes
+      request = '{en: 1, bank: 7, men: 1, wen: 1, ren: 0, addr: 250, din: 64'h0123_4567_89AB_CDEF, bm: '1};
+      bist_queue.push_back(request);
+      request.addr = 251;
+      request.din = 64'hFEDC_BA98_7654_3210;
+      bist_queue.push_back(request);
+      wait_core(6);
+
+      first = make_config(ALL_BEAMS, plan);
+      first.enable[LAST_BEAM] = 0;
+      for (int b = 0; b < BEAMS; b++)
+        first.offset[b] = 9'(spread_offset(b, 11));
+      configure(first);
+      commits++;
+      strobe_now();
+      s = core_edge;
+      wait_edge(s + 125 * DELAY / 16 + 800);
+
+      // APB reset after an odd number of commits, then a read in the first cycle
+      @(negedge vif.pclk);
+      vif.presetn = 0;
+      wait_pclk(3);
+      @(negedge vif.pclk);
+      vif.presetn = 1;
+      reg_check(PLAN_FFT, 32'd1024, 1, 1);
+      working = default_config();
+      reg_check(STATUS, 32'h0);
+      reg_check(ENABLE, 32'h0);
+      reg_check(OFFSET_BASE + 4, 32'h0);
+      wait_core(80);
+      strobe_now();
+      s = core_edge;
+
+      second = first;
+      for (int b = 0; b < BEAMS; b++)
+        second.offset[b] = 9'(OFFSET_MAX - spread_offset(b, 11));
+      second.enable[2] = 0;
+      configure(second);
+      commits++;
+      status_settle();
+      reg_check(STATUS, 32'h6);
+      strobe_not_before(s + 125 * DELAY / 16 + 400);
+      s = core_edge;
+      wait_edge(s + 125 * DELAY / 16 + 800);
+
+      // APB reset after an even number of commits, then a commit in the first cycle
+      @(negedge vif.pclk);
+      vif.presetn = 0;
+      wait_pclk(3);
+      @(negedge vif.pclk);
+      vif.presetn = 1;
+      working = default_config();
+      commit(1, 1);
+      commits++;
+      status_settle();
+      reg_check(STATUS, 32'h6);
+      wait_core(80);
+      strobe_now();
+      s = core_edge;
+
+      third = make_config(ALL_BEAMS, plan);
+      third.enable[LAST_BEAM] = 0;
+      for (int b = 0; b < BEAMS; b++)
+        third.offset[b] = 9'(spread_offset(b, 23));
+      configure(third);
+      commits++;
+      strobe_not_before(s + 125 * (DELAY + 20) / 16);
+      s = core_edge;
+      wait_edge(s + 125 * DELAY / 16 + 800);
+
+      // core reset after an even number of commits, a commit in the first pclk cycle after release,
+      // memory-test requests at the second (ignored) and third edges after release
+      fourth = third;
+      for (int b = 0; b < BEAMS; b++)
+        fourth.offset[b] = 9'(spread_offset(b + 3, 17));
+      fourth.enable[0] = 0;
+      write_config(fourth);
+      @(negedge vif.clk_core);
+      core_reset_hold = 1;
+      wait_core(6);
+      bist_hold = 1;
+      request = '{en: 0, bank: 0, men: 0, wen: 0, ren: 0, addr: 0, din: 0, bm: 0};
+      bist_queue.push_back(request);
+      request = '{en: 1, bank: 7, men: 1, wen: 1, ren: 1, addr: 250, din: 64'h5555_0000_AAAA_FFFF, bm: '1};
+      bist_queue.push_back(request);
+      request = '{en: 1, bank: 7, men: 1, wen: 1, ren: 1, addr: 252, din: 64'h0F0F_3C3C_A5A5_9669, bm: '1};
+      bist_queue.push_back(request);
+      request = '{en: 1, bank: 7, men: 1, wen: 0, ren: 1, addr: 250, din: 0, bm: 0};
+      bist_queue.push_back(request);
+      request.addr = 251;
+      bist_queue.push_back(request);
+      release_inputs = 1;
+      core_reset_hold = 0;
+      @(posedge vif.rst_core_n);
+      apb_write(COMMIT, 32'h1, error);
+      if (!error) begin
+        held = working;
+        commits++;
+      end
+      wait_not_busy();
+      if (error) begin
+        commit();
+        commits++;
+      end else begin
+        model.stage(held);
+      end
+      wait_bist_idle();
+      if (memory.reads != 3)
+        fail($sformatf("memory model took %0d reads after the core reset, expected 3", memory.reads));
+      wait_edge(release_edge + 70);
+      reg_check(DROPPED, 32'h0);
+      reg_check(ENABLE, 32'(fourth.enable));
+      reg_check(OFFSET_BASE + 4, 32'(fourth.offset[1]));
+      status_settle();
+      reg_check(STATUS, 32'h6);
+      strobe_now();
+      s = core_edge;
+      wait_edge(s + 125 * DELAY / 16 + 800);
+
+      // core reset after an odd number of commits, a read and a commit in the first cycles after release
+      fifth = fourth;
+      fifth.enable[0] = 1;
+      fifth.enable[1] = 0;
+      fifth.offset[5] = 9'(OFFSET_MAX);
+      write_config(fifth);
+      if (commits % 2 != 1)
+        fail("commit count is not odd before the second core reset");
+      core_reset_pulse(4);
+      reg_check(ENABLE, 32'(fifth.enable));
+      apb_write(COMMIT, 32'h1, error);
+      if (error) begin
+        wait_not_busy();
+        reg_write(COMMIT, 32'h1);
+      end
+      held = working;
+      wait_not_busy();
+      model.stage(held);
+      wait_edge(release_edge + 70);
+      strobe_now();
+      s = core_edge;
+      wait_edge(s + 125 * DELAY / 16 + 800);
+
+      // core resets 2, 5 and 9 edges after a commit completes, while the core takes the set; the
+      // last resend is applied by a strobe 64 edges after the release
+      sixth = fifth;
+      for (int i = 0; i < 3; i++) begin
+        sixth.offset[2] = 9'(OFFSET_MAX - 40 * i);
+        sixth.enable[1] = i[0];
+        write_config(sixth);
+        reg_write(COMMIT, 32'h1);
+        held = working;
+        wait_core(2 + i * i + 2 * i);
+        core_reset_pulse(4);
+        if (i < 2)
+          wait_not_busy();
+      end
+      model.stage(held);
+      strobe_at_edge(release_edge + 64);
+      s = core_edge;
+      wait_not_busy();
+      status_settle();
+      reg_check(STATUS, 32'h2);
+      wait_edge(s + 125 * DELAY / 16 + 800);
+
+      // APB reset at the falling edge of pclk after a commit: the set is applied only if the core took it
+      seventh = sixth;
+      seventh.enable[1] = 1;
+      seventh.offset[4] = 9'(OFFSET_MAX);
+      write_config(seventh);
+      reg_write(COMMIT, 32'h1);
+      vif.presetn = 0;
+      wait_pclk(3);
+      @(negedge vif.pclk);
+      vif.presetn = 1;
+      working = default_config();
+      status_settle();
+      reg_read(STATUS, value);
+      if (value[1:0] != 2'b00)
+        fail($sformatf("STATUS %h after an APB reset", value));
+      if (value[2])
+        model.stage(seventh);
+      if (value[2])
+        $display("APB reset after a commit: the core took the set");
+      else
+        $display("APB reset after a commit: the core did not take the set");
+      strobe_now();
+      s = core_edge;
+      wait_edge(s + 125 * DELAY / 16 + 800);
+      check_counters(1, dropped, queue_full);
+    endtask
+
+    // registers, errors, commit outcomes and wait states
+
+    task test_apb();
+      beam_config_t settings;
+      beam_config_t other;
+      logic [31:0] value;
+      logic [31:0] dropped;
+      logic [31:0] queue_full;
+      bit error;
+      symbol_plan_t plan;
+      longint s;
+      longint ready_edge;
+      logic [11:0] unmapped [$];
+      int switch_time;
+
+      watchdog_edges = 20000;
+      switch_time = 125 * DELAY / 16;
+      init();
+      beams_start(core_edge + 4, 0);
+
+      // defaults and INFO
+      reg_check(INFO, {16'(DELAY), 8'(SLOTS), 8'(BEAMS)});
+      reg_check(COMMIT, 32'h0);
+      reg_check(STATUS, 32'h0);
+      reg_check(ENABLE, 32'h0);
+      reg_check(PLAN_FFT, 32'd1024);
+      reg_check(PLAN_SYMBOLS, 32'd14);
+      reg_check(PLAN_CP, 32'h0050_0048);
+      reg_check(PLAN_LONG, 32'h0000_0081);
+      reg_check(DROPPED, 32'h0);
+      reg_check(QUEUE_FULL, 32'h0);
+      for (int b = 0; b < BEAMS; b++)
+        reg_check(OFFSET_BASE + 12'(4 * b), 32'h0);
+
+      // fields, bits outside them, legal ends
+      reg_write(ENABLE, 32'hFFFF_FFFF);
+      reg_check(ENABLE, 32'(ALL_BEAMS));
+      reg_write(ENABLE, 32'h0000_0000);
+      reg_check(ENABLE, 32'h0);
+      reg_write(ENABLE, 32'hA5A5_A5A5);
+      reg_check(ENABLE, 32'hA5A5_A5A5 & 32'(ALL_BEAMS));
+      reg_write(PLAN_FFT, 32'hFFFF_F800);
+      reg_check(PLAN_FFT, 32'd2048);
+      reg_write(PLAN_FFT, 32'h0000_1001);
+      reg_check(PLAN_FFT, 32'd1);
+      reg_write(PLAN_FFT, 32'd0, 1);
+      reg_write(PLAN_FFT, 32'd2049, 1);
+      reg_write(PLAN_FFT, 32'h0000_0FFF, 1);
+      reg_write(PLAN_FFT, 32'hFFFF_F000, 1);
+      reg_check(PLAN_FFT, 32'd1);
+      reg_write(PLAN_FFT, 32'd1024);
+      reg_write(PLAN_SYMBOLS, 32'd16);
+      reg_check(PLAN_SYMBOLS, 32'd16);
+      reg_write(PLAN_SYMBOLS, 32'hFFFF_FFE1);
+      reg_check(PLAN_SYMBOLS, 32'd1);
+      reg_write(PLAN_SYMBOLS, 32'd0, 1);
+      reg_write(PLAN_SYMBOLS, 32'd17, 1);
+      reg_write(PLAN_SYMBOLS, 32'd31, 1);
+      reg_write(PLAN_SYMBOLS, 32'hFFFF_FFE0, 1);
+      reg_check(PLAN_SYMBOLS, 32'd1);
+      reg_write(PLAN_SYMBOLS, 32'd14);
+      reg_write(PLAN_CP, 32'hFFFF_FFFF);
+      reg_check(PLAN_CP, 32'h03FF_03FF);
+      reg_write(PLAN_CP, 32'h0000_0000);
+      reg_check(PLAN_CP, 32'h0);
+      reg_write(PLAN_CP, 32'h0050_0048);
+      reg_write(PLAN_LONG, 32'hFFFF_FFFF);
+      reg_check(PLAN_LONG, 32'h0000_FFFF);
+      reg_write(PLAN_LONG, 32'h0000_0081);
+      for (int b = 0; b < BEAMS; b++) begin
+        reg_write(OFFSET_BASE + 12'(4 * b), 32'(OFFSET_MAX));
+        reg_check(OFFSET_BASE + 12'(4 * b), 32'(OFFSET_MAX));
+        reg_write(OFFSET_BASE + 12'(4 * b), 32'(OFFSET_MAX + 1), 1);
+        reg_check(OFFSET_BASE + 12'(4 * b), 32'(OFFSET_MAX));
+      end
+      reg_write(OFFSET_BASE, 32'd511, 1);
+      reg_write(OFFSET_BASE, 32'hFFFF_FE05);
+      reg_check(OFFSET_BASE, 32'd5);
+      reg_write(OFFSET_BASE, 32'hFFFF_FFFF, 1);
+      reg_check(OFFSET_BASE, 32'd5);
+      for (int b = 0; b < BEAMS; b++)
+        reg_write(OFFSET_BASE + 12'(4 * b), 32'h0);
+      working = default_config();
+      working.enable = ALL_BEAMS & BEAMS'(32'hA5A5_A5A5);
+      reg_write(ENABLE, 32'h0);
+      working.enable = '0;
+
+      // unmapped and misaligned addresses
+      unmapped.push_back(12'h028);
+      unmapped.push_back(12'h02C);
+      unmapped.push_back(12'h080);
+      unmapped.push_back(12'h0FC);
+      unmapped.push_back(OFFSET_BASE + 12'(4 * BEAMS));
+      unmapped.push_back(12'h150);
+      unmapped.push_back(12'h200);
+      unmapped.push_back(12'h800);
+      unmapped.push_back(12'hFFC);
+      unmapped.push_back(12'h001);
+      unmapped.push_back(12'h002);
+      unmapped.push_back(12'h003);
+      unmapped.push_back(12'h00D);
+      unmapped.push_back(12'h00E);
+      unmapped.push_back(12'h012);
+      unmapped.push_back(12'h101);
+      unmapped.push_back(12'h106);
+      foreach (unmapped[i]) begin
+        reg_read(unmapped[i], value, 1);
+        reg_write(unmapped[i], 32'hFFFF_FFFF, 1);
+      end
+      reg_write(12'h005, 32'h1, 1);
+      reg_check(ENABLE, 32'h0);
+      reg_check(PLAN_FFT, 32'd1024);
+      reg_check(OFFSET_BASE, 32'h0);
+      reg_check(OFFSET_BASE + 4, 32'h0);
+      reg_check(STATUS, 32'h0);
+
+      // read-only registers
+      reg_write(INFO, 32'h0, 1);
+      reg_write(STATUS, 32'hFFFF_FFFF, 1);
+      reg_write(DROPPED, 32'hFFFF_FFFF, 1);
+      reg_write(QUEUE_FULL, 32'hFFFF_FFFF, 1);
+      reg_check(INFO, {16'(DELAY), 8'(SLOTS), 8'(BEAMS)});
+      reg_check(STATUS, 32'h0);
+      reg_check(DROPPED, 32'h0);
+      reg_check(QUEUE_FULL, 32'h0);
+
+      // a commit of 0 does nothing
+      reg_write(COMMIT, 32'h0);
+      reg_write(COMMIT, 32'hFFFF_FFFE);
+      reg_check(STATUS, 32'h0);
+
+      // commit while the core is in reset, and a second commit while busy
+      plan = make_plan(64, 16, 8, 16, 'h5555);
+      settings = make_config(ALL_BEAMS, plan);
+      for (int b = 0; b < BEAMS; b++)
+        settings.offset[b] = 9'(spread_offset(b, 31));
+      write_config(settings);
+      core_reset_hold = 1;
+      wait_core(4);
+      reg_write(COMMIT, 32'h1);
+      held = working;
+      reg_check(STATUS, 32'h3);
+      other = settings;
+      other.enable = '0;
+      write_config(other);
+      reg_write(COMMIT, 32'h1, 1);
+      wait_pclk(20);
+      reg_check(STATUS, 32'h3);
+      core_reset_hold = 0;
+      @(posedge vif.rst_core_n);
+      s = core_edge;
+      wait_not_busy();
+      model.stage(held);
+      wait_edge(s + 70);
+      status_settle();
+      reg_check(STATUS, 32'h6);
+      strobe_now();
+      s = core_edge;
+      status_settle();
+      reg_check(STATUS, 32'h2);
+      wait_edge(s + switch_time + 500);
+      if (east_between(s, core_edge) == 0)
+        fail("nothing delivered after the commit made in reset");
+
+      // a working register written while the commit is in flight
+      settings = make_config(ALL_BEAMS, plan);
+      for (int b = 0; b < BEAMS; b++)
+        settings.offset[b] = 9'(OFFSET_MAX - spread_offset(b, 31));
+      settings.enable[3] = 0;
+      write_config(settings);
+      reg_write(COMMIT, 32'h1);
+      held = working;
+      reg_write(ENABLE, 32'h0);
+      working.enable = '0;
+      wait_not_busy();
+      model.stage(held);
+      reg_check(ENABLE, 32'h0);
+      strobe_not_before(s + switch_time + 700);
+      s = core_edge;
+      wait_edge(s + switch_time + 500);
+
+      // two commits before one strobe, the later one applies
+      other = settings;
+      other.enable = ALL_BEAMS;
+      other.enable[0] = 0;
+      configure(other);
+      other.enable[0] = 1;
+      other.enable[1] = 0;
+      other.offset[4] = 9'(OFFSET_MAX);
+      configure(other);
+      strobe_not_before(s + switch_time + 700);
+      s = core_edge;
+      wait_edge(s + switch_time + 500);
+
+      // strobe 16 clk_core edges after the edge that completed the commit
+      other.offset[4] = 0;
+      other.enable[1] = 1;
+      other.plan = make_plan(48, 16, 12, 4, 'hAAAA);
+      write_config(other);
+      reg_write(COMMIT, 32'h1);
+      held = working;
+      model.stage(held);
+      ready_edge = edge_after(last_ready_time);
+      strobe_at_edge(ready_edge + 15);
+      s = core_edge;
+      wait_not_busy();
+      status_settle();
+      reg_check(STATUS, 32'h2);
+
+      // commit twice in a row: the second is refused only while the first is in flight
+      reg_write(PLAN_LONG, 32'h0000_0001);
+      working.plan.long_mask = 16'h0001;
+      apb_write(COMMIT, 32'h1, error);
+      apb_write(COMMIT, 32'h1, error);
+      held = working;
+      wait_not_busy();
+      model.stage(held);
+      strobe_not_before(s + switch_time + 700);
+      s = core_edge;
+      wait_edge(s + switch_time + 500);
+      check_counters(1, dropped, queue_full);
+    endtask
+
+    // memory test, return to traffic, and memory test entered while beams run
+
+    function bit [63:0] pattern(int bank, int address, int pass);
+      return mix({8'(pass), 16'(bank), 16'(address), 24'h5A3C96});
+    endfunction
+
+    task bist_pass(bit wen, bit ren, int pass, int mask_kind);
+      bist_request_t request;
+      for (int k = 0; k < BANKS; k++)
+        for (int a = 0; a < BANK_WORDS; a++) begin
+          request.en = 1;
+          request.bank = 3'(k);
+          request.men = 1;
+          request.wen = wen;
+          request.ren = ren;
+          request.addr = 8'(a);
+          case (mask_kind)
+            1: request.bm = a % 2 == 0 ? 64'hFF00_FF00_F0F0_0F0F : 64'h00FF_00FF_0F0F_F0F0;
+            2: request.bm = pattern(k, a, pass + 100);
+            default: request.bm = '1;
+          endcase
+          case (pass)
+            1: request.din = 64'h5555_5555_5555_5555 ^ {64{a[0]}};
+            2: request.din = 64'h0;
+            3: request.din = 64'hFFFF_FFFF_FFFF_FFFF;
+            default: request.din = pattern(k, a, pass);
+          endcase
+          bist_queue.push_back(request);
+        end
+      wait_bist_idle();
+    endtask
+
+    task test_bist();
+      beam_config_t settings;
+      logic [31:0] dropped;
+      logic [31:0] queue_full;
+      logic [31:0] dropped_before;
+      logic [31:0] queue_full_before;
+      bist_request_t request;
+      symbol_plan_t plan;
+      longint s;
+      longint checks;
+      longint lost_before;
+      longint window_from;
+      longint window_to;
+      int lag;
+      int counts [16];
+      int starts [16];
+
+      watchdog_edges = 44000;
+      plan = make_plan(64, 4, 16, 32, 'h1);
+      init();
+      beams_start(core_edge + 4, 0);
+      settings = make_config(ALL_BEAMS, plan);
+      for (int b = 0; b < BEAMS; b++)
+        settings.offset[b] = 9'(spread_offset(b, 41));
+      configure(settings);
+      strobe_now();
+      s = core_edge;
+      wait_edge(s + 125 * DELAY / 16 + 800);
+
+      // disable, wait past every switchover, then test the banks
+      settings.enable = '0;
+      configure(settings);
+      strobe_now();
+      s = core_edge;
+      wait_edge(s + 125 * DELAY / 16 + 100);
+      memory.forget();
+      bist_level = 1;
+      wait_core(3);
+      checks = bist_checks;
+      bist_pass(1, 0, 0, 0);
+      bist_pass(0, 1, 0, 0);
+      bist_pass(1, 1, 1, 0);
+      bist_pass(1, 0, 2, 1);
+      bist_pass(1, 1, 3, 2);
+
+      // disabled requests change nothing
+      request = '{en: 1, bank: 3, men: 0, wen: 1, ren: 1, addr: 17, din: 64'h0, bm: '1};
+      bist_queue.push_back(request);
+      request = '{en: 0, bank: 3, men: 1, wen: 1, ren: 0, addr: 17, din: 64'h0, bm: '1};
+      bist_queue.push_back(request);
+      request = '{en: 1, bank: 3, men: 1, wen: 0, ren: 1, addr: 17, din: 64'h0, bm: '0};
+      bist_queue.push_back(request);
+      wait_bist_idle();
+
+      // beams that are disabled write nothing while their samples keep arriving
+      bist_level = 0;
+      wait_core(600);
+      bist_level = 1;
+      wait_core(3);
+      bist_pass(0, 1, 3, 0);
+      if (memory.reads != 4 * BANKS * BANK_WORDS + 1)
+        fail($sformatf("memory model counted %0d reads", memory.reads));
+      if (bist_checks - checks < 4 * BANKS * BANK_WORDS)
+        fail($sformatf("only %0d memory-test reads checked", bist_checks - checks));
+      bist_level = 0;
+      wait_core(4);
+      memory.forget();
+
+      // back to traffic with a fresh commit
+      settings = make_config(ALL_BEAMS, plan);
+      for (int b = 0; b < BEAMS; b++)
+        settings.offset[b] = 9'(extreme_offset(b));
+      configure(settings);
+      strobe_now();
+      s = core_edge;
+      wait_edge(s + 125 * (DELAY + plan_samples(plan)) / 16 + 100);
+      check_whole_slot(0, s, core_edge, plan, "after the memory test");
+      check_whole_slot(LAST_BEAM, s, core_edge, plan, "after the memory test");
+      check_counters(1, dropped, queue_full);
+
+      // bist_en while beams run, in a plan whose symbols 1 and 2 have prefixes of 300 samples
+      lag = 60;
+      plan = make_plan(120, 3, 20, 300, 'h6);
+      settings = make_config(ALL_BEAMS, plan);
+      for (int b = 0; b < BEAMS; b++)
+        settings.offset[b] = 9'(DELAY - lag);
+      configure(settings);
+      strobe_not_before(s + 125 * (DELAY + plan_samples(make_plan(64, 4, 16, 32, 'h1))) / 16 + 300);
+      s = core_edge;
+
+      // 24 cycles at position 40: due samples are lost, no queue gets a third word, and the
+      // words that waited are read at position 100
+      lost_before = model.dropped();
+      window_from = s + 125 * (DELAY + 40) / 16;
+      wait_edge(window_from);
+      bist_level = 1;
+      wait_edge(window_from + 24);
+      bist_level = 0;
+      wait_edge(s + 125 * (DELAY + 110) / 16);
+      check_counters(0, dropped, queue_full, 1);
+      if (model.dropped() - lost_before < BEAMS)
+        fail($sformatf("model lost only %0d due samples in a short memory test", model.dropped() - lost_before));
+      $display("short memory test in traffic: DROPPED %0d, QUEUE_FULL %0d", dropped, queue_full);
+      dropped_before = dropped;
+      queue_full_before = queue_full;
+
+      // about 90 cycles at position 200, in the prefix of symbol 1: queues overflow, and the samples
+      // lost are due at positions 260 to 275, also in the prefix
+      lost_before = model.dropped();
+      window_from = s + 125 * (DELAY + 200) / 16;
+      window_to = s + 125 * (DELAY + 211) / 16;
+      wait_edge(window_from);
+      bist_level = 1;
+      wait_edge(window_to);
+      bist_level = 0;
+      wait_edge(s + 125 * (DELAY + 400) / 16);
+      check_counters(0, dropped, queue_full);
+      if (model.dropped() != lost_before)
+        fail("due samples lost in a prefix");
+      if (dropped <= dropped_before)
+        fail($sformatf("DROPPED %0d did not grow while the write queues overflowed", dropped));
+      if (dropped > dropped_before + 2 * BEAMS * (window_to - window_from) / 7)
+        fail($sformatf("DROPPED %0d above what the blocked writes can lose", dropped));
+      if (queue_full <= queue_full_before)
+        fail("QUEUE_FULL did not grow while bist_en blocked the writes");
+      $display("long memory test in traffic: DROPPED %0d, QUEUE_FULL %0d", dropped, queue_full);
+      dropped_before = dropped;
+
+      // a burst on each beam in turn, faster than its slot, at the end of symbol 1: due samples that find
+      // two waiting are lost. The burst samples are due in the prefix of symbol 2, since a write queue may
+      // also overflow, which loses whole words
+      lost_before = model.dropped();
+      queue_full_before = queue_full;
+      for (int b = 0; b < BEAMS; b++) begin
+        wait_edge(s + 125 * (DELAY + 500 + b * 40 / BEAMS) / 16);
+        burst_left[b] = 2 * SLOTS;
+        gap_mode[b] = 4;
+      end
+      wait_edge(s + 125 * (DELAY + plan_samples(plan)) / 16 + 200);
+      check_counters(0, dropped, queue_full);
+      if (model.dropped() - lost_before < 2 * BEAMS)
+        fail($sformatf("the bursts lost only %0d due samples in the model", model.dropped() - lost_before));
+      $display("bursts: DROPPED grew by %0d, %0d of them due samples, QUEUE_FULL by %0d", dropped - dropped_before,
+               model.dropped() - lost_before, queue_full - queue_full_before);
+      if (dropped - dropped_before < 32'(model.dropped() - lost_before) ||
+          (dropped - dropped_before - 32'(model.dropped() - lost_before)) % 2 != 0 ||
+          dropped - dropped_before > 32'(model.dropped() - lost_before + 2 * SLOTS * BEAMS))
+        fail($sformatf("DROPPED grew by %0d in the bursts, with %0d due samples lost", dropped - dropped_before,
+                       model.dropped() - lost_before));
+      if (dropped - dropped_before > 32'(model.dropped() - lost_before) && queue_full == queue_full_before)
+        fail("words lost in the bursts while QUEUE_FULL stayed");
+      for (int b = 0; b < BEAMS; b++) begin
+        symbol_counts(b, s + 125 * (DELAY + 600) / 16, core_edge + 1, counts, starts);
+        if (counts[2] != plan.fft || starts[2] != 1)
+          fail($sformatf("beam %0d: symbol 2 after the bursts gave %0d samples", b, counts[2]));
+      end
+
+      // counters restart at a core reset
+      core_reset_hold = 1;
+      wait_core(4);
+      core_reset_hold = 0;
+      wait_core(8);
+      status_settle();
+      reg_check(DROPPED, 32'h0);
+      reg_check(QUEUE_FULL, 32'h0);
+    endtask
+
+    // early, late and missing strobes, and two strobes less than D samples apart
+
+    task test_strobes();
+      beam_config_t first;
+      beam_config_t second;
+      beam_config_t third;
+      beam_config_t fourth;
+      logic [31:0] dropped;
+      logic [31:0] queue_full;
+      symbol_plan_t plan_a;
+      symbol_plan_t plan_b;
+      symbol_plan_t plan_c;
+      int period;
+      int counts [16];
+      int starts [16];
+      int switch_time;
+      int slot_time;
+      int cut;
+      int cut_symbol;
+      int early;
+      int reached;
+      int last_symbol;
+      int beam_q;
+      int beam_r;
+      longint s0;
+      longint s1;
+      longint s2;
+      longint s3;
+      longint s4;
+      longint s5;
+      longint s6;
+      longint s7;
+      longint s8;
+      longint s9;
+      longint t1;
+      longint t2;
+      longint t3;
+      longint t4;
+      longint t5;
+      longint t6;
+      longint t7;
+
+      watchdog_edges = 70000;
+      plan_a = make_plan(64, 6, 8, 24, 'h1);
+      plan_b = make_plan(64, 2, 8, 24, 'h3);
+      period = plan_samples(plan_a) * 125 / 16;
+      switch_time = 125 * DELAY / 16;
+      slot_time = period;
+      beam_q = 2;
+      beam_r = SLOTS + 3;
+
+      // early strobe: after s1's switchover, in the middle of the data of the first symbol past sample D + 10
+      cut_symbol = 0;
+      while (symbol_position(plan_a, cut_symbol) - plan_a.cp_short < DELAY + 10)
+        cut_symbol++;
+      early = symbol_position(plan_a, cut_symbol) + plan_a.fft / 2;
+
+      // plan c ends before the first symbol that the beams reach after s6
+      reached = plan_samples(plan_a) + 100 - DELAY + 20;
+      last_symbol = 0;
+      while (symbol_position(plan_a, last_symbol) - plan_a.cp_short < reached)
+        last_symbol++;
+      plan_c = plan_a;
+      plan_c.symbols = 5'(last_symbol);
+
+      init();
+      beams_start(core_edge + 4, 0);
+
+      first = make_config(ALL_BEAMS, plan_a);
+      for (int b = 0; b < BEAMS; b++)
+        first.offset[b] = 9'(spread_offset(b, 19));
+      first.offset[0] = 0;
+      first.offset[LAST_BEAM] = 9'(OFFSET_MAX);
+      first.enable[beam_r] = 0;
+      configure(first);
+      strobe_now();
+      s0 = core_edge;
+
+      // on time, then early in mid-symbol
+      strobe_at_edge(s0 + period);
+      s1 = core_edge;
+      strobe_at_edge(s1 + 125 * early / 16);
+      s2 = core_edge;
+      wait_edge(s2 + switch_time + 300);
+      cut = 0;
+      for (int b = 0; b < BEAMS; b++)
+        if (first.enable[b]) begin
+          symbol_counts(b, s1 + switch_time + 20, s2 + switch_time - 50, counts, starts);
+          if (counts[cut_symbol] > 0 && counts[cut_symbol] < plan_a.fft && counts[cut_symbol + 1] == 0 &&
+              counts[cut_symbol - 1] == plan_a.fft)
+            cut++;
+          symbol_counts(b, s2 + switch_time + 20, core_edge + 1, counts, starts);
+          if (starts[0] != 1)
+            fail($sformatf("beam %0d did not restart at symbol 0 after the early strobe", b));
+        end
+      if (cut < BEAMS / 2)
+        fail($sformatf("only %0d beams had symbol %0d cut by the early strobe", cut, cut_symbol));
+
+      // late, then two strobes missing
+      strobe_at_edge(s2 + 2 * period);
+      s3 = core_edge;
+      wait_edge(s3 + switch_time + 10);
+      if (east_between(s2 + switch_time + slot_time + 60, s3 + switch_time - 10) != 0)
+        fail("samples delivered after the end of the plan before a late strobe");
+      strobe_at_edge(s3 + 3 * period);
+      s4 = core_edge;
+      wait_edge(s4 + switch_time + 10);
+      if (east_between(s3 + switch_time + slot_time + 60, s4 + switch_time - 10) != 0)
+        fail("samples delivered after the end of the plan while strobes were missing");
+
+      // two configurations at strobes 100 samples apart
+      second = first;
+      second.plan = plan_b;
+      second.enable[beam_q] = 0;
+      second.enable[beam_r] = 1;
+      second.offset[1] = 9'(OFFSET_MAX);
+      configure(second);
+      strobe_at_edge(s4 + period);
+      s5 = core_edge;
+      third = second;
+      third.plan = plan_c;
+      third.enable[beam_q] = 1;
+      third.offset[1] = 7;
+      third.offset[beam_q] = 9'(OFFSET_MAX - 3);
+      configure(third);
+      strobe_at_edge(s5 + 125 * 100 / 16);
+      s6 = core_edge;
+      wait_edge(s6 + switch_time + slot_time + 300);
+
+      // the slot of s4 ends with the symbol count of plan c, which overwrote the bank in force
+      for (int b = 0; b < BEAMS; b++)
+        if (first.enable[b]) begin
+          symbol_counts(b, s4 + switch_time + 20, s6 + switch_time - 20, counts, starts);
+          for (int j = 0; j < plan_a.symbols; j++)
+            if (counts[j] != (j < plan_c.symbols ? plan_a.fft : 0))
+              fail($sformatf("beam %0d: symbol %0d of the overwritten plan gave %0d samples", b, j, counts[j]));
+        end
+      check_whole_slot(beam_q, s6 + switch_time - 20, core_edge, plan_c, "re-enabled before its switchover");
+      check_whole_slot(beam_r, s6 + switch_time - 20, core_edge, plan_c, "enabled at two strobes");
+      if (delivered_between(beam_r, 0, s6 + switch_time - 20) != 0)
+        fail("a beam delivered before the switchover of its enable");
+
+      // every beam in step, then a strobe taken with their sample D: that sample is number 0, and no beam
+      // switches
+      align_beams();
+      strobe_now();
+      s7 = core_edge;
+      while (arrival_edge[0].size() < DELAY)
+        wait_core(1);
+      strobe_at_edge(next_arrival[0]);
+      s8 = core_edge;
+      for (int b = 0; b < BEAMS; b++)
+        if (arrival_edge[b].size() != 1 || arrival_edge[b][0] != s8)
+          fail($sformatf("the strobe missed sample D of beam %0d", b));
+      wait_edge(s8 + switch_time + 400);
+      if (east_between(s7, s8 + switch_time - 10) != 0)
+        fail("a beam switched at the sample taken with a strobe");
+
+      // sixteen symbols, then no strobe: nothing after symbol 15
+      fourth = third;
+      fourth.plan = make_plan(12, 16, 4, 10, 'h8001);
+      configure(fourth);
+      strobe_now();
+      s9 = core_edge;
+      wait_edge(s9 + switch_time + 125 * plan_samples(fourth.plan) / 16 + 1500);
+      for (int b = 0; b < BEAMS; b++)
+        if (fourth.enable[b])
+          check_whole_slot(b, s9 + switch_time + 30, core_edge + 1, fourth.plan, "sixteen symbols");
+      if (east_between(s9 + switch_time + 125 * plan_samples(fourth.plan) / 16 + 60, core_edge + 1) != 0)
+        fail("samples delivered after symbol 15");
+
+      // past the end is kept until the next switchover, when later plans overwrite the bank in force:
+      // first after walking past the last symbol, then after a one-symbol plan cut the slot short
+      fourth = third;
+      fourth.plan = make_plan(64, 2, 8, 24, 'h1);
+      configure(fourth);
+      strobe_now();
+      t1 = core_edge;
+      fourth.plan = plan_b;
+      configure(fourth);
+      strobe_not_before(t1 + switch_time + 125 * (plan_samples(fourth.plan) + 40) / 16);
+      t2 = core_edge;
+      fourth.plan = make_plan(64, 16, 8, 24, 'h1);
+      configure(fourth);
+      strobe_at_edge(t2 + 125 * 90 / 16);
+      t3 = core_edge;
+      wait_edge(t3 + switch_time);
+      if (east_between(t3 + 30, t3 + switch_time - 20) != 0)
+        fail($sformatf("%0d samples delivered past the end of the plan after its bank was overwritten",
+                       east_between(t3 + 30, t3 + switch_time - 20)));
+
+      fourth.plan = plan_b;
+      configure(fourth);
+      strobe_at_edge(t3 + switch_time + 125 * 250 / 16);
+      t4 = core_edge;
+      fourth.plan = make_plan(64, 1, 8, 24, 'h1);
+      configure(fourth);
+      strobe_at_edge(t4 + 125 * 90 / 16);
+      t5 = core_edge;
+      fourth.plan = plan_b;
+      configure(fourth);
+      strobe_at_edge(t5 + 125 * 90 / 16);
+      t6 = core_edge;
+      fourth.plan = make_plan(64, 16, 8, 24, 'h1);
+      configure(fourth);
+      strobe_at_edge(t6 + 125 * 90 / 16);
+      t7 = core_edge;
+      wait_edge(t7 + switch_time + 400);
+      if (east_between(t5 + 30, t7 + switch_time - 20) != 0)
+        fail($sformatf("%0d samples delivered past the end of a one-symbol plan before the next switchover",
+                       east_between(t5 + 30, t7 + switch_time - 20)));
+
+      check_counters(1, dropped, queue_full);
+    endtask
+
+    // seeded mix of configurations, strobe spacings and input gaps
+
+    function beam_config_t random_config();
+      beam_config_t settings;
+      int choice;
+      settings.plan = make_plan($urandom_range(160, 16), $urandom_range(16, 1), $urandom_range(40, 0),
+                                $urandom_range(64, 0), $urandom_range(16'hFFFF, 0));
+      for (int b = 0; b < BEAMS; b++) begin
+        settings.enable[b] = ($urandom_range(9) < 8);
+        choice = $urandom_range(9);
+        if (choice == 0)
+          settings.offset[b] = 0;
+        else if (choice == 1)
+          settings.offset[b] = 9'(OFFSET_MAX);
+        else
+          settings.offset[b] = 9'($urandom_range(OFFSET_MAX, 0));
+      end
+      return settings;
+    endfunction
+
+    task configure_random();
+      beam_config_t settings = random_config();
+      configure(settings);
+      $display("edge %0d: staged enable %h fft %0d symbols %0d prefixes %0d and %0d long %h", core_edge,
+               settings.enable, settings.plan.fft, settings.plan.symbols, settings.plan.cp_short,
+               settings.plan.cp_long, settings.plan.long_mask);
+    endtask
+
+    task test_random();
+      beam_config_t settings;
+      logic [31:0] dropped;
+      logic [31:0] queue_full;
+      longint s;
+      int action;
+
+      watchdog_edges = 34000;
+      init();
+      beams_start(core_edge + 4, 0);
+      for (int b = 0; b < BEAMS; b++)
+        gap_mode[b] = $urandom_range(3);
+      configure_random();
+      strobe_now();
+      s = core_edge;
+      while (core_edge < 20000) begin
+        action = $urandom_range(9);
+        if (action < 5) begin
+          configure_random();
+        end else if (action == 5) begin
+          configure_random();
+          configure_random();
+        end else if (action == 6) begin
+          configure_random();
+          strobe_at_edge(core_edge + $urandom_range(1500, 100));
+          configure_random();
+        end
+        strobe_at_edge(core_edge + $urandom_range(4000, 300));
+        s = core_edge;
+        $display("edge %0d: strobe", s);
+      end
+      wait_edge(s + 125 * DELAY / 16 + 800);
+      beams_stop();
+      wait_core(20);
+      check_counters(1, dropped, queue_full);
+      if (model.delivered_total < 200)
+        fail($sformatf("model delivered only %0d samples", model.delivered_total));
+    endtask
+
+    virtual bta_tb_if vif;
+    bta_model model;
+    bta_memory_model memory;
+
+    function new(virtual bta_tb_if vif);
+      this.vif = vif;
+      model = new();
+      memory = new();
+      for (int b = 0; b < BEAMS; b++) begin
+        beam_on[b] = 0;
+        next_arrival[b] = 0;
+        accumulator[b] = 0;
+        gap_mode[b] = 0;
+        burst_left[b] = 0;
+        sample_index[b] = 0;
+        window_samples[b] = 0;
+      end
+    endfunction
+
+    // APB master: inputs change at the falling edge of pclk, outputs are sampled 2.5 ns before the rising edge
+
+    realtime last_ready_time = 0;
+
+    // late allows a longer wait (first access after a reset release); now starts the setup phase at once
+    task transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
+                  output logic [31:0] read_data, output bit error, input bit late = 0, input bit now = 0);
+      int waits;
+      bit done;
+      string kind;
+
+      kind = write ? "write" : "read";
+      if (!now)
+        @(negedge vif.pclk);
+      vif.paddr = address;
+      vif.pwrite = write;
+      vif.pwdata = write ? data : 32'h0;
+      vif.psel = 1;
+      vif.penable = 0;
+      @(negedge vif.pclk);
+      vif.penable = 1;
+      vif.in_access = 1;
+      waits = 0;
+      done = 0;
+      while (!done) begin
+        #10;
+        if (vif.pready === 1'b1) begin
+          done = 1;
+          read_data = vif.prdata;
+          error = vif.pslverr;
+          last_ready_time = $realtime + 2.5;
+        end else begin
+          waits++;
+          if (waits > 40) begin
+            fail($sformatf("no pready on %s of %h", kind, address));
+            done = 1;
+            read_data = 'x;
+            error = 1;
+          end else begin
+            @(negedge vif.pclk);
+          end
+        end
+      end
+      if (!late && waits != 2)
+        fail($sformatf("%0d wait states on %s of %h, not 2", waits, kind, address));
+      if (late && waits < 2)
+        fail($sformatf("%0d wait states on %s of %h after a reset", waits, kind, address));
+      @(negedge vif.pclk);
+      vif.in_access = 0;
+      vif.psel = 0;
+      vif.penable = 0;
+      vif.pwrite = 0;
+    endtask
+
+    task apb_write(input logic [11:0] address, input logic [31:0] data, output bit error, input bit late = 0,
+                   input bit now = 0);
+      logic [31:0] unused;
+      transfer(1, address, data, unused, error, late, now);
+    endtask
+
+    task apb_read(input logic [11:0] address, output logic [31:0] data, output bit error, input bit late = 0,
+                  input bit now = 0);
+      transfer(0, address, 32'h0, data, error, late, now);
+    endtask
+
+    task run();
+      case (test_name)
+        "workload": test_workload();
+        "offsets": test_offsets();
+        "enables": test_enables();
+        "plans": test_plans();
+        "resets": test_resets();
+        "apb": test_apb();
+        "bist": test_bist();
+        "strobes": test_strobes();
+        "random": test_random();
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
+      finish();
+    endtask
+
+  endclass
+
+endpackage
