@@ -243,6 +243,8 @@ module bta_scheduler
         end else begin
           position <= position + 1'b1;
         end
+      end else if (counted) begin
+        past_end <= 1'b1;
       end
     end
 
