@@ -45,7 +45,8 @@
     "top": "bta_tb",
     "files": [
       "model/bta_model_pkg.sv",
-      "tb/bta_apb_master.sv",
+      "tb/bta_tb_if.sv",
+      "tb/bta_bench_pkg.sv",
       "tb/bta_tb.sv"
     ],
     "inc": [],
@@ -59,8 +60,11 @@
       "+test=resets",
       "+test=apb",
       "+test=bist",
-      "+test=strobes"
-    ]
+      "+test=strobes",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/bta_model_pkg.sv",
