@@ -272,7 +272,8 @@ APB registers
 The APB3 slave answers every transfer with two wait states: ``pready`` is high at the third ``pclk`` edge of the
 access phase, counting the first access edge, and low at every other edge. A write takes effect at the edge that
 raises ``pready``. ``prdata`` holds the read value and ``pslverr`` the error flag while ``pready`` is high, and both are
-0 otherwise. An access with an error has no effect. Addresses are byte addresses of 32-bit registers.
+0 otherwise. An access with an error has no effect, and a read with an error returns 0. Addresses are byte addresses
+of 32-bit registers.
 
 .. list-table::
    :header-rows: 1
@@ -348,7 +349,7 @@ A transfer ends with ``pslverr`` high and no effect when:
 * it writes ``INFO``, ``STATUS``, ``DROPPED`` or ``QUEUE_FULL``
 * it writes ``PLAN_FFT`` outside 1 to 2,048, ``PLAN_SYMBOLS`` outside 1 to 16, or an offset above OFFSET_MAX, the
   field bits alone being judged
-* it writes 1 to ``COMMIT`` while ``STATUS.BUSY`` is 1
+* it writes 1 to ``COMMIT`` while ``STATUS.BUSY`` is 1, which includes a resend after a core reset
 
 Commit and status timing
 ------------------------

@@ -275,14 +275,15 @@ The channelizer delivers each beam at 15.36 Msps, with consecutive samples of on
 backpressure. The block is sized for that pattern, with at least 7 cycles between samples of a beam:
 
 * a due sample waits at most K - 1 cycles for its slot, and K is at most 5, so it is issued before the next sample
-  of the beam becomes due
+  of the beam becomes due. A strobe that restarts the slot counter can stretch one wait to 2K - 1 cycles, which the
+  due queue of two absorbs.
 * a beam completes a word at most once every 14 cycles and its queue holds two words, so a word would have to wait
   14 cycles to fill the queue. At 16 beams a word waits at most 3 cycles (two read cycles of the bank and one turn of
   the other queue). At 12 and 20 beams a bank serves up to three or four queues, and the testbench runs at those
   sizes count full queues.
 
-Outside that pattern the block counts what it loses. A due sample that is replaced by a newer due sample of the same
-beam before it is issued is lost. A word that finds its queue full is lost as two samples. Both add to the
+Outside that pattern the block counts what it loses. A due sample that finds two samples waiting in its beam's due
+queue is lost. A word that finds its queue full is lost as two samples. Both add to the
 ``DROPPED`` counter, and every cycle in which some queue is full adds to ``QUEUE_FULL``.
 
 Pipelines and latencies
