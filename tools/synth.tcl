@@ -23,6 +23,10 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Every module keeps its borders and cells carry its path, so that the floorplan finds each bank's, beam's and
+# port's cells by name. Logic moved across a border would be placed with neither unit.
+set_keep_hierarchy -all -in_place
+
 # sources
 set options {}
 foreach define $env(SYNTH_DEFINES) {
@@ -40,4 +44,4 @@ if {[llength $clock_gates] > 0} {
 synthesize -effort high -stages $out/1_synth_stages
 report_results
 report_cell_usage -flat
-write_netlist $out/1_synth.v
+write_netlist -flat -paths $out/1_synth.v
