@@ -26,7 +26,7 @@ PINS := flow/pins/west.txt flow/pins/east.txt
 # the outline is derived from the synthesized area until a frozen copy is committed beside the settings
 OUTLINE := $(if $(wildcard flow/$(BLOCK)/outline.tcl),flow/$(BLOCK)/outline.tcl,$(B)/outline.tcl)
 
-LAST_NETLIST := 7_detail_place.v
+LAST_NETLIST := 3_3_detail_place.v
 
 STAGE_ENV = BLOCK_DIR=flow/$(BLOCK) FLOW_DIR=flow OUTLINE=$(OUTLINE) PLATFORM_DIR=$(PLATFORM_DIR) KIT_LIB_DIR=$(KIT_LIB_DIR) \
     BUILD_DIR=$(B) PIN_DIR=flow/pins
@@ -34,16 +34,21 @@ STAMP = $(PYTHON) flow/stamp.py
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan grid place place_reports picture floorplan_check floorplan_check_fails pins early \
+.PHONY: all synth floorplan grid place clock_tree repair global_route route final gds handoff place_reports picture floorplan_check floorplan_check_fails pins early \
     clean FORCE
 .DELETE_ON_ERROR:
 
 all: place place_reports floorplan_check
 
 synth: $(B)/1_synth.v
-floorplan: $(B)/2_floorplan.odb
-grid: $(B)/4_grid.odb
-place: $(B)/7_detail_place.odb
+floorplan: $(B)/2_1_floorplan.odb
+grid: $(B)/2_3_grid.odb
+place: $(B)/3_3_detail_place.odb
+clock_tree: $(B)/4_1_clock_tree.odb
+repair: $(B)/4_2_repair.odb
+global_route: $(B)/5_1_global_route.odb
+route: $(B)/5_2_detail_route.odb
+final: $(B)/6_final.odb
 
 # a stage reruns when the content of its inputs changes, not their dates
 $(B)/stamps/1_synth: $(RTL_FILES) tools/synth.tcl $(SDC_FILES) flow/cell_report.py FORCE
@@ -66,45 +71,88 @@ $(B)/$(1).odb: $(B)/stamps/$(1)
 	$(STAGE_ENV) $(ROUTER_RUN) $(2) > $(B)/logs/$(1).log 2>&1 || (tail -20 $(B)/logs/$(1).log; exit 1)
 endef
 
-$(eval $(call stage,2_floorplan,flow/floorplan.tcl,$(B)/1_synth.v $(OUTLINE) $(PINS)))
-$(eval $(call stage,3_scan_swap,flow/scan_swap.tcl,$(B)/2_floorplan.odb $(OUTLINE)))
-$(eval $(call stage,4_grid,flow/grid.tcl,$(B)/3_scan_swap.odb $(OUTLINE)))
-$(eval $(call stage,5_global_place,flow/global_place.tcl,$(B)/4_grid.odb $(OUTLINE) $(SDC_FILES)))
-$(eval $(call stage,6_scan_stitch,flow/scan_stitch.tcl,$(B)/5_global_place.odb $(OUTLINE) $(SDC_FILES)))
-$(eval $(call stage,7_detail_place,flow/detail_place.tcl,$(B)/6_scan_stitch.odb $(OUTLINE) $(SDC_FILES)))
+$(eval $(call stage,2_1_floorplan,flow/floorplan.tcl,$(B)/1_synth.v $(OUTLINE) $(PINS) flow/checks.tcl))
+$(eval $(call stage,2_2_scan_swap,flow/scan_swap.tcl,$(B)/2_1_floorplan.odb $(OUTLINE)))
+$(eval $(call stage,2_3_grid,flow/grid.tcl,$(B)/2_2_scan_swap.odb $(OUTLINE) flow/checks.tcl))
+$(eval $(call stage,3_1_global_place,flow/global_place.tcl,$(B)/2_3_grid.odb $(OUTLINE) $(SDC_FILES) flow/regions.tcl flow/checks.tcl))
+$(eval $(call stage,3_2_scan_stitch,flow/scan_stitch.tcl,$(B)/3_1_global_place.odb $(OUTLINE) $(SDC_FILES) flow/checks.tcl))
+$(eval $(call stage,3_3_detail_place,flow/detail_place.tcl,$(B)/3_2_scan_stitch.odb $(OUTLINE) $(SDC_FILES) flow/regions.tcl flow/checks.tcl))
+$(eval $(call stage,4_1_clock_tree,flow/clock_tree.tcl,$(B)/3_3_detail_place.odb $(OUTLINE) $(SDC_FILES)))
+$(eval $(call stage,4_2_repair,flow/repair.tcl,$(B)/4_1_clock_tree.odb $(OUTLINE) $(SDC_FILES) flow/regions.tcl))
+$(eval $(call stage,5_1_global_route,flow/global_route.tcl,$(B)/4_2_repair.odb $(OUTLINE) $(SDC_FILES)))
+$(eval $(call stage,5_2_detail_route,flow/detail_route.tcl,$(B)/5_1_global_route.odb $(OUTLINE) $(SDC_FILES)))
+$(eval $(call stage,6_final,flow/final.tcl,$(B)/5_2_detail_route.odb $(OUTLINE) $(SDC_FILES)))
 
-$(B)/7_detail_place.def $(B)/7_detail_place.v: $(B)/7_detail_place.odb
-$(B)/3_scan_swap.def: $(B)/3_scan_swap.odb
+# files that a stage writes beside its database; the test makes make look at their dates again
+$(B)/3_3_detail_place.def $(B)/3_3_detail_place.v: $(B)/3_3_detail_place.odb
+	@test -f $@
+$(B)/2_2_scan_swap.def: $(B)/2_2_scan_swap.odb
+	@test -f $@
+$(B)/6_final.def $(B)/6_final.v: $(B)/6_final.odb
+	@test -f $@
+
+# GDS of the final layout with the kit's cell and macro layouts, streamed from the DEF's folder
+KLAYOUT := klayout
+CELL_GDS := $(KIT_LIB_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+    $(foreach macro,$(MACROS),$(KIT_LIB_DIR)/sg13g2_sram/gds/$(macro).gds)
+STREAM_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(MACRO_LEF)
+
+gds: $(B)/6_final.gds
+
+$(B)/6_final.gds: $(B)/6_final.def flow/stream.py
+	cd $(B) && $(KLAYOUT) -zz -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+	    -rd lefs="$(STREAM_LEFS)" -rd design=6_final.def -rd cell_gds="$(CELL_GDS)" -rd top=$(TOP) -rd out=6_final.gds \
+	    -r $(CURDIR)/flow/stream.py > logs/6_stream.log 2>&1 || (tail -20 logs/6_stream.log; exit 1)
+	tail -1 $(B)/logs/6_stream.log
+
+# hand-off views: GDS, abstract LEF, netlist, constraints, and Liberty and SPEF at each corner, one session a corner
+HANDOFF := build/handoff
+HANDOFF_CORNERS := slow fast
+
+handoff: $(B)/6_final.gds $(B)/6_final.odb flow/handoff.tcl
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	$(foreach corner,$(HANDOFF_CORNERS),$(STAGE_ENV) VIEW=model CORNER=$(corner) HANDOFF_DIR=$(HANDOFF) \
+	    $(ROUTER_RUN) flow/handoff.tcl > $(B)/logs/handoff_$(corner).log 2>&1 || { tail -20 $(B)/logs/handoff_$(corner).log; exit 1; };)
+	$(STAGE_ENV) VIEW=constraints CORNER=slow HANDOFF_DIR=$(HANDOFF) $(ROUTER_RUN) flow/handoff.tcl \
+	    > $(B)/logs/handoff_constraints.log 2>&1 || (tail -20 $(B)/logs/handoff_constraints.log; exit 1)
+	cp $(B)/6_final.gds $(HANDOFF)/bta.gds
+	ls -l $(HANDOFF)
 
 # timing, congestion and density of the placed block
-place_reports: $(B)/reports/7_place.rpt
+place_reports: $(B)/reports/3_place.rpt
 
-$(B)/reports/7_place.rpt: $(B)/7_detail_place.odb flow/place_report.tcl flow/channel_report.py
-	$(STAGE_ENV) $(ROUTER_RUN) flow/place_report.tcl > $(B)/logs/7_place_report.log 2>&1 || (tail -20 $(B)/logs/7_place_report.log; exit 1)
-	$(PYTHON) flow/channel_report.py --congestion $(B)/reports/7_congestion.rpt --channels $(B)/reports/7_channels.txt \
+$(B)/reports/3_place.rpt: $(B)/3_3_detail_place.odb flow/place_report.tcl flow/channel_report.py $(SETTINGS) flow/open.tcl
+	$(STAGE_ENV) $(ROUTER_RUN) flow/place_report.tcl > $(B)/logs/3_place_report.log 2>&1 || (tail -20 $(B)/logs/3_place_report.log; exit 1)
+	$(PYTHON) flow/channel_report.py --congestion $(B)/reports/3_congestion.rpt --channels $(B)/reports/3_regions.txt \
 	    >> $@
 	cat $@
 
-picture: doc/images/placed.png
+picture: doc/images/placed.png doc/images/routed.png
 
-doc/images/placed.png: $(B)/7_detail_place.def flow/picture.tcl
+doc/images/placed.png: $(B)/3_3_detail_place.def flow/picture.tcl
 	mkdir -p doc/images
-	BUILD_DIR=$(B) PLATFORM_DIR=$(PLATFORM_DIR) IMAGE=$@ $(PICTURE_RUN) flow/picture.tcl > $(B)/logs/picture.log 2>&1 \
-	    || (tail -20 $(B)/logs/picture.log; exit 1)
+	LAYOUT=$< WIRES=none WIDTH=800 PLATFORM_DIR=$(PLATFORM_DIR) IMAGE=$@ $(PICTURE_RUN) flow/picture.tcl > $(B)/logs/picture_placed.log 2>&1 \
+	    || (tail -20 $(B)/logs/picture_placed.log; exit 1)
+
+doc/images/routed.png: $(B)/6_final.def flow/picture.tcl
+	mkdir -p doc/images
+	LAYOUT=$< WIRES=all WIDTH=560 PLATFORM_DIR=$(PLATFORM_DIR) IMAGE=$@ $(PICTURE_RUN) flow/picture.tcl > $(B)/logs/picture_routed.log 2>&1 \
+	    || (tail -20 $(B)/logs/picture_routed.log; exit 1)
 
 CHECK_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(MACRO_LEF)
 
-floorplan_check: $(B)/7_detail_place.def $(B)/3_scan_swap.odb
-	$(PYTHON) checks/floorplan_check.py --def $(B)/7_detail_place.def --floorplan $(B)/3_scan_swap.def \
+floorplan_check: $(B)/3_3_detail_place.def $(B)/2_2_scan_swap.odb
+	$(PYTHON) checks/floorplan_check.py --def $(B)/3_3_detail_place.def --floorplan $(B)/2_2_scan_swap.def \
 	    --lef $(CHECK_LEFS) --settings $(SETTINGS) --pins flow/pins
 
 # the check must fail on a layout with one west pin moved to the east edge
-floorplan_check_fails: $(B)/7_detail_place.def $(B)/3_scan_swap.odb
+floorplan_check_fails: $(B)/3_3_detail_place.def $(B)/2_2_scan_swap.odb
 	mkdir -p $(BUILD)/bad
-	awk -v width=$$(awk '/^DIEAREA/ {print $$7; exit}' $(B)/7_detail_place.def) \
+	awk -v width=$$(awk '/^DIEAREA/ {print $$7; exit}' $(B)/3_3_detail_place.def) \
 	    '/^    - beam_valid\[0\] / {moving = 1} moving && /PLACED|FIXED/ {sub(/\( [0-9]+ /, "( " width - 360 " "); moving = 0} {print}' \
-	    $(B)/7_detail_place.def > $(BUILD)/bad/moved_pin.def
-	! $(PYTHON) checks/floorplan_check.py --def $(BUILD)/bad/moved_pin.def --floorplan $(B)/3_scan_swap.def \
+	    $(B)/3_3_detail_place.def > $(BUILD)/bad/moved_pin.def
+	! $(PYTHON) checks/floorplan_check.py --def $(BUILD)/bad/moved_pin.def --floorplan $(B)/2_2_scan_swap.def \
 	    --lef $(CHECK_LEFS) --settings $(SETTINGS) --pins flow/pins
 
 # pin orders from the beam count of the synthesized netlist
@@ -113,7 +161,7 @@ pins: $(B)/1_synth.v
 	    $$(grep -Eo 'input \[([0-9]+):0\] beam_valid' $< | grep -Eo '[0-9]+' | head -1 | awk '{print $$1 + 1}')
 
 # constraints and taps of the placed block
-early: $(B)/7_detail_place.def
+early: $(B)/3_3_detail_place.def
 	signoff run signoff/$(BLOCK).toml --early $< --out $(BUILD)/early
 
 clean:

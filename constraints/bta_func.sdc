@@ -1,8 +1,10 @@
 set core_period 8.333
 set apb_period 25.0
+set apb_clock pclk
 set constraints_dir [file dirname [info script]]
 
 source [file join $constraints_dir clocks.sdc]
+source [file join $constraints_dir variation.sdc]
 
 # functional mode
 # The chip holds scan_en and test_mode low in functional operation, so shift paths and the test bypasses of the reset synchronizers are not timed in this mode.
@@ -15,12 +17,14 @@ source /opt/signoff/sdc.tcl
 source [file join $constraints_dir core_ports.sdc]
 source [file join $constraints_dir apb_ports.sdc]
 source [file join $constraints_dir crossings.sdc]
+source [file join $constraints_dir resets.sdc]
 
 # scan ports, which shift alone uses
+set core_scan_inputs {}
+set core_scan_outputs {}
 for {set chain 0} {$chain < 15} {incr chain} {
-    lappend idle_core_inputs "scan_in\[$chain\]"
-    lappend idle_core_outputs "scan_out\[$chain\]"
+    lappend core_scan_inputs "scan_in\[$chain\]"
+    lappend core_scan_outputs "scan_out\[$chain\]"
 }
-set idle_apb_inputs {scan_in[15]}
-set idle_apb_outputs {scan_out[15]}
+set idle_ports [list clk_core $core_scan_inputs $core_scan_outputs pclk {scan_in[15]} {scan_out[15]}]
 source [file join $constraints_dir idle_ports.sdc]

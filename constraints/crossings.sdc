@@ -25,12 +25,3 @@ set_false_path -hold -from [get_clocks pclk] -to $crossing_core_side
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to $crossing_apb_side
 # the clocks are asynchronous, so no hold relation exists on the status crossing
 set_false_path -hold -from [get_clocks clk_core] -to $crossing_apb_side
-
-# asynchronous resets
-# Each reset gets a zero input delay on its own clock, so that every input is constrained, and the bound below replaces the recovery relation.
-set_input_delay {*}$core_outside 0.0 [get_ports rst_core_n]
-set_input_delay {*}$apb_outside 0.0 [get_ports presetn]
-# rst_core_n and presetn are asynchronous and released through reset synchronizers, so they get a bound of one clk_core period in place of a clock relation.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {rst_core_n presetn}]
-# no hold relation exists for an asynchronous reset
-set_false_path -hold -from [get_ports {rst_core_n presetn}]

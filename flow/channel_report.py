@@ -9,7 +9,7 @@ VIOLATION = re.compile(
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Global-route overflow and cell density for each channel.")
+    parser = argparse.ArgumentParser(description="Global-route overflow and cell density for each placement region.")
     parser.add_argument("--congestion", type=pathlib.Path, required=True)
     parser.add_argument("--channels", type=pathlib.Path, required=True)
     args = parser.parse_args()
@@ -18,30 +18,31 @@ def main():
     edges = [tuple(map(float, match.groups())) for match in VIOLATION.finditer(text)]
     if not edges and text.strip() != "no overflow":
         sys.exit(f"channel_report: {args.congestion} holds neither overflow nor 'no overflow'")
-    channels = []
+    regions = []
     for line in args.channels.read_text().splitlines():
-        name, *numbers = line.split()
-        channels.append((name, *map(float, numbers)))
-    if not channels:
-        sys.exit(f"channel_report: no channels in {args.channels}")
+        name, cells, cell_area, row_area, *corners = line.split()
+        boxes = [tuple(map(float, corners[i:i + 4])) for i in range(0, len(corners), 4)]
+        regions.append((name, int(cells), float(cell_area), float(row_area), boxes))
+    if not regions:
+        sys.exit(f"channel_report: no regions in {args.channels}")
 
     print()
-    print(f"{'region':12} {'overflow':>9} {'gcells':>7} {'cells':>6} {'cell um2':>9} {'row um2':>9} {'density':>8}")
+    print(f"{'region':14} {'overflow':>9} {'gcells':>7} {'cells':>6} {'cell um2':>9} {'row um2':>9} {'density':>8}")
     inside_total = 0
-    for name, llx, lly, urx, ury, cells, cell_area, row_area in channels:
+    for name, cells, cell_area, row_area, boxes in regions:
         overflow = 0
         gcells = 0
         for _, _, congestion, x1, y1, x2, y2 in edges:
             x, y = (x1 + x2) / 2, (y1 + y2) / 2
-            if llx <= x < urx and lly <= y < ury:
+            if any(llx <= x < urx and lly <= y < ury for llx, lly, urx, ury in boxes):
                 overflow += int(congestion)
                 gcells += 1
         inside_total += overflow
         density = cell_area / row_area if row_area else float("nan")
-        print(f"{name:12} {overflow:9d} {gcells:7d} {int(cells):6d} {cell_area:9.1f} {row_area:9.1f} {density:8.1%}")
+        print(f"{name:14} {overflow:9d} {gcells:7d} {cells:6d} {cell_area:9.1f} {row_area:9.1f} {density:8.1%}")
     total = sum(int(edge[2]) for edge in edges)
-    print(f"{'elsewhere':12} {total - inside_total:9d}")
-    print(f"{'total':12} {total:9d}")
+    print(f"{'elsewhere':14} {total - inside_total:9d}")
+    print(f"{'total':14} {total:9d}")
 
 
 if __name__ == "__main__":

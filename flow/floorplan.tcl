@@ -51,37 +51,6 @@ foreach entry $banks {
 # rows stay clear of the macros and their halos
 cut_rows
 
-# channels hold only their own banks' cells
-for {set pair 0} {$pair < $macro_pairs} {incr pair} {
-    set channel_top [expr {$column_top - $pair * $pair_pitch - $macro_height}]
-    set channel_bottom [expr {$channel_top - $channel_height}]
-    set region [odb::dbRegion_create $block channel_$pair]
-    $region setRegionType EXCLUSIVE
-    odb::dbBox_create $region [expr {round($column_x * $units)}] [expr {round($channel_bottom * $units)}] \
-        [expr {round(($column_x + $macro_width) * $units)}] [expr {round($channel_top * $units)}]
-    set group [odb::dbGroup_create $region channel_$pair]
-    set members 0
-    foreach bank [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
-        set macro_name [[lindex $banks $bank 1] getName]
-        set prefix [join [lrange [split $macro_name .] 0 end-2] .].
-        foreach inst [$block getInsts] {
-            set name [$inst getName]
-            if {![string equal -length [string length $prefix] $prefix $name] || [[$inst getMaster] isBlock]} {
-                continue
-            }
-            set rest [string range $name [string length $prefix] end]
-            foreach pattern $channel_members {
-                if {[string match $pattern $rest]} {
-                    $group addInst $inst
-                    incr members
-                    break
-                }
-            }
-        }
-    }
-    puts "channel $pair: rows [format %.2f $channel_bottom] to [format %.2f $channel_top] um, $members member cells"
-}
-
 # pins
 proc ports_matching {block patterns} {
     set names {}
@@ -148,6 +117,180 @@ place_along [ports_matching $block $north_east_pins] $pin_layer_vertical north [
 place_along [ports_matching $block $south_west_pins] $pin_layer_vertical south $core_llx [expr {$column_x - $halo_side}]
 place_along [ports_matching $block $south_east_pins] $pin_layer_vertical south [expr {$column_right + $halo_side}] $core_urx
 
+# regions by pair of banks
+# The channel is a fence for the banks' own cells, over the side halos of its macros too, so that no other cell
+# lands in its mouths. The write-data registers with their multiplexers stand in a box at the channel's west mouth,
+# in a band that holds the ingress of the beams whose pins face the pair. The mouth registers stand in a box at the
+# channel's east end, and the egress port whose pins face the pair in a strip along the east edge. The placer keeps
+# every other cell out of all these regions, so the rows north and south of the column and the rest of the east
+# side stay free for the scheduler, crossbar, memory test and registers.
+
+# a region whose boxes are rounded to whole sites and rows; the first box gives its height
+proc make_group {block name type boxes} {
+    global units core_llx core_lly
+    set site [[lindex [$block getRows] 0] getSite]
+    set width [expr {[$site getWidth] / double($units)}]
+    set height [expr {[$site getHeight] / double($units)}]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType $type
+    foreach box $boxes {
+        lassign $box llx lly urx ury
+        set snapped {}
+        foreach x [list $llx $urx] y [list $lly $ury] {
+            lappend snapped [expr {round(($core_llx + round(($x - $core_llx) / $width) * $width) * $units)}]
+            lappend snapped [expr {round(($core_lly + round(($y - $core_lly) / $height) * $height) * $units)}]
+        }
+        odb::dbBox_create $region {*}$snapped
+    }
+    return [odb::dbGroup_create $region $name]
+}
+
+# the database keeps the brackets of a name escaped
+proc cells_named {block prefix} {
+    set cells {}
+    foreach inst [$block getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        if {[string equal -length [string length $prefix] $prefix $name] && [[$inst getMaster] isCore]} {
+            lappend cells $inst
+        }
+    }
+    return $cells
+}
+
+proc output_loads {inst} {
+    set loads {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            foreach load [[$iterm getNet] getITerms] {
+                if {[$load isInputSignal]} {
+                    lappend loads [$load getInst]
+                }
+            }
+        }
+    }
+    return $loads
+}
+
+# registers of a unit that match a pattern, with every cell of the unit that feeds them alone
+proc register_cone {cells prefix patterns} {
+    set cone [dict create]
+    foreach inst $cells {
+        set name [string range [string map {\\ {}} [$inst getName]] [string length $prefix] end]
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                dict set cone $inst 1
+            }
+        }
+    }
+    set changed 1
+    while {$changed} {
+        set changed 0
+        foreach inst $cells {
+            if {[dict exists $cone $inst] || [[$inst getMaster] isSequential]} {
+                continue
+            }
+            set loads [output_loads $inst]
+            if {[llength $loads] && [llength [lmap load $loads {expr {[dict exists $cone $load] ? [continue] : $load}}]] == 0} {
+                dict set cone $inst 1
+                set changed 1
+            }
+        }
+    }
+    return $cone
+}
+
+set west_edge [expr {$column_x - $halo_side}]
+set east_edge [expr {$column_right + $halo_side}]
+for {set pair 0} {$pair < $macro_pairs} {incr pair} {
+    set channel_top [expr {$column_top - $pair * $pair_pitch - $macro_height}]
+    set channel_bottom [expr {$channel_top - $channel_height}]
+    set band_top [expr {$pair == 0 ? $column_top : $column_top - $pair * $pair_pitch + $pair_gap / 2}]
+    set band_bottom [expr {$pair == $macro_pairs - 1 ? $column_bottom : $column_top - ($pair + 1) * $pair_pitch + $pair_gap / 2}]
+    set mouth_bottom [expr {$channel_bottom - $mouth_reach}]
+    set mouth_top [expr {$channel_top + $mouth_reach}]
+    set west_mouth_edge [expr {$west_edge - $west_mouth_width}]
+    set channel [make_group $block channel_$pair EXCLUSIVE [list [list $west_edge $channel_bottom $east_edge $channel_top]]]
+    make_group $block west_$pair EXCLUSIVE [list [list $core_llx $band_bottom $west_mouth_edge $band_top] \
+        [list $west_mouth_edge $mouth_top $west_edge $band_top] [list $west_mouth_edge $band_bottom $west_edge $mouth_bottom]]]
+    set west [make_group $block west_mouth_$pair EXCLUSIVE [list [list $west_mouth_edge $mouth_bottom $west_edge $mouth_top]]]
+    set east [make_group $block east_mouth_$pair EXCLUSIVE \
+        [list [list $east_edge $mouth_bottom [expr {$east_edge + $east_mouth_width}] $mouth_top]]]
+    make_group $block egress_$pair EXCLUSIVE [list [list [expr {$core_urx - $egress_width}] $band_bottom $core_urx $band_top]]
+
+    foreach bank [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
+        set macro_name [string map {\\ {}} [[lindex $banks $bank 1] getName]]
+        set prefix [join [lrange [split $macro_name .] 0 end-2] .].
+        set cells [cells_named $block $prefix]
+
+        set west_cone [register_cone $cells $prefix $west_mouth_registers]
+        set east_cone [register_cone $cells $prefix $east_mouth_registers]
+        foreach inst $cells {
+            if {[dict exists $west_cone $inst]} {
+                $west addInst $inst
+            } elseif {[dict exists $east_cone $inst]} {
+                $east addInst $inst
+            } else {
+                $channel addInst $inst
+            }
+        }
+    }
+    puts "pair $pair: channel [format %.2f $channel_bottom] to [format %.2f $channel_top] um,\
+        band [format %.2f $band_bottom] to [format %.2f $band_top] um,\
+        [llength [$channel getInsts]] channel, [llength [$west getInsts]] west mouth and [llength [$east getInsts]] east mouth cells"
+}
+
+# the configuration crossing in a box of its own by the north-east corner, between the apb registers and the
+# scheduler, so that its status counters are not spread between their sources
+set crossing [make_group $block crossing EXCLUSIVE [list [list [expr {$east_edge + $east_mouth_width}] \
+    [expr {$core_ury - $crossing_height}] [expr {$east_edge + $east_mouth_width + $crossing_width}] $core_ury]]]
+foreach inst [cells_named $block $crossing_prefix] {
+    $crossing addInst $inst
+}
+puts "crossing: [llength [$crossing getInsts]] cells"
+
+# the region of a kind that holds the middle of the pins on one edge that a unit's cells connect to
+proc pin_band {block cells edge kind} {
+    set die [$block getDieArea]
+    set heights {}
+    foreach inst $cells {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] eq "NULL"} {
+                continue
+            }
+            foreach bterm [[$iterm getNet] getBTerms] {
+                set box [$bterm getBBox]
+                if {$edge eq "west" ? [$box xMin] <= [$die xMin] : [$box xMax] >= [$die xMax]} {
+                    lappend heights [$box yCenter]
+                }
+            }
+        }
+    }
+    if {![llength $heights]} {
+        error "[[lindex $cells 0] getName] and its unit reach no pin"
+    }
+    set middle [expr {[tcl::mathop::+ {*}$heights] / [llength $heights]}]
+    foreach region [$block getRegions] {
+        set box [lindex [$region getBoundaries] 0]
+        if {[string match "${kind}_\[0-9\]*" [$region getName]] && $middle >= [$box yMin] && $middle < [$box yMax]} {
+            return [lindex [$region getGroups] 0]
+        }
+    }
+    error "no $kind region at [expr {$middle / 1000.0}] um"
+}
+
+# each beam's ingress and each egress port in the band of its pins
+foreach {prefix edge kind} [list $ingress_prefix west west $egress_prefix east egress] {
+    set unit 0
+    while {[llength [set cells [cells_named $block [format $prefix $unit]]]]} {
+        set group [pin_band $block $cells $edge $kind]
+        foreach inst $cells {
+            $group addInst $inst
+        }
+        puts "[format $prefix $unit]: [llength $cells] cells in [$group getName]"
+        incr unit
+    }
+}
+
 # every port exactly once
 set ports [lmap bterm [$block getBTerms] {$bterm getName}]
 set twice [lsort [lmap name [lsort $placed_pins] {expr {[llength [lsearch -all -exact $placed_pins $name]] > 1 ? $name : [continue]}}]]
@@ -157,4 +300,7 @@ if {[llength $twice] || [llength $missing] || [llength $foreign]} {
     error "pins placed twice: [lsort -unique $twice]; without a place: $missing; not ports: $foreign"
 }
 
-write_db $build/2_floorplan.odb
+source $::env(FLOW_DIR)/checks.tcl
+check_macros $block
+
+write_db $build/2_1_floorplan.odb

@@ -1,4 +1,4 @@
-set stage_input $::env(BUILD_DIR)/3_scan_swap.odb
+set stage_input $::env(BUILD_DIR)/2_2_scan_swap.odb
 source $::env(FLOW_DIR)/open.tcl
 set block [ord::get_db_block]
 
@@ -94,4 +94,7 @@ if {[llength $unreached]} {
 }
 puts "macro supply shapes reached: $reached"
 
-write_db $build/4_grid.odb
+source $::env(FLOW_DIR)/checks.tcl
+check_supplies $block
+
+write_db $build/2_3_grid.odb

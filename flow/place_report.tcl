@@ -1,8 +1,8 @@
-set stage_input $::env(BUILD_DIR)/7_detail_place.odb
+set stage_input $::env(BUILD_DIR)/3_3_detail_place.odb
 source $::env(FLOW_DIR)/open.tcl
 read_sdc $sdc
 set block [ord::get_db_block]
-set report $build/reports/7_place.rpt
+set report $build/reports/3_place.rpt
 
 # timing at the slow corner from placement wires
 set_routing_layers -signal $routing_layer_bottom-$routing_layer_top
@@ -22,32 +22,32 @@ puts $handle ""
 puts $handle $paths
 close $handle
 
-# channel boxes and the density of their rows
+# regions, their boxes and the density of their rows
 set units [$block getDbUnitsPerMicron]
-set handle [open $build/reports/7_channels.txt w]
+set handle [open $build/reports/3_regions.txt w]
 foreach region [$block getRegions] {
-    set box [lindex [$region getBoundaries] 0]
+    set boxes [$region getBoundaries]
     set row_area 0.0
-    foreach row [$block getRows] {
-        set rect [$row getBBox]
-        set overlap [$rect intersect [$box getBox]]
-        if {[$overlap xMax] > [$overlap xMin] && [$overlap yMax] > [$overlap yMin]} {
-            set row_area [expr {$row_area + double([$overlap dx]) * [$overlap dy]}]
+    foreach box $boxes {
+        foreach row [$block getRows] {
+            set overlap [[$row getBBox] intersect [$box getBox]]
+            if {[$overlap xMax] > [$overlap xMin] && [$overlap yMax] > [$overlap yMin]} {
+                set row_area [expr {$row_area + double([$overlap dx]) * [$overlap dy]}]
+            }
         }
     }
     set cell_area 0.0
     set cells 0
-    foreach inst [$block getInsts] {
-        lassign [$inst getLocation] x y
-        if {[[$inst getMaster] isCore] && $x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-            set cell_area [expr {$cell_area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
-            incr cells
-        }
+    foreach inst [[lindex [$region getGroups] 0] getInsts] {
+        set cell_area [expr {$cell_area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
+        incr cells
     }
-    puts $handle [format "%s %.2f %.2f %.2f %.2f %d %.1f %.1f" [$region getName] \
-        [expr {[$box xMin] / double($units)}] [expr {[$box yMin] / double($units)}] \
-        [expr {[$box xMax] / double($units)}] [expr {[$box yMax] / double($units)}] \
-        $cells [expr {$cell_area / $units / $units}] [expr {$row_area / $units / $units}]]
+    set line [format "%s %d %.1f %.1f" [$region getName] $cells [expr {$cell_area / $units / $units}] [expr {$row_area / $units / $units}]]
+    foreach box $boxes {
+        append line [format " %.2f %.2f %.2f %.2f" [expr {[$box xMin] / double($units)}] [expr {[$box yMin] / double($units)}] \
+            [expr {[$box xMax] / double($units)}] [expr {[$box yMax] / double($units)}]]
+    }
+    puts $handle $line
 }
 close $handle
 
@@ -55,10 +55,10 @@ close $handle
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-file delete -force $build/reports/7_congestion.rpt
-global_route -allow_congestion -congestion_report_file $build/reports/7_congestion.rpt -verbose
-if {![file exists $build/reports/7_congestion.rpt]} {
-    set handle [open $build/reports/7_congestion.rpt w]
+file delete -force $build/reports/3_congestion.rpt
+global_route -allow_congestion -congestion_report_file $build/reports/3_congestion.rpt -verbose
+if {![file exists $build/reports/3_congestion.rpt]} {
+    set handle [open $build/reports/3_congestion.rpt w]
     puts $handle "no overflow"
     close $handle
 }

@@ -1,4 +1,4 @@
-set stage_input $::env(BUILD_DIR)/5_global_place.odb
+set stage_input $::env(BUILD_DIR)/3_1_global_place.odb
 source $::env(FLOW_DIR)/open.tcl
 read_sdc $sdc
 set block [ord::get_db_block]
@@ -85,13 +85,20 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         set flops [concat [lrange $flops 0 $end-1] [lrange $flops $end+1 end] [list [lindex $flops $end]]]
     }
 
-    # scan_in to the first flop
+    # scan_in to the first flop through a buffer at the port, which the port buffering before the chains left out
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
-    set net [$scan_in getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block "scan_in\[$chain\]"]
-        $scan_in connect $net
+    set port_net [$scan_in getNet]
+    if {$port_net eq "NULL"} {
+        set port_net [odb::dbNet_create $block "scan_in\[$chain\]"]
+        $scan_in connect $port_net
     }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $port_buffers 0]] scan_in_buffer_$chain]
+    set net [odb::dbNet_create $block scan_in_chain_$chain]
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm X] connect $net
+    set pin [$scan_in getBBox]
+    $buffer setLocation [$pin xMin] [expr {[[$block getCoreArea] yMin]}]
+    $buffer setPlacementStatus PLACED
     set previous ""
     foreach inst $flops {
         set scd [$inst findITerm SCD]
@@ -131,4 +138,8 @@ if {[llength $open]} {
     error "scan flops outside every chain: [llength $open], such as [lrange $open 0 4]"
 }
 
-write_db $build/6_scan_stitch.odb
+# with the chains stitched, every endpoint of both modes must be timed
+source $::env(FLOW_DIR)/checks.tcl
+check_constraints
+
+write_db $build/3_2_scan_stitch.odb

@@ -1,4 +1,4 @@
-set stage_input $::env(BUILD_DIR)/2_floorplan.odb
+set stage_input $::env(BUILD_DIR)/2_1_floorplan.odb
 source $::env(FLOW_DIR)/open.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -54,5 +54,5 @@ if {[llength $left]} {
 }
 puts "scan swap: $swapped flops"
 
-write_db $build/3_scan_swap.odb
-write_def $build/3_scan_swap.def
+write_db $build/2_2_scan_swap.odb
+write_def $build/2_2_scan_swap.def

@@ -20,8 +20,18 @@ set channel_track_use 0.6
 set channel_min_height 70.0
 set edge_min_rows 2
 
-# channel members, by name below each bank
-set channel_members {read_data* read_taken* address* last_grant* functional_enable* test_enable* write_enable* read_enable* u_sram.*}
+# regions: cells found by name below each bank, beam and port
+set west_mouth_registers {bus_data*}
+set east_mouth_registers {mouth_data*}
+set ingress_prefix {g_ingress[%d].u_ingress.}
+set egress_prefix {g_egress[%d].u_egress.}
+set west_mouth_width 160.0
+set east_mouth_width 100.0
+set mouth_reach 50.0
+set egress_width 100.0
+set crossing_prefix u_config_sync.
+set crossing_width 300.0
+set crossing_height 160.0
 
 # pins
 set pin_layer_horizontal Metal3

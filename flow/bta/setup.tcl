@@ -2,8 +2,11 @@ set design bta
 set thread_count 8
 set site CoreSite
 set macro_masters {RM_IHPSG13_1P_256x64_c2_bm_bist}
-set corner slow_1p08V_125C
+
+# corners by their cell and macro library names, and the modes with their constraints
+set corners {slow {slow_1p08V_125C slow_1p08V_125C} fast {fast_1p32V_m40C fast_1p32V_m55C}}
 set sdc constraints/bta_func.sdc
+set modes {func constraints/bta_func.sdc shift constraints/bta_shift.sdc}
 
 # scan
 set scan_twins {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2 sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
@@ -14,8 +17,24 @@ set scan_never_last {*sync.first_stage*}
 # cells the repairs leave alone
 set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dfrbp* sg13g2_dlh* sg13g2_dll* sg13g2_antennanp}
 
+# clock tree: IHP's fanout limit of 8 binds the leaves too; the macros get a branch of their own
+set clock_cluster_size 8
+set macro_clock_trunk_cell sg13g2_buf_16
+set macro_clock_channel_cell sg13g2_buf_8
+set clock_delay_cell sg13g2_dlygate4sd3_1
+set clock_match_tolerance 0.2
+
+# timing repair after the tree
+set hold_margin 0.1
+
 # placement
 set place_density 0.55
+set place_final_overflow 0.03
+
+# antennas and fill
+set antenna_diode sg13g2_antennanp
+set antenna_margin 30
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # global routing capacity kept back per layer
-set route_adjustments {Metal1 0.8 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set route_adjustments {Metal1 0.8 Metal2 0.65 Metal3 0.3 Metal4 0.15 Metal5 0.0 TopMetal1 0.0}

@@ -1,0 +1,16 @@
+run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
+r01_baseline_12,2026-12-22,placement,-0.029,-0.029,-0.529,26018,,803195,committed flow at 12 beams; channels 3530/4364/4425/3812; register names only in the fences
+r02_module_names,2026-12-22,placement,-1.391,-186.915,-0.624,19004,,,module paths across borders; bank logic in channels; ingress and egress bands; arbiter moved to the top level; area not kept
+r03_kept_borders,2026-12-22,placement,-1.280,-18.238,-0.586,13468,,,synthesis keeps module borders; crossing counter fails; area not kept
+r04_read_registers,2026-12-22,placement,-1.045,-14.261,-0.475,2898,,,read-data registers fixed at their A_DOUT pins; ties join their channel; area not kept
+r05_mouth_cones,2026-12-22,placement,-0.593,-8.829,-0.435,22,,,mouth registers with the cells that feed them alone at the mouths; only buffers join by loads; area not kept
+r06_west_mouth_box,2026-12-22,placement,-0.850,-10.828,-0.535,28,,,write-data registers and multiplexers in a box at the west mouth; area not kept
+r07_crossing_box,2026-12-22,placement,-0.336,-0.336,-0.567,27,,,configuration crossing in a box by the north-east corner; area not kept
+r08_spread_after_repair,2026-12-22,placement,-2.653,-107.287,-0.544,111,,,failed: placement spread again after the last repair tore buffer trees apart; taken back
+r09_join_in_place,2026-12-22,placement,0.433,0,-0.589,80,,,buffers join a region only where they stand; fence over the side halos; area not kept
+r10_final_overflow,2026-12-22,placement,0.340,0,-0.588,40,,806664,final spreading to 3% overflow
+r11_clock_tree,2026-12-22,repair,0.020,0,0.101,,,,tree without regions (1372 buffers; 1.48 to 1.58 ns); macro branch 0.96 to 1.21 ns early; repair in 4 scenes after the shift fix
+r12_shift_scan_enable,2026-12-22,route,,,,120,0,840661,routed clean; scan_en false paths; sign-off: parasitics of the macro branch; port buffers; crossings without bound
+r13_stage_checks,2026-12-22,checks,,,,,,,macro; supply; constraint and endpoint checks each seen to fail on a spoiled input
+r14_first_signoff,2026-12-22,signoff timing,0.578,0,0.016,44,0,,one shift clock; apb tree delayed to the core mean; outputs buffered; sign-off fails only 8 scan-input buffers
+r15_routed,2026-12-22,signoff timing,0.852,0,0.103,6,0,841551,scan inputs buffered; Metal3 30% and Metal5 and TopMetal1 0% held back; sign-off timing and electrical pass (func slow setup +1.745)
