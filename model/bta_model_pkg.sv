@@ -100,6 +100,8 @@ package bta_model_pkg;
     bit past_end [BEAM_ROWS];
     due_sample pending [BEAM_ROWS][$];
     due_sample due_queue [BEAM_ROWS][$];
+    due_sample entering [BEAM_ROWS][$];
+    bit entry_lost [BEAM_ROWS];
 
     // issue to east pin
     east_t pipe [8][PORTS];
@@ -110,6 +112,7 @@ package bta_model_pkg;
     // counters since the last core reset
     longint due_lost;
     longint bist_lost;
+    longint lost_at_issue;
 
     // counters over the whole run
     longint delivered [BEAM_ROWS];
@@ -146,6 +149,8 @@ package bta_model_pkg;
         position[b] = 0;
         pending[b].delete();
         due_queue[b].delete();
+        entering[b].delete();
+        entry_lost[b] = 0;
       end
       for (int i = 0; i < 8; i++)
         for (int p = 0; p < PORTS; p++)
@@ -153,6 +158,7 @@ package bta_model_pkg;
       bist_block = 0;
       due_lost = 0;
       bist_lost = 0;
+      lost_at_issue = 0;
     endfunction
 
     function void stage(beam_config_t settings);
@@ -167,7 +173,8 @@ package bta_model_pkg;
       return -1;
     endfunction
 
-    function void apply_strobe();
+    // also called by the bench for a set that it finds applied at a strobe already past, before any switchover
+    function void apply_staged();
       if (staged_valid) begin
         applied_enable = staged.enable;
         for (int b = 0; b < BEAMS; b++)
@@ -176,6 +183,10 @@ package bta_model_pkg;
         newest = 1 - newest;
         staged_valid = 0;
       end
+    endfunction
+
+    function void apply_strobe();
+      apply_staged();
       strobes.push_front(edge_number);
       if (strobes.size() > 4)
         void'(strobes.pop_back());
@@ -279,15 +290,29 @@ package bta_model_pkg;
       end
     endfunction
 
-    function void enter();
-      for (int b = 0; b < BEAMS; b++)
+    // a due sample that finds two waiting before its entry edge is lost, even if the head leaves at that edge
+    function void judge_entries();
+      for (int b = 0; b < BEAMS; b++) begin
+        entry_lost[b] = 0;
         while (pending[b].size() > 0 && pending[b][0].enter == edge_number) begin
-          if (due_queue[b].size() >= 2)
+          if (due_queue[b].size() + entering[b].size() >= 2) begin
             due_lost++;
-          else
-            due_queue[b].push_back(pending[b][0]);
+            entry_lost[b] = 1;
+          end else begin
+            entering[b].push_back(pending[b][0]);
+          end
           void'(pending[b].pop_front());
         end
+      end
+    endfunction
+
+    function void enter();
+      for (int b = 0; b < BEAMS; b++) begin
+        if (entry_lost[b] && due_queue[b].size() < 2)
+          lost_at_issue++;
+        while (entering[b].size() > 0)
+          due_queue[b].push_back(entering[b].pop_front());
+      end
     endfunction
 
     // one clk_core edge: taken is 0 in reset and at the two edges after it
@@ -301,7 +326,7 @@ package bta_model_pkg;
           if (valid[b])
             arrive(b, data[b]);
 
-      // a due sample issued at an edge leaves its queue before another enters at that edge
+      judge_entries();
       issue();
       enter();
 
@@ -324,6 +349,8 @@ package bta_model_pkg;
 
   typedef struct packed {
     bit        valid;
+    bit [2:0]  bank;
+    bit [7:0]  address;
     bit [63:0] data;
     bit [63:0] known;
   } bist_read_t;
@@ -336,6 +363,8 @@ package bta_model_pkg;
     bist_read_t pipe [8];
     bit [63:0] dout;
     bit [63:0] dout_known;
+    bit [2:0] dout_bank;
+    bit [7:0] dout_address;
     bit fresh;
     longint edge_number;
     int reads;
@@ -373,6 +402,8 @@ package bta_model_pkg;
         end
         if (ren) begin
           result.valid = 1;
+          result.bank = bank;
+          result.address = addr;
           result.data = word[bank][addr];
           result.known = known[bank][addr];
           pipe[(edge_number + 4) % 8] = result;
@@ -382,6 +413,8 @@ package bta_model_pkg;
       if (pipe[edge_number % 8].valid) begin
         dout = pipe[edge_number % 8].data;
         dout_known = pipe[edge_number % 8].known;
+        dout_bank = pipe[edge_number % 8].bank;
+        dout_address = pipe[edge_number % 8].address;
         fresh = 1;
         pipe[edge_number % 8] = '0;
       end

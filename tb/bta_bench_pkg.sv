@@ -9,6 +9,7 @@ package bta_bench_pkg;
   import bta_pkg::SLOTS;
   import bta_pkg::DELAY;
   import bta_pkg::OFFSET_MAX;
+  import bta_pkg::REGION;
   import bta_model_pkg::*;
 
   typedef struct packed {
@@ -109,6 +110,8 @@ package bta_bench_pkg;
     bit bist_level = 0;
     bit bist_hold = 0;
     longint bist_checks = 0;
+    logic [63:0] read_back [BANKS][BANK_WORDS];
+    bit stale [BEAM_ROWS][256];
 
     delivery_t trace [BEAM_ROWS][$];
     longint dut_delivered = 0;
@@ -128,6 +131,13 @@ package bta_bench_pkg;
           if (burst_left[b] <= 0)
             gap_mode[b] = 0;
           return int'(next - next_arrival[b]);
+        end
+        // burst: every edge, so that due samples also enter a full queue at the beam's issue edges
+        5: begin
+          burst_left[b]--;
+          if (burst_left[b] <= 0)
+            gap_mode[b] = 0;
+          return 1;
         end
         default: begin
           accumulator[b] += 125;
@@ -209,6 +219,14 @@ package bta_bench_pkg;
       longint e = core_edge;
       while (e > core_edge - 60 && edge_time[(e - 1) % 64] > t)
         e--;
+      return e;
+    endfunction
+
+    // first clk_core edge after time t, also one still to come
+    function longint next_edge(realtime t);
+      longint e = core_edge + 1;
+      while (edge_time[core_edge % 64] + real'(e - core_edge) * period_ns <= t)
+        e++;
       return e;
     endfunction
 
@@ -737,8 +755,10 @@ package bta_bench_pkg;
       longint s0;
       longint s1;
       int length;
+      int counts [16];
+      int starts [16];
 
-      watchdog_edges = 48000;
+      watchdog_edges = 100000;
       init();
       beams_start(core_edge + 4, 0);
 
@@ -749,10 +769,16 @@ package bta_bench_pkg;
       strobe_now();
       s0 = core_edge;
 
-      // symbols 0 (long prefix), 1 and 2 (short)
-      length = symbol_position(settings.plan, 2) + 40;
+      // symbols 0 to 8, the long prefixes of symbols 0 and 7 among them
+      length = symbol_position(settings.plan, 8) + 40;
       wait_edge(s0 + 125 * (DELAY + length) / 16 + 20);
-      check_starts(settings, 3, "15 kHz");
+      check_starts(settings, 9, "15 kHz");
+      for (int b = 0; b < BEAMS; b++) begin
+        symbol_counts(b, s0, core_edge + 1, counts, starts);
+        for (int j = 0; j < 8; j++)
+          if (counts[j] != 1024 || starts[j] != 1)
+            fail($sformatf("15 kHz: beam %0d symbol %0d gave %0d samples and %0d starts", b, j, counts[j], starts[j]));
+      end
 
       // 30 kHz from an early strobe, symbols 0 to 3
       plan_30 = make_plan(512, 14, 36, 44, 'h1);
@@ -785,6 +811,7 @@ package bta_bench_pkg;
       beam_config_t fifth;
       beam_config_t sixth;
       beam_config_t seventh;
+      beam_config_t edited;
       logic [31:0] value;
       logic [31:0] dropped;
       logic [31:0] queue_full;
@@ -794,7 +821,7 @@ package bta_bench_pkg;
       symbol_plan_t plan;
       int commits = 0;
 
-      watchdog_edges = 36000;
+      watchdog_edges = 50000;
       plan = make_plan(128, 16, 16, 24, 'h0101);
       init();
       beams_start(core_edge + 4, 0);
@@ -963,6 +990,67 @@ package bta_bench_pkg;
       reg_check(STATUS, 32'h2);
       wait_edge(s + 125 * DELAY / 16 + 800);
 
+      // core reset while new offsets are written for half of the beams and not committed: the resend carries
+      // the last committed set, and the working registers keep the edits
+      edited = held;
+      for (int b = 0; b < BEAMS / 2; b++)
+        edited.offset[b] = 9'((held.offset[b] + 50) % (OFFSET_MAX + 1));
+      write_config(edited);
+      core_reset_pulse(6);
+      wait_not_busy();
+      model.stage(held);
+      for (int b = 0; b < BEAMS / 2; b++)
+        reg_check(OFFSET_BASE + 12'(4 * b), 32'(edited.offset[b]));
+      strobe_not_before(release_edge + 64);
+      s = core_edge;
+      wait_edge(s + 125 * DELAY / 16 + 800);
+
+      // core reset 0 to 140 ns after the edge that completed a commit, with clk_core stopped while it lasts,
+      // then an APB reset. The core side of the handshake falls with its reset, so the APB side is idle once
+      // presetn has passed, and a commit made while the core is still in reset is accepted and taken after it
+      for (int i = 0; i < 8; i++) begin
+        edited = held;
+        for (int b = 0; b < BEAMS; b++)
+          edited.offset[b] = 9'(spread_offset(b + i, 13 + 4 * i));
+        write_config(edited);
+        fork
+          begin
+            @(posedge vif.pready);
+            #(20.0 * i);
+            vif.rst_core_n = 0;
+            core_reset_hold = 1;
+            vif.core_clock_stop = 1;
+            model.reset();
+            memory.reset();
+          end
+        join_none
+        reg_write(COMMIT, 32'h1);
+        wait (vif.rst_core_n === 1'b0);
+        wait_pclk(4);
+        @(negedge vif.pclk);
+        vif.presetn = 0;
+        wait_pclk(3);
+        @(negedge vif.pclk);
+        vif.presetn = 1;
+        working = default_config();
+        wait_pclk(4);
+        reg_check(STATUS, 32'h0);
+        edited.offset[0] = 9'(OFFSET_MAX - i);
+        write_config(edited, 1);
+        reg_write(COMMIT, 32'h1);
+        held = working;
+        reg_check(STATUS, 32'h3);
+        vif.core_clock_stop = 0;
+        wait_pclk(2);
+        core_reset_hold = 0;
+        wait (vif.rst_core_n === 1'b1);
+        wait_not_busy();
+        model.stage(held);
+      end
+      strobe_not_before(release_edge + 64);
+      s = core_edge;
+      wait_edge(s + 125 * DELAY / 16 + 800);
+
       // APB reset at the falling edge of pclk after a commit: the set is applied only if the core took it
       seventh = sixth;
       seventh.enable[1] = 1;
@@ -1005,7 +1093,7 @@ package bta_bench_pkg;
       logic [11:0] unmapped [$];
       int switch_time;
 
-      watchdog_edges = 20000;
+      watchdog_edges = 80000;
       switch_time = 125 * DELAY / 16;
       init();
       beams_start(core_edge + 4, 0);
@@ -1210,7 +1298,168 @@ package bta_bench_pkg;
       strobe_not_before(s + switch_time + 700);
       s = core_edge;
       wait_edge(s + switch_time + 500);
+
+      // strobes 2 to 9 edges after the pclk edge that completed a commit. Such a strobe applies the set or leaves
+      // it staged for the next strobe, STATUS.STAGED tells which, and the switchover shows the offsets in force
+      for (int k = 1; k <= 8; k++) begin
+        for (int b = 0; b < BEAMS; b++)
+          other.offset[b] = 9'(spread_offset(b + 3 * k, 7 + 6 * k));
+        write_config(other);
+        fork
+          begin
+            @(posedge vif.pready);
+            strobe_at = next_edge($realtime) + k;
+          end
+        join_none
+        reg_write(COMMIT, 32'h1);
+        held = working;
+        s = strobe_at;
+        wait_edge(s);
+        wait_not_busy();
+        status_settle();
+        reg_read(STATUS, value);
+        model.stage(held);
+        if (value[1:0] != 2'b10)
+          fail($sformatf("STATUS %h after a commit and a strobe", value));
+        if (!value[2])
+          model.apply_staged();
+        if (value[2])
+          $display("strobe %0d edges after a commit: staged for the next strobe", k + 1);
+        else
+          $display("strobe %0d edges after a commit: applied", k + 1);
+        wait_edge(s + switch_time + 300);
+        if (value[2]) begin
+          strobe_now();
+          s = core_edge;
+          wait_edge(s + switch_time + 300);
+        end
+      end
+
+      // clk_core stopped just after a commit, so that the transfer stays in flight: a working register written
+      // meanwhile changes, a second commit is refused, and the core takes the first set once its clock runs
+      for (int b = 0; b < BEAMS; b += 2)
+        other.offset[b] = 9'(OFFSET_MAX - spread_offset(b, 17));
+      write_config(other);
+      @(negedge vif.clk_core);
+      vif.core_clock_stop = 1;
+      reg_write(COMMIT, 32'h1);
+      held = working;
+      reg_check(STATUS, 32'h3);
+      other.offset[1] = 9'(OFFSET_MAX / 2);
+      write_config(other);
+      reg_check(OFFSET_BASE + 4, 32'(OFFSET_MAX / 2));
+      reg_write(COMMIT, 32'h1, 1);
+      reg_check(STATUS, 32'h3);
+      vif.core_clock_stop = 0;
+      wait_not_busy();
+      model.stage(held);
+      strobe_now();
+      s = core_edge;
+      wait_edge(s + switch_time + 300);
+
+      // the next commit carries the register written while the transfer was in flight
+      commit();
+      strobe_now();
+      s = core_edge;
+      wait_edge(s + switch_time + 300);
       check_counters(1, dropped, queue_full);
+    endtask
+
+
+    // delay-line contents through the memory-test port
+
+    // written number of the even sample of the newest whole pair at ring word k of beam b, or -1
+    function longint newest_pair(int b, int k);
+      longint total = model.written[b];
+      if (total < 2 * k + 2)
+        return -1;
+      return 2 * k + (total - 2 - 2 * k) / (2 * REGION) * (2 * REGION);
+    endfunction
+
+    function bit [63:0] written_pair(int b, longint n);
+      return {model.history[b][(n + 1) % HISTORY], model.history[b][n % HISTORY]};
+    endfunction
+
+    task read_delay_line();
+      bist_request_t request;
+      for (int k = 0; k < BANKS; k++)
+        for (int a = 0; a < BANK_WORDS; a++)
+          read_back[k][a] = 'x;
+      bist_level = 1;
+      wait_core(3);
+      for (int k = 0; k < BANKS; k++)
+        for (int a = 0; a < BANK_WORDS; a++) begin
+          request = '{en: 1, bank: 3'(k), men: 1, wen: 0, ren: 1, addr: 8'(a), din: 0, bm: 0};
+          bist_queue.push_back(request);
+        end
+      wait_bist_idle();
+      bist_level = 0;
+    endtask
+
+    // every word of a stopped beam's region holds the newest whole pair that it wrote, or, for a pair written
+    // between the written numbers from and to, the pair one window older (a word lost), which stale records
+    task check_delay_line(longint from [BEAM_ROWS], longint to [BEAM_ROWS], output int lost);
+      longint n;
+      int address;
+      logic [63:0] value;
+      lost = 0;
+      for (int b = 0; b < BEAMS; b++)
+        for (int k = 0; k < REGION; k++) begin
+          stale[b][k] = 0;
+          n = newest_pair(b, k);
+          if (n < 0)
+            continue;
+          address = b * REGION + k;
+          value = read_back[address / BANK_WORDS][address % BANK_WORDS];
+          if (value === written_pair(b, n))
+            continue;
+          if (n >= from[b] && n < to[b] && n >= 2 * REGION && value === written_pair(b, n - 2 * REGION)) begin
+            stale[b][k] = 1;
+            lost++;
+            continue;
+          end
+          fail($sformatf("beam %0d ring word %0d (bank %0d word %0d) holds %h, expected %h from samples %0d and %0d",
+                         b, k, address / BANK_WORDS, address % BANK_WORDS, value, written_pair(b, n), n, n + 1));
+        end
+    endtask
+
+    // beams whose ring words k lie in one bank take turns there, so each loses about as many as the other
+    task check_turns(longint from [BEAM_ROWS], longint to [BEAM_ROWS], output int pairs);
+      int bank_one;
+      int bank_two;
+      int shared;
+      int lost_one;
+      int lost_two;
+      longint n;
+      pairs = 0;
+      for (int one = 0; one < BEAMS; one++)
+        for (int two = one + 1; two < BEAMS; two++)
+          for (int bank = 0; bank < BANKS; bank++) begin
+            shared = 0;
+            lost_one = 0;
+            lost_two = 0;
+            for (int k = 0; k < REGION; k++) begin
+              bank_one = (one * REGION + k) / BANK_WORDS;
+              bank_two = (two * REGION + k) / BANK_WORDS;
+              n = newest_pair(one, k);
+              if (bank_one != bank || bank_two != bank || n < from[one] || n >= to[one])
+                continue;
+              n = newest_pair(two, k);
+              if (n < from[two] || n >= to[two])
+                continue;
+              shared++;
+              lost_one += stale[one][k];
+              lost_two += stale[two][k];
+            end
+            if (shared < 16)
+              continue;
+            pairs++;
+            $display("bank %0d, beams %0d and %0d: %0d and %0d of %0d shared words lost", bank, one, two, lost_one,
+                     lost_two, shared);
+            if (lost_one - lost_two > 3 + shared / 16 || lost_two - lost_one > 3 + shared / 16)
+              fail($sformatf("bank %0d: beams %0d and %0d lost %0d and %0d of %0d words written in turn", bank, one,
+                             two, lost_one, lost_two, shared));
+          end
     endtask
 
     // memory test, return to traffic, and memory test entered while beams run
@@ -1258,11 +1507,17 @@ package bta_bench_pkg;
       longint lost_before;
       longint window_from;
       longint window_to;
+      longint written_from [BEAM_ROWS];
+      longint written_to [BEAM_ROWS];
+      int lost_words;
+      int pairs;
+      int reads;
+      longint corner_before;
       int lag;
       int counts [16];
       int starts [16];
 
-      watchdog_edges = 44000;
+      watchdog_edges = 150000;
       plan = make_plan(64, 4, 16, 32, 'h1);
       init();
       beams_start(core_edge + 4, 0);
@@ -1272,18 +1527,51 @@ package bta_bench_pkg;
       configure(settings);
       strobe_now();
       s = core_edge;
-      wait_edge(s + 125 * DELAY / 16 + 800);
+      wait_edge(s + 125 * (DELAY + plan_samples(plan)) / 16 + 100);
 
-      // disable, wait past every switchover, then test the banks
+      // disable. Until their switchover the beams write, past the end of the plan, under a memory-test pattern
+      // that leaves one bank cycle in ten, so the queues that share a bank overflow and take turns
       settings.enable = '0;
       configure(settings);
       strobe_now();
       s = core_edge;
+      check_counters(0, dropped_before, queue_full_before);
+      for (int b = 0; b < BEAMS; b++)
+        written_from[b] = model.written[b];
+      for (int i = 0; i < 125 * DELAY / 16 - 600; i++) begin
+        request = '{en: (i % 10 != 0), bank: 0, men: 0, wen: 0, ren: 0, addr: 0, din: 0, bm: 0};
+        bist_queue.push_back(request);
+      end
+      while (bist_queue.size() > 0)
+        @(negedge vif.clk_core);
+      wait_core(20);
+      for (int b = 0; b < BEAMS; b++)
+        written_to[b] = model.written[b];
+
+      // after every switchover, each word holds what its beam wrote last before sample D, or the word before it
+      // where a write was lost, and DROPPED counts two samples for each word lost
       wait_edge(s + 125 * DELAY / 16 + 100);
+      read_delay_line();
+      check_delay_line(written_from, written_to, lost_words);
+      check_turns(written_from, written_to, pairs);
+      check_counters(0, dropped, queue_full);
+      $display("memory-test pattern: %0d words lost, DROPPED %0d, QUEUE_FULL %0d", lost_words, dropped, queue_full);
+      if (dropped - dropped_before != 32'(2 * lost_words))
+        fail($sformatf("DROPPED grew by %0d, with %0d words lost", dropped - dropped_before, lost_words));
+      if (lost_words < BEAMS || queue_full == queue_full_before || pairs == 0)
+        fail($sformatf("the memory-test pattern lost %0d words in %0d pairs of beams", lost_words, pairs));
+
+      // counters restart at a core reset, and the resent set keeps every beam disabled
+      core_reset_pulse(4);
+      wait_not_busy();
+      model.stage(held);
+
+      // test the banks
       memory.forget();
       bist_level = 1;
       wait_core(3);
       checks = bist_checks;
+      reads = memory.reads;
       bist_pass(1, 0, 0, 0);
       bist_pass(0, 1, 0, 0);
       bist_pass(1, 1, 1, 0);
@@ -1305,8 +1593,8 @@ package bta_bench_pkg;
       bist_level = 1;
       wait_core(3);
       bist_pass(0, 1, 3, 0);
-      if (memory.reads != 4 * BANKS * BANK_WORDS + 1)
-        fail($sformatf("memory model counted %0d reads", memory.reads));
+      if (memory.reads - reads != 4 * BANKS * BANK_WORDS + 1)
+        fail($sformatf("memory model counted %0d reads", memory.reads - reads));
       if (bist_checks - checks < 4 * BANKS * BANK_WORDS)
         fail($sformatf("only %0d memory-test reads checked", bist_checks - checks));
       bist_level = 0;
@@ -1402,6 +1690,41 @@ package bta_bench_pkg;
           fail($sformatf("beam %0d: symbol 2 after the bursts gave %0d samples", b, counts[2]));
       end
 
+      // in the next slot a burst at every edge on each beam in turn, late in symbol 2, so that due samples enter
+      // at issue edges of their beam and find two waiting while the head leaves. The burst samples themselves
+      // fall past the end of the plan
+      strobe_now();
+      s = core_edge;
+      check_counters(0, dropped_before, queue_full_before);
+      lost_before = model.dropped();
+      corner_before = model.lost_at_issue;
+      for (int b = 0; b < BEAMS; b++) begin
+        wait_edge(s + 125 * (DELAY + 925 + b * 40 / BEAMS) / 16);
+        burst_left[b] = 4;
+        gap_mode[b] = 5;
+      end
+      wait_edge(s + 125 * (DELAY + plan_samples(plan)) / 16 + 200);
+      check_counters(0, dropped, queue_full);
+      $display("bursts at every edge: DROPPED grew by %0d, model lost %0d due samples, %0d of them at an issue edge",
+               dropped - dropped_before, model.dropped() - lost_before, model.lost_at_issue - corner_before);
+      if (model.lost_at_issue - corner_before < BEAMS / 2)
+        fail($sformatf("only %0d due samples were lost at an issue edge", model.lost_at_issue - corner_before));
+      if (queue_full == queue_full_before && dropped - dropped_before != 32'(model.dropped() - lost_before))
+        fail($sformatf("DROPPED grew by %0d in the bursts at every edge, expected %0d", dropped - dropped_before,
+                       model.dropped() - lost_before));
+      if (queue_full != queue_full_before && (dropped - dropped_before < 32'(model.dropped() - lost_before) ||
+                                              (dropped - dropped_before - 32'(model.dropped() - lost_before)) % 2 != 0))
+        fail($sformatf("DROPPED grew by %0d in the bursts at every edge, with %0d due samples lost",
+                       dropped - dropped_before, model.dropped() - lost_before));
+
+      // memory test held while the beams run, until both counters saturate
+      bist_level = 1;
+      wait_core(66500);
+      check_counters(0, dropped, queue_full);
+      if (dropped != 32'hFFFF || queue_full != 32'hFFFF)
+        fail($sformatf("DROPPED %0d and QUEUE_FULL %0d after 66,500 cycles of memory test in traffic", dropped,
+                       queue_full));
+
       // counters restart at a core reset
       core_reset_hold = 1;
       wait_core(4);
@@ -1410,6 +1733,7 @@ package bta_bench_pkg;
       status_settle();
       reg_check(DROPPED, 32'h0);
       reg_check(QUEUE_FULL, 32'h0);
+      bist_level = 0;
     endtask
 
     // early, late and missing strobes, and two strobes less than D samples apart
@@ -1627,6 +1951,57 @@ package bta_bench_pkg;
       check_counters(1, dropped, queue_full);
     endtask
 
+    // status read while the core is held in reset, with a staged set and losses counted before it
+
+    task test_status();
+      beam_config_t settings;
+      logic [31:0] dropped;
+      logic [31:0] queue_full;
+      logic [31:0] value;
+      longint s;
+
+      watchdog_edges = 40000;
+      init();
+      beams_start(core_edge + 4, 0);
+      settings = make_config(ALL_BEAMS, make_plan(64, 16, 8, 24, 'h1));
+
+      // the reset clears the staged set and the counters, and status shows the core within 32 pclk cycles,
+      // whatever the phase of the status crossing at the reset
+      for (int i = 0; i < 6; i++) begin
+        configure(settings);
+        strobe_now();
+        s = core_edge;
+        wait_edge(s + 125 * DELAY / 16 + 100);
+        settings.offset[0] = 9'(i);
+        configure(settings);
+        bist_level = 1;
+        wait_core(300);
+        check_counters(0, dropped, queue_full);
+        reg_read(STATUS, value);
+        if (value != 32'h6 || dropped == 0 || queue_full == 0)
+          fail($sformatf("STATUS %h, DROPPED %0d and QUEUE_FULL %0d before the core reset", value, dropped,
+                         queue_full));
+        wait_core(5 * i);
+        core_reset_hold = 1;
+        wait_pclk(40);
+        reg_read(STATUS, value);
+        reg_read(DROPPED, dropped);
+        reg_read(QUEUE_FULL, queue_full);
+        if (value[2] !== 1'b0 || dropped !== 0 || queue_full !== 0)
+          fail($sformatf("STATUS %h, DROPPED %0d and QUEUE_FULL %0d 40 pclk cycles into a core reset", value,
+                         dropped, queue_full));
+        bist_level = 0;
+        core_reset_hold = 0;
+        wait (vif.rst_core_n === 1'b1);
+        wait_not_busy();
+        model.stage(held);
+        status_settle();
+        reg_check(STATUS, 32'h6);
+        reg_check(DROPPED, 32'h0);
+        reg_check(QUEUE_FULL, 32'h0);
+      end
+    endtask
+
     // seeded mix of configurations, strobe spacings and input gaps
 
     function beam_config_t random_config();
@@ -1789,6 +2164,7 @@ package bta_bench_pkg;
         "bist": test_bist();
         "strobes": test_strobes();
         "random": test_random();
+        "status": test_status();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       finish();

@@ -14,7 +14,11 @@ module bta_tb;
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 8.333;
-    forever #(period_ns / 2.0) bus.clk_core = ~bus.clk_core;
+    forever begin
+      #(period_ns / 2.0);
+      if (bus.clk_core || !bus.core_clock_stop)
+        bus.clk_core = ~bus.clk_core;
+    end
   end
 
   // pclk phase is unrelated to clk_core
@@ -129,6 +133,8 @@ module bta_tb;
                              bench.memory.dout_known));
       else if (bench.memory.fresh && bench.memory.dout_known == '1)
         bench.bist_checks++;
+      if (bench.memory.fresh)
+        bench.read_back[bench.memory.dout_bank][bench.memory.dout_address] = bist_dout;
     end
 
     if (bench.inputs_taken && slot_strobe) begin

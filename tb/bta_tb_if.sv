@@ -7,6 +7,9 @@ interface bta_tb_if;
   logic rst_core_n = 1;
   logic presetn = 1;
 
+  // clk_core stops low while this is set
+  bit core_clock_stop = 0;
+
   logic [11:0] paddr = '0;
   logic psel = 0;
   logic penable = 0;
