@@ -211,7 +211,7 @@ for {set pair 0} {$pair < $macro_pairs} {incr pair} {
     set west_mouth_edge [expr {$west_edge - $west_mouth_width}]
     set channel [make_group $block channel_$pair EXCLUSIVE [list [list $west_edge $channel_bottom $east_edge $channel_top]]]
     make_group $block west_$pair EXCLUSIVE [list [list $core_llx $band_bottom $west_mouth_edge $band_top] \
-        [list $west_mouth_edge $mouth_top $west_edge $band_top] [list $west_mouth_edge $band_bottom $west_edge $mouth_bottom]]]
+        [list $west_mouth_edge $mouth_top $west_edge $band_top] [list $west_mouth_edge $band_bottom $west_edge $mouth_bottom]]
     set west [make_group $block west_mouth_$pair EXCLUSIVE [list [list $west_mouth_edge $mouth_bottom $west_edge $mouth_top]]]
     set east [make_group $block east_mouth_$pair EXCLUSIVE \
         [list [list $east_edge $mouth_bottom [expr {$east_edge + $east_mouth_width}] $mouth_top]]]
