@@ -31,13 +31,13 @@ define scan_shift
 	    $(SRAM_MODELS)) > $(2) 2>&1 || (tail -20 $(2); exit 1)
 endef
 
-check-scan: $(B)/7_detail_place.v
+check-scan: $(B)/3_3_detail_place.v
 	$(call scan_shift,$<,$(CHECKS)/scan/shift.log)
 	$(PYTHON) checks/scan_report.py --log $(CHECKS)/scan/shift.log --netlist $< --chains $(SCAN_CHAINS) \
 	    --apb-chain $(SCAN_APB_CHAIN)
 
 # one scan data input tied low must break its chain
-check-scan-fails: $(B)/7_detail_place.v
+check-scan-fails: $(B)/3_3_detail_place.v
 	mkdir -p $(CHECKS)/bad
 	$(PYTHON) checks/bad_inputs.py cut-scan-input --netlist $< --out $(CHECKS)/bad/scan_cut.v
 	$(call scan_shift,$(CHECKS)/bad/scan_cut.v,$(CHECKS)/bad/scan_cut.log)
@@ -103,15 +103,15 @@ TARGETS_ARGS := --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef
     --interface doc/interface.rst --aspect 1.4 --aspect-tolerance 0.005 --utilization 0.52 \
     --utilization-tolerance 0.005
 
-check-targets: $(B)/7_detail_place.def $(B)/3_scan_swap.def
-	$(PYTHON) checks/targets.py --def $(B)/7_detail_place.def --floorplan $(B)/3_scan_swap.def $(TARGETS_ARGS)
+check-targets: $(B)/3_3_detail_place.def $(B)/2_2_scan_swap.def
+	$(PYTHON) checks/targets.py --def $(B)/3_3_detail_place.def --floorplan $(B)/2_2_scan_swap.def $(TARGETS_ARGS)
 
 # beams 0 and 11 swapped on the west edge must fail
-check-targets-fails: $(B)/7_detail_place.def $(B)/3_scan_swap.def
+check-targets-fails: $(B)/3_3_detail_place.def $(B)/2_2_scan_swap.def
 	mkdir -p $(CHECKS)/bad
-	$(PYTHON) checks/bad_inputs.py swap-pins --def $(B)/7_detail_place.def --out $(CHECKS)/bad/pins_swapped.def \
+	$(PYTHON) checks/bad_inputs.py swap-pins --def $(B)/3_3_detail_place.def --out $(CHECKS)/bad/pins_swapped.def \
 	    --pins 'beam_valid[0]' 'beam_valid[11]'
-	! $(PYTHON) checks/targets.py --def $(CHECKS)/bad/pins_swapped.def --floorplan $(B)/3_scan_swap.def \
+	! $(PYTHON) checks/targets.py --def $(CHECKS)/bad/pins_swapped.def --floorplan $(B)/2_2_scan_swap.def \
 	    $(TARGETS_ARGS) > $(CHECKS)/bad/targets.txt
 	cat $(CHECKS)/bad/targets.txt
 	grep -q '^FAIL  west pins grouped by beam' $(CHECKS)/bad/targets.txt
