@@ -34,7 +34,7 @@ STAMP = $(PYTHON) flow/stamp.py
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan grid place clock_tree repair global_route route final gds handoff place_reports picture floorplan_check floorplan_check_fails pins early \
+.PHONY: all synth floorplan grid place clock_tree repair global_route route final gds handoff power_sources place_reports picture floorplan_check floorplan_check_fails pins early \
     clean FORCE
 .DELETE_ON_ERROR:
 
@@ -118,6 +118,10 @@ handoff: $(B)/6_final.gds $(B)/6_final.odb flow/handoff.tcl
 	    > $(B)/logs/handoff_constraints.log 2>&1 || (tail -20 $(B)/logs/handoff_constraints.log; exit 1)
 	cp $(B)/6_final.gds $(HANDOFF)/bta.gds
 	ls -l $(HANDOFF)
+
+# sign-off's supply feed points: the chip's TopMetal2 stripes, one net every 75.6 um, cross the block's TopMetal1
+power_sources: $(B)/6_final.def flow/power_sources.py
+	$(PYTHON) flow/power_sources.py --def $< --pitch 75.6 --offset 13.6 --out signoff/bta.power.toml
 
 # timing, congestion and density of the placed block
 place_reports: $(B)/reports/3_place.rpt

@@ -1,10 +1,13 @@
-include = "signoff/bta.limits.toml"
+include = ["signoff/bta.limits.toml", "signoff/bta.power.toml"]
 design = "design.json"
 
+[vars]
+layout = "build/flow/bta"
+
 [files]
-synth = "build/flow/bta/1_synth.v"
-def = "build/flow/bta/6_final.def"
-gds = "build/flow/bta/6_final.gds"
+synth = "$layout/1_synth.v"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -22,3 +25,48 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after the first global placement, so the RTL ties scan_out low"
+
+[[allow]]
+what = "unread_input"
+names = ["pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "no register field uses write-data bits 31 to 26, so the APB input register leaves them out"
+
+# configuration and status crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request", "u_apb.status_acknowledge", "u_config_sync.acknowledge", "u_config_sync.resend", "u_config_sync.status_request"]
+reason = "request, acknowledge and resend levels of the four-phase handshakes, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.holding"]
+to = ["u_config_sync.staged"]
+reason = "the holding register is stable from the request until the acknowledge, and the core loads it only once the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_sync.snapshot"]
+to = ["u_apb.status_copy"]
+reason = "the snapshot is stable from the status request until its acknowledge, and the APB side copies it only once the synchronized request is high"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset_sync.first_stage", "u_core_reset_sync.second_stage"]
+modes = ["func"]
+reason = "asynchronous core reset, released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset_sync.first_stage", "u_apb_reset_sync.second_stage"]
+modes = ["func"]
+reason = "asynchronous APB reset, released through its synchronizer"
+
+# scan shift
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "presetn", "slot_strobe", "beam_valid", "beam_data", "bist_en", "bist_bank", "bist_wen", "bist_ren", "bist_addr", "psel", "penable", "pwrite", "paddr", "pwdata"]
+modes = ["shift"]
+reason = "in scan shift test_mode bypasses the reset synchronizers and the functional inputs carry no data, so the shift constraints bound them without a clock relation; bist_men, bist_din and bist_bm reach only the macro pins and cross into no register"
