@@ -1,42 +1,394 @@
 Integration notes
 =================
 
-The block is one flat hard macro, ``bta``, placed four times on the chip. Each instance aligns 16 beams, so the four
-instances serve the payload's 64 beams. This page lists what chip integration needs from the block and what the block
-needs from the chip. Figures that come from a run name that run in ``runs/``.
+The block ``bta`` is one flat hard macro with eight SRAM macros, built with 12 beams (``define BTA_BEAMS 12`` in
+``rtl/bta_pkg.sv``). Four instances therefore serve 48 beams. The payload's 64 beams need six instances, or four
+instances of a 16-beam build. The RTL builds and passes its testbench at any beam count from 12 to 20, but a 16-beam
+build has more west pins, a larger outline, and a layout and hand-off views of its own, none of which exist yet.
 
-What the block needs
---------------------
+The figures below come from three sources, each named where it is used:
+
+* the layout of commit ``5be9602``, flow run of 2026-12-22 (outline, pins, scan chains)
+* sign-off run s2 of commit ``5be9602``, a full sign-off run of that layout (clock latency, skew, slack, IR drop)
+* the hand-off views that ``make handoff`` writes from that layout (timing models and abstract)
+
+Outline and layers
+------------------
+
+.. list-table:: Outline (layout of commit 5be9602, flow run of 2026-12-22)
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 2,037.6 um (west to east) by 1,455.3 um
+   * - Core
+     - 7.68 um to 2,029.92 um by 7.56 um to 1,447.74 um, 381 rows of 3.78 um
+   * - Macros
+     - eight ``RM_IHPSG13_1P_256x64_c2_bm_bist`` in one column from x = 626.4 um, y = 102.24 um to 1,352.2 um
+   * - Routing layers
+     - Metal1 to TopMetal1
+   * - Free for the chip
+     - TopMetal2 over the whole block
+
+The abstract LEF gives the block's obstructions on Metal1 to TopMetal1 shape by shape, and has no shape on TopMetal2.
+The chip routes over the block on TopMetal2 only.
+
+Pins
+----
+
+Signal pins stand on the die edge. Pins on the west and east edges are on Metal3, and pins on the north and south
+edges are on Metal4.
+
+.. list-table:: Pin edges (abstract LEF of the hand-off views)
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Span along the edge
+   * - West
+     - ``beam_valid``, ``beam_data``
+     - 396
+     - y = 103.74 um to 1,350.72 um, in the order of ``flow/pins/west.txt``
+   * - East
+     - ``demod_valid``, ``demod_start``, ``demod_data``, ``demod_beam``, ``demod_symbol``
+     - 172
+     - y = 105.84 um to 1,348.62 um, in the order of ``flow/pins/east.txt``
+   * - North, middle
+     - ``clk_core``, ``rst_core_n``
+     - 2
+     - x = 1,008.96 um and 1,028.64 um
+   * - North, east part
+     - ``slot_strobe``, ``pclk``, ``presetn``, the APB ports
+     - 84
+     - x = 1,419.36 um to 2,026.08 um
+   * - South, west of the column
+     - memory-test inputs (``bist_en`` to ``bist_bm``)
+     - 143
+     - x = 9.6 um to 619.68 um
+   * - South, east of the column
+     - ``bist_dout``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 98
+     - x = 1,418.88 um to 2,026.56 um
+
+The pin-order files ``flow/pins/west.txt`` and ``flow/pins/east.txt`` are part of the design. They list the west
+pins in the channelizer's beam order and the east pins in the demodulators' port order, from north to south. The
+west file gives each beam's ``beam_valid`` bit followed by its 32 data bits, beam 0 first. The east file gives each
+port's ``demod_valid`` and ``demod_start`` bits, its 32 data bits, its 5 beam bits and its 4 symbol bits, port 0
+first. The floorplan spreads each list evenly along the macro column, so a change to either file changes the layout
+and needs a new flow run. The pins of the hand-off LEF stand in exactly the order of both files.
+
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
 
-   * - Item
-     - Requirement
+   * - Clock
+     - Period
+     - Pin
+     - Registers
    * - ``clk_core``
-     - 120 MHz, the chip's processing clock, entering on the north edge
+     - 8.333 ns (120 MHz)
+     - north, middle
+     - 7,467 flops and the eight macros' ``A_CLK``
    * - ``pclk``
-     - 40 MHz APB clock, asynchronous to ``clk_core``, north edge
-   * - Resets
-     - ``rst_core_n`` and ``presetn``, active low, asynchronous. Each may be pulsed alone (see :doc:`interface`).
-   * - Beam inputs
-     - registered in the channelizer, arriving 3.3 ns after the clock at the block's west edge, in beam order
-   * - Slot strobe
-     - one ``clk_core`` cycle high at every slot boundary, 3.75 ns after the clock at the north edge
-   * - Demodulator ports
-     - captured by registers across the die, 4.2 ns allowed outside the block
-   * - Supply
-     - TopMetal1 stripes of the block, to be crossed and fed by the chip's TopMetal2 stripes. TopMetal2 is not used
-       by the block.
+     - 25 ns (40 MHz), asynchronous to ``clk_core``
+     - north, east part
+     - 466 flops of the APB registers and the APB side of the configuration crossing
+
+In scan shift the tester drives both pins from one 25 MHz clock (40 ns). The only paths between the two clocks in
+functional mode are the synchronized handshakes of the configuration crossing described in :doc:`plan`, so the chip
+needs no phase relation between them.
+
+Each clock has a tree inside the block, and the port budgets below are measured from the mean arrival of the clock
+at the block's registers, not from the clock pin. The chip must allow for that latency (see `Checks at the top`_).
+
+.. list-table:: Clock arrival at the registers, functional mode (sign-off run s2 of commit 5be9602, clocks check)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Mean arrival
+     - Port registers, largest distance from the mean
+   * - ``clk_core``
+     - slow (1.08 V, 125 C)
+     - 1.591 ns
+     - 0.106 ns (earliest 1.486 ns)
+   * - ``clk_core``
+     - typical (1.2 V, 25 C)
+     - 0.996 ns
+     - 0.074 ns
+   * - ``clk_core``
+     - fast (1.32 V, -40 C)
+     - 0.659 ns
+     - 0.055 ns
+   * - ``pclk``
+     - slow
+     - 1.656 ns
+     - 0.025 ns
+   * - ``pclk``
+     - typical
+     - 1.024 ns
+     - 0.013 ns
+   * - ``pclk``
+     - fast
+     - 0.670 ns
+     - 0.009 ns
+
+In shift mode the mean arrival of ``clk_core`` is 1.595 ns at the slow corner and 0.660 ns at the fast one. The same
+run measured a clock skew of 0.197 ns over all registers and a clock transition of at most 61 ps at the typical
+corner. The macros take their clock from the upper levels of the tree, earlier than the flops. For an ideal edge at
+the pin, the timing models give the clock tree path of ``clk_core`` as 0.288 ns (earliest, the macros) to 1.597 ns
+at the slow corner and 0.113 ns to 0.627 ns at the fast one.
+
+Port budgets
+------------
+
+The constraints in ``constraints/`` give every port a budget outside the block. Delays are taken from the mean clock
+arrival at the block's registers. An input delay is the time after that edge at which the input is valid, and an
+output delay is the time that the output must leave for the logic outside before the next edge.
+
+.. list-table:: Functional mode (``constraints/core_ports.sdc``, ``apb_ports.sdc``, ``resets.sdc``)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay, max / min
+     - Output delay, max / min
+   * - ``beam_valid``, ``beam_data`` (west)
+     - ``clk_core``
+     - 3.3 / 0.0 ns
+     -
+   * - ``slot_strobe``
+     - ``clk_core``
+     - 3.75 / 0.0 ns
+     -
+   * - ``demod_*`` (east)
+     - ``clk_core``
+     -
+     - 4.2 / 0.0 ns
+   * - memory-test inputs
+     - ``clk_core``
+     - 4.1665 / 0.0 ns (half the period)
+     -
+   * - ``bist_dout``
+     - ``clk_core``
+     -
+     - 4.1665 / 0.0 ns (half the period)
+   * - ``paddr``, ``psel``, ``penable``, ``pwrite``, ``pwdata``
+     - ``pclk``
+     - 10.0 / 0.0 ns
+     -
+   * - ``prdata``, ``pready``, ``pslverr``
+     - ``pclk``
+     -
+     - 10.0 / 0.0 ns
+   * - ``rst_core_n``, ``presetn``
+     - none
+     - at most 8.333 ns from the pin to the reset synchronizer, with no hold relation
+     -
+
+In functional mode ``scan_en`` and ``test_mode`` are held low, and the scan ports carry nothing. In shift mode
+(``constraints/bta_shift.sdc``) ``test_mode`` is high and ``scan_in``, ``scan_en`` and ``scan_out`` have half the
+40 ns period, 20 ns, in and out. The functional ports carry nothing in shift mode.
+
+The environment (``constraints/environment.sdc``) drives each input from an ``sg13g2_buf_4`` and loads each output
+with 10 fF, and the ``demod_*`` outputs with 20 fF, since their receivers sit across the die. The minimum delays of
+0.0 ns mean that the block was signed off on the assumption that no input changes before the mean clock arrival at
+its registers, and that it keeps its outputs stable until that arrival.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Synchronizer
+   * - ``rst_core_n``
+     - ``clk_core``
+     - ``u_core_reset_sync``, two flops
+   * - ``presetn``
+     - ``pclk``
+     - ``u_apb_reset_sync``, two flops
+
+Both resets are active low. Assertion is asynchronous and release passes a two-flop synchronizer inside the block, so
+the chip may drive them from any clock or none. ``test_mode`` high bypasses both synchronizers and passes the pins
+directly. Each reset may be asserted alone, in mid-traffic. What each does alone, and when the ports accept transfers
+again after release, is given in :doc:`interface`.
+
+Scan and memory test
+--------------------
+
+All flops are scan flops. The chains were stitched by location after the first global placement (layout of
+commit 5be9602, flow run of 2026-12-22):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+   * - 0 to 14 (``scan_in[14:0]`` to ``scan_out[14:0]``)
+     - ``clk_core``
+     - 497 or 498 each, 7,467 in all
+   * - 15 (``scan_in[15]`` to ``scan_out[15]``)
+     - ``pclk``
+     - 466
+
+``scan_en`` high shifts all chains. ``test_mode`` is held high for the whole of scan test. It keeps the macros
+idle (``A_MEN`` low) and bypasses the reset synchronizers. ``scan_out`` is undefined outside shift.
+
+The SRAM macros are tested by the chip's memory test controller through the functional pins on the south edge
+(``bist_en``, ``bist_bank``, ``bist_men``, ``bist_wen``, ``bist_ren``, ``bist_addr``, ``bist_din``, ``bist_bm`` and
+``bist_dout``), all on ``clk_core``. The BIST ports of the macros are tied off inside the block. The controller runs
+on ``clk_core`` and reads the word of a request taken at edge t from ``bist_dout`` at edge t + 4. The request protocol
+and the rule that the beams are disabled first are given in :doc:`interface`.
+
+Supply
+------
+
+The block's supply pins are its TopMetal1 stripes, which run north-south over the whole core and feed the Metal5
+stripes over the macros and the Metal1 rails through stacked vias.
+
+.. list-table:: Supply pins (abstract LEF of the hand-off views)
+   :header-rows: 1
+
+   * - Net
+     - Stripes
+     - Width
+     - Centre lines
+     - Extent
+   * - ``VDD``
+     - 27
+     - 2.2 um
+     - x = 59.08 um + k x 75.6 um
+     - y = 7.34 um to 1,448.37 um
+   * - ``VSS``
+     - 27
+     - 2.2 um
+     - x = 21.28 um + k x 75.6 um
+     - y = 6.93 um to 1,447.96 um
+
+The chip feeds the block where its TopMetal2 stripes cross these pins. The feed points of sign-off
+(``signoff/bta.power.toml``) are written by ``make power_sources`` from the final DEF, for east-west TopMetal2
+stripes at a pitch of 75.6 um per net, ``VDD`` at y = 13.6 um + k x 75.6 um and ``VSS`` 37.8 um above each ``VDD``
+stripe. That gives 19 crossings on each stripe and 513 feed points per net. With ideal supplies at those points,
+sign-off run s2 of commit 5be9602 found a static IR drop of 0.712 mV (0.059%) on ``VDD`` and 0.887 mV (0.074%) on
+``VSS``, against the specification's 3% of 1.2 V (36 mV) per rail. The same run gives 56.4 mW for the sustained
+workload of the testbench. The drops of the block and of the chip's grid add, so the chip's drop up to the feed
+points must stay within the 3% less the block's share. A chip grid at another pitch or offset needs new feed points
+(``make power_sources`` with its figures) and a new IR drop check.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the GDS, the abstract LEF, Liberty timing models at the slow and fast corners, the final
-netlist, SPEF and the SDC of each mode into ``build/handoff/``. The west and east pin orders are in
-``flow/pins/west.txt`` and ``flow/pins/east.txt``.
+``make handoff`` writes the views into ``build/handoff/`` from the final database of the flow. The target depends on
+that database, so it first reruns any flow stage whose inputs have changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``bta.gds``
+     - final layout, merged with the kit's cell and macro layouts
+   * - ``bta.lef``
+     - abstract: outline, pins, supply pins and obstructions
+   * - ``bta.v``
+     - final netlist
+   * - ``bta_slow.lib``, ``bta_fast.lib``
+     - Liberty timing models of the functional mode at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners
+   * - ``bta_slow.spef``, ``bta_fast.spef``
+     - parasitics of the routed layout at each corner
+   * - ``bta_func.sdc``, ``bta_shift.sdc``
+     - constraints of each mode, with the port delays referred to a register clock pin at the mean arrival
+
+Each corner's parasitics and timing model are made in a session of their own, which reads only that corner's cell and
+macro libraries. The parasitics are extracted with the kit's rules, which are nominal only. As in sign-off, the slow
+SPEF carries 1.12 times their capacitance and the fast SPEF 0.88 times. The timing model is written from the
+functional constraints without their ``set_driving_cell``, so each arc counts from the block's pin and the chip's
+drivers enter only at the top. A driving cell in the model would add its delay to each input arc and hide hold
+violations at the top. The slow session also writes the LEF and the netlist, and a third session writes the
+constraints of both modes.
+
+The models leave out path exceptions that name ``-through`` or ``-to`` points, and may be tighter than sign-off on
+such paths (the crossings into the core and APB registers, and the bound on the idle scan outputs). They model the
+functional mode only. Scan shift is timed at the top from ``bta.v``, the SPEF and ``bta_shift.sdc``.
+
+The table gives the port arcs of both models for an ideal clock edge at the pin, a data transition of 0.097 ns and a
+load of 20 fF.
+
+.. list-table:: Port arcs of the timing models (hand-off views of the layout of commit 5be9602)
+   :header-rows: 1
+
+   * - Arc
+     - Slow
+     - Fast
+   * - ``clk_core`` to ``demod_valid[0]``, rise, late / early
+     - 2.102 / 2.059 ns
+     - 0.851 / 0.828 ns
+   * - ``clk_core`` to the east outputs, early to late
+     - 1.954 to 2.231 ns
+     - 0.790 to 0.891 ns
+   * - ``pclk`` to ``prdata``, ``pready``, ``pslverr``
+     - 2.330 to 2.733 ns
+     - 0.916 to 1.111 ns
+   * - setup of ``beam_valid[0]``, rise / fall
+     - 0.190 / 0.157 ns
+     - 0.101 / 0.092 ns
+   * - hold of ``beam_valid[0]``, rise / fall
+     - 0.775 / 0.817 ns
+     - 0.291 / 0.306 ns
+   * - setup of the west inputs
+     - -0.606 to 1.281 ns
+     - -0.209 to 0.543 ns
+   * - hold of the west inputs
+     - 0.499 to 0.933 ns
+     - 0.155 to 0.343 ns
+   * - hold of ``slot_strobe``
+     - 0.996 to 1.020 ns
+     - 0.369 to 0.376 ns
+   * - hold of the APB inputs
+     - 0.817 to 1.125 ns
+     - 0.298 to 0.448 ns
+
+Each clock-to-output arc of the fast model is at most 0.42 times its value in the slow model. The hold times are
+positive because the block's clock tree delays the capture registers behind the clock pin.
+
+Checks at the top
+-----------------
+
+Chip integration must check the following with the hand-off views:
+
+* Clock latency balance. The budgets hold only if the chip's registers that talk to the block are clocked at the
+  block's mean register arrival, which is 1.591 ns after the ``clk_core`` pin at the slow corner and 0.659 ns at the
+  fast one (1.656 ns and 0.670 ns for ``pclk``). The chip's tree must reach the block's clock pins earlier by that
+  latency at both corners, or the difference must be taken out of the budgets. The block's latency scales with the
+  corner, so a balance made at one corner must be checked at the other.
+* Hold at the block's ports from the fast model. An input must stay stable for its hold time after the clock edge at
+  the block's pin (up to 0.448 ns at the fast corner, under the conditions of the table above), and the receivers of
+  the east and APB outputs must meet hold against the fast model's earliest clock-to-output (0.790 ns for the east
+  outputs). Sign-off run s2 of commit 5be9602 left 0.153 ns of hold slack at the east outputs at the fast corner,
+  against the minimum output delay of 0.0 ns.
+* Setup at the ports from the slow model, against the budgets above.
+* The chip's TopMetal2 supply stripes at the pitch and offset of the feed points, or new feed points and a new IR
+  drop check, with the chip's share of the 3% limit.
+* DRC and LVS of the chip with the block's GDS merged in.
 
 Open items
 ----------
 
-The list of what is not yet closed is kept in the README and in ``signoff/pending``.
+The block is not signed off. Sign-off run s2 of commit 5be9602 ended with ``SIGNOFF FAIL``, with 27 checks passed
+and three failed:
+
+* ``crossings``: the shift-mode entry of ``signoff/bta.toml`` for the functional inputs named ``bist_men``,
+  ``bist_din`` and ``bist_bm``, which match no crossing. The entry now leaves them out.
+* ``drc``: rule NW.b1 (minimum PWell width of 1.8 um between NWell regions of different nets) at two places in
+  ``bta``, (1018.64, 849.42) and (1018.64, 221.94).
+* ``record``: the run has no row in ``runs/signoff.csv``.
+
+The GDS of the hand-off views is the layout of that run, so both DRC errors are still in it.
