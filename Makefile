@@ -120,8 +120,12 @@ handoff: $(B)/6_final.gds $(B)/6_final.odb flow/handoff.tcl
 	ls -l $(HANDOFF)
 
 # sign-off's supply feed points: the chip's TopMetal2 stripes, one net every 75.6 um, cross the block's TopMetal1
-power_sources: $(B)/6_final.def flow/power_sources.py
-	$(PYTHON) flow/power_sources.py --def $< --pitch 75.6 --offset 13.6 --out signoff/bta.power.toml
+# (signoff compares the committed copy with the one built from the layout that it judges)
+$(B)/power_sources.toml: $(B)/6_final.def flow/power_sources.py
+	$(PYTHON) flow/power_sources.py --def $< --pitch 75.6 --offset 13.6 --out $@
+
+power_sources: $(B)/power_sources.toml
+	cmp -s $< signoff/$(BLOCK).power.toml || cp $< signoff/$(BLOCK).power.toml
 
 # timing, congestion and density of the placed block
 place_reports: $(B)/reports/3_place.rpt

@@ -31,6 +31,11 @@ what = "unread_input"
 names = ["pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
 reason = "no register field uses write-data bits 31 to 26, so the APB input register leaves them out"
 
+# generated files that are committed
+[[rebuilt]]
+committed = "signoff/bta.power.toml"
+built = "$layout/power_sources.toml"
+
 # configuration and status crossings
 [[crossing]]
 scheme = "synchroniser"
