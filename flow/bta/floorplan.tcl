@@ -9,7 +9,9 @@ set macro_master RM_IHPSG13_1P_256x64_c2_bm_bist
 set macro_pairs 4
 set pair_gap 5.0
 set halo_side 4.8
-set halo_pin 2.0
+# pin edge: the macro's NWell reaches 0.225 um past its edge and a flipped row's NWell 0.39 um below the row, and
+# PWell between NWells of different nets must be 1.8 um wide (NW.b1), so a flipped first row needs 2.415 um
+set halo_pin 3.0
 set halo_back 2.5
 
 # channel tracks
