@@ -14,16 +14,16 @@ bench-sizes:
 	BTA_TB_BUILD=$(realpath build)/tb/sizes16 tb/run.sh 16
 	BTA_TB_BUILD=$(realpath build)/tb/sizes20 tb/run.sh 20
 
-# the part of sign-off that needs only the sources
+# the part of sign-off that needs only the sources; coverage is held from RTL freeze on
 signoff-ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(VERIFY_BUILD)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(VERIFY_BUILD)/function
 
 # every landing: sources, the other beam counts, the flow through placement, equivalence, early sign-off and the
 # floorplan targets
 ci: signoff-ci bench-sizes place equivalence early floorplan_check floorplan_check_fails checks checks-fails
 
-# the whole sign-off on a rebuilt layout
-signoff: all
+# every stage from the sources to GDS, the feed points, the project's own checks, then the whole sign-off
+signoff: gds power_sources floorplan_check floorplan_check_fails checks checks-fails
 	signoff run $(SIGNOFF_CONFIG)
 
 signoff-timing:

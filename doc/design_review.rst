@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed before design work by engineers who had no part in it and worked only from the requirements
-and the plan. A second review of the plan followed during the first implementation. Each row gives the failing case
+Two readings of the plan against the requirements found the cases below, the first before design work and the
+second during the first implementation. Each row gives the failing case
 that was shown, its severity, the change to the specification, and the testbench run (``+test=NAME``) or flow run
 that covers it. The runs are described in :doc:`plan` and their results in ``runs/``.
 
@@ -76,7 +76,7 @@ First review
        1,390 um core.
      - medium
      - Write queues, write multiplexers and the memory-test stage at the west mouth. Only read-data registers, the
-       arbiter, mask gates and hold padding in a channel. Pairs back to back 5 um apart, a column of 1,245 um.
+       arbiter, mask gates and hold padding in a channel. Pairs back to back 5 um apart, a column of 1,250 um.
      - density per channel after global placement, and the floorplan check
    * - R9
      - Macro input hold is 1.05 ns at the slow corner, and a register beside the pin gave about 0.3 ns, so slack was

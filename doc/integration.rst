@@ -25,7 +25,7 @@ Outline and layers
    * - Core
      - 7.68 um to 2,029.92 um by 7.56 um to 1,447.74 um, 381 rows of 3.78 um
    * - Macros
-     - eight ``RM_IHPSG13_1P_256x64_c2_bm_bist`` in one column from x = 626.4 um, y = 102.24 um to 1,352.2 um
+     - eight ``RM_IHPSG13_1P_256x64_c2_bm_bist`` in one column from x = 626.4 um, y = 101.24 um to 1,351.2 um
    * - Routing layers
      - Metal1 to TopMetal1
    * - Free for the chip

@@ -448,7 +448,10 @@ netlist's area at RTL freeze.
 
 The eight macros stand in one column in the middle of the die, bank 0 at the north. They are paired: the upper macro
 of each pair in R0 with its pins along its bottom edge, the lower one mirrored (MX) so that both face a shared
-horizontal channel. The backs of neighbouring pairs stand 5 um apart.
+horizontal channel. The backs of neighbouring pairs stand 5 um apart. Rows keep 3 um from a macro's pin edge and
+2.5 um from its back. The pair pitch is an odd number of rows, so the first channel row is flipped in every other
+channel, and its NWell then faces the macro's NWell, which reaches 0.225 um past the pin edge. The 3 um leaves
+2.385 um of PWell between them against the 1.8 um minimum (rule NW.b1).
 
 Channel height
 ~~~~~~~~~~~~~~
@@ -463,12 +466,44 @@ bank's write-data bus and adds no wire.
 
 Metal2 and Metal4 run north-south, so the channel's wires run on Metal3 and Metal5, both at a 0.42 um pitch, and the
 Metal5 supply stripes are kept off the channels. At 60% use a channel of height h offers ``2 x 0.6 x h / 0.42``
-tracks, and 168 wires need h >= 59 um. The channel is 70 um, which leaves room for the channel's cells (about
-11,000 um2 against 54,900 um2 of channel area).
+tracks, and 168 wires need h >= 59 um. The channel has a floor of 70 um, which leaves room for the channel's cells
+(about 11,000 um2 against 54,900 um2 of channel area), and is raised to 71.18 um so that a pair pitch of
+``2 x 118.78 + 71.18 + 5 = 313.74 um`` is 83 whole rows of 3.78 um.
 
-The column is ``8 x 118.78 + 4 x 70 + 3 x 5 = 1,245 um`` tall. The floorplan check compares it with the core height
-from the synthesized area before the outline is fixed, and requires at least two rows of standard cells north and
-south of the column.
+The column is ``8 x 118.78 + 4 x 71.18 + 3 x 5 = 1,249.96 um`` tall. The floorplan check compares it with the core
+height from the synthesized area before the outline is fixed, and requires at least two rows of standard cells north
+and south of the column.
+
+RTL freeze and outline
+~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at commit ``e0a9c63``, the last change to ``rtl/``; the freeze is declared with the frozen outline in
+``flow/bta/outline.tcl``, which the flow uses from then on in place of the outline that it derives. An RTL change
+after freeze needs a reason from a report, a review or a failing test. The outline comes from the frozen netlist at
+12 beams (flow run r17 of 2026-12-22, ``runs/r17_pin_halo.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Figure
+   * - synthesized standard cells
+     - 37,431 cells, 652,866.3 um2
+   * - scan swap, 7,933 flops to their scan twins
+     - +115,453.9 um2, so ``A_cells`` = 768,320.2 um2
+   * - macros, ``A_macros``
+     - 8 x 784.48 x 118.78 um = 745,444.3 um2
+   * - core area at 52%
+     - (768,320.2 + 745,444.3) / 0.52 = 2,911,085.4 um2
+   * - die height, 1.4 times as wide as tall, core margins 7.68 um (x) and 7.56 um (y)
+     - solving ``(1.4 H - 2 x 7.68) (H - 2 x 7.56) = 2,911,085.4`` gives H = 1,455.04 um
+   * - core rounded to whole rows and sites
+     - 381 rows of 3.78 um = 1,440.18 um by 4,213 sites of 0.48 um = 2,022.24 um, core area 2,912,389.6 um2
+   * - die
+     - 2,037.6 um wide, 1,455.3 um tall, 2,965,319 um2; aspect 1.4001, utilization 0.5198
+   * - column fit
+     - 1,249.96 um of column in a 1,440.18 um core, from y = 101.24 um to 1,351.2 um, with 24 rows of cells north and
+       south of it
 
 Regions
 ~~~~~~~
