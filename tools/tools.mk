@@ -23,7 +23,9 @@ $(B)/1_synth.v: $(B)/stamps/1_synth
 MACRO_LIBERTIES = $(foreach macro,$(MACROS),$(KIT_LIB_DIR)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 
 # equivalence of the flow's last netlist with the RTL; scan is held off and its outputs left out
-EQUIV_DIR := $(realpath $(BUILD))/equivalence
+# resolved when the rule runs, since the build folder may not exist yet when make starts and the checker refuses
+# a path through a link
+EQUIV_DIR = $$(realpath $(BUILD))/equivalence
 EQUIV_BUDGET := 3600
 
 .PHONY: eqcheck equivalence
