@@ -16,3 +16,4 @@ r14_first_signoff,2026-12-22,signoff timing,0.578,0,0.016,44,0,,one shift clock;
 r15_routed,2026-12-22,signoff timing,0.852,0,0.103,6,0,841551,scan inputs buffered; Metal3 30% and Metal5 and TopMetal1 0% held back; sign-off timing and electrical pass (func slow setup +1.745)
 r16_signoff,2026-12-22,signoff,0.852,0,0.103,6,2,841551,whole sign-off run s2 of the r15 layout rebuilt at commit 5be9602: crossings (three memory-test inputs in the shift entry); DRC NW.b1 twice at the flipped first rows of channels 0 and 2; no record yet
 r17_pin_halo,2026-12-22,signoff,0.998,0,0.070,5,0,843625,pin-edge halo 3.0 um for NW.b1; column 1 um down; outline frozen; whole sign-off run s3 fails only the missing record
+r18_signoff,2026-12-22,signoff,0.998,0,0.070,5,0,843625,clean checkout of a7bc0a6 rebuilt to GDS in 2 minutes; whole sign-off run s4 with --record: SIGNOFF PASS
