@@ -8,14 +8,14 @@ build has more west pins, a larger outline, and a layout and hand-off views of i
 
 The figures below come from three sources, each named where it is used:
 
-* the layout of commit ``5be9602``, flow run of 2026-12-22 (outline, pins, scan chains)
-* sign-off run s2 of commit ``5be9602``, a full sign-off run of that layout (clock latency, skew, slack, IR drop)
+* the layout of commit ``a7bc0a6`` (outline, pins, scan chains)
+* sign-off run s4 of commit ``a7bc0a6``, a full sign-off run of that layout (clock latency, skew, slack, IR drop)
 * the hand-off views that ``make handoff`` writes from that layout (timing models and abstract)
 
 Outline and layers
 ------------------
 
-.. list-table:: Outline (layout of commit 5be9602, flow run of 2026-12-22)
+.. list-table:: Outline (layout of commit a7bc0a6)
    :header-rows: 1
 
    * - Item
@@ -50,11 +50,11 @@ edges are on Metal4.
    * - West
      - ``beam_valid``, ``beam_data``
      - 396
-     - y = 103.74 um to 1,350.72 um, in the order of ``flow/pins/west.txt``
+     - y = 102.9 um to 1,349.46 um, in the order of ``flow/pins/west.txt``
    * - East
      - ``demod_valid``, ``demod_start``, ``demod_data``, ``demod_beam``, ``demod_symbol``
      - 172
-     - y = 105.84 um to 1,348.62 um, in the order of ``flow/pins/east.txt``
+     - y = 105.0 um to 1,347.36 um, in the order of ``flow/pins/east.txt``
    * - North, middle
      - ``clk_core``, ``rst_core_n``
      - 2
@@ -105,7 +105,7 @@ needs no phase relation between them.
 Each clock has a tree inside the block, and the port budgets below are measured from the mean arrival of the clock
 at the block's registers, not from the clock pin. The chip must allow for that latency (see `Checks at the top`_).
 
-.. list-table:: Clock arrival at the registers, functional mode (sign-off run s2 of commit 5be9602, clocks check)
+.. list-table:: Clock arrival at the registers, functional mode (sign-off run s4 of commit a7bc0a6, clocks check)
    :header-rows: 1
 
    * - Clock
@@ -114,34 +114,34 @@ at the block's registers, not from the clock pin. The chip must allow for that l
      - Port registers, largest distance from the mean
    * - ``clk_core``
      - slow (1.08 V, 125 C)
-     - 1.591 ns
-     - 0.106 ns (earliest 1.486 ns)
+     - 1.690 ns
+     - 0.062 ns (earliest 1.628 ns)
    * - ``clk_core``
      - typical (1.2 V, 25 C)
-     - 0.996 ns
-     - 0.074 ns
+     - 1.065 ns
+     - 0.041 ns
    * - ``clk_core``
      - fast (1.32 V, -40 C)
-     - 0.659 ns
-     - 0.055 ns
+     - 0.714 ns
+     - 0.027 ns
    * - ``pclk``
      - slow
-     - 1.656 ns
-     - 0.025 ns
+     - 1.663 ns
+     - 0.007 ns
    * - ``pclk``
      - typical
-     - 1.024 ns
-     - 0.013 ns
+     - 1.027 ns
+     - 0.007 ns
    * - ``pclk``
      - fast
-     - 0.670 ns
-     - 0.009 ns
+     - 0.669 ns
+     - 0.007 ns
 
-In shift mode the mean arrival of ``clk_core`` is 1.595 ns at the slow corner and 0.660 ns at the fast one. The same
-run measured a clock skew of 0.197 ns over all registers and a clock transition of at most 61 ps at the typical
+In shift mode the mean arrival of ``clk_core`` is 1.689 ns at the slow corner and 0.711 ns at the fast one. The same
+run measured a clock skew of 0.174 ns over all registers and a clock transition of at most 69 ps at the typical
 corner. The macros take their clock from the upper levels of the tree, earlier than the flops. For an ideal edge at
-the pin, the timing models give the clock tree path of ``clk_core`` as 0.288 ns (earliest, the macros) to 1.597 ns
-at the slow corner and 0.113 ns to 0.627 ns at the fast one.
+the pin, the timing models give the clock tree path of ``clk_core`` as 0.289 ns (earliest, the macros) to 1.673 ns
+at the slow corner and 0.114 ns to 0.660 ns at the fast one.
 
 Port budgets
 ------------
@@ -224,7 +224,7 @@ Scan and memory test
 --------------------
 
 All flops are scan flops. The chains were stitched by location after the first global placement (layout of
-commit 5be9602, flow run of 2026-12-22):
+commit a7bc0a6):
 
 .. list-table::
    :header-rows: 1
@@ -277,7 +277,7 @@ The chip feeds the block where its TopMetal2 stripes cross these pins. The feed 
 (``signoff/bta.power.toml``) are written by ``make power_sources`` from the final DEF, for east-west TopMetal2
 stripes at a pitch of 75.6 um per net, ``VDD`` at y = 13.6 um + k x 75.6 um and ``VSS`` 37.8 um above each ``VDD``
 stripe. That gives 19 crossings on each stripe and 513 feed points per net. With ideal supplies at those points,
-sign-off run s2 of commit 5be9602 found a static IR drop of 0.712 mV (0.059%) on ``VDD`` and 0.887 mV (0.074%) on
+sign-off run s4 of commit a7bc0a6 found a static IR drop of 0.719 mV (0.060%) on ``VDD`` and 1.266 mV (0.106%) on
 ``VSS``, against the specification's 3% of 1.2 V (36 mV) per rail. The same run gives 56.4 mW for the sustained
 workload of the testbench. The drops of the block and of the chip's grid add, so the chip's drop up to the feed
 points must stay within the 3% less the block's share. A chip grid at another pitch or offset needs new feed points
@@ -322,42 +322,42 @@ functional mode only. Scan shift is timed at the top from ``bta.v``, the SPEF an
 The table gives the port arcs of both models for an ideal clock edge at the pin, a data transition of 0.097 ns and a
 load of 20 fF.
 
-.. list-table:: Port arcs of the timing models (hand-off views of the layout of commit 5be9602)
+.. list-table:: Port arcs of the timing models (hand-off views of the layout of commit a7bc0a6)
    :header-rows: 1
 
    * - Arc
      - Slow
      - Fast
    * - ``clk_core`` to ``demod_valid[0]``, rise, late / early
-     - 2.102 / 2.059 ns
-     - 0.851 / 0.828 ns
+     - 2.160 / 2.114 ns
+     - 0.872 / 0.847 ns
    * - ``clk_core`` to the east outputs, early to late
-     - 1.954 to 2.231 ns
-     - 0.790 to 0.891 ns
+     - 2.063 to 2.331 ns
+     - 0.828 to 0.928 ns
    * - ``pclk`` to ``prdata``, ``pready``, ``pslverr``
-     - 2.330 to 2.733 ns
-     - 0.916 to 1.111 ns
+     - 2.642 to 2.929 ns
+     - 1.029 to 1.164 ns
    * - setup of ``beam_valid[0]``, rise / fall
-     - 0.190 / 0.157 ns
-     - 0.101 / 0.092 ns
+     - 1.035 / 0.860 ns
+     - 0.416 / 0.346 ns
    * - hold of ``beam_valid[0]``, rise / fall
-     - 0.775 / 0.817 ns
-     - 0.291 / 0.306 ns
+     - 0.932 / 0.958 ns
+     - 0.361 / 0.372 ns
    * - setup of the west inputs
-     - -0.606 to 1.281 ns
-     - -0.209 to 0.543 ns
+     - -0.702 to 1.142 ns
+     - -0.268 to 0.454 ns
    * - hold of the west inputs
-     - 0.499 to 0.933 ns
-     - 0.155 to 0.343 ns
+     - 0.623 to 1.014 ns
+     - 0.237 to 0.398 ns
    * - hold of ``slot_strobe``
-     - 0.996 to 1.020 ns
-     - 0.369 to 0.376 ns
+     - 1.088 to 1.092 ns
+     - 0.418 to 0.426 ns
    * - hold of the APB inputs
-     - 0.817 to 1.125 ns
-     - 0.298 to 0.448 ns
+     - 0.869 to 1.218 ns
+     - 0.310 to 0.478 ns
 
-Each clock-to-output arc of the fast model is at most 0.42 times its value in the slow model. The hold times are
-positive because the block's clock tree delays the capture registers behind the clock pin.
+Each clock-to-output arc of the fast model is at most 0.41 times its value in the slow model. The hold times in the
+table are positive because the block's clock tree delays the capture registers behind the clock pin.
 
 Checks at the top
 -----------------
@@ -365,14 +365,14 @@ Checks at the top
 Chip integration must check the following with the hand-off views:
 
 * Clock latency balance. The budgets hold only if the chip's registers that talk to the block are clocked at the
-  block's mean register arrival, which is 1.591 ns after the ``clk_core`` pin at the slow corner and 0.659 ns at the
-  fast one (1.656 ns and 0.670 ns for ``pclk``). The chip's tree must reach the block's clock pins earlier by that
+  block's mean register arrival, which is 1.690 ns after the ``clk_core`` pin at the slow corner and 0.714 ns at the
+  fast one (1.663 ns and 0.669 ns for ``pclk``). The chip's tree must reach the block's clock pins earlier by that
   latency at both corners, or the difference must be taken out of the budgets. The block's latency scales with the
   corner, so a balance made at one corner must be checked at the other.
 * Hold at the block's ports from the fast model. An input must stay stable for its hold time after the clock edge at
-  the block's pin (up to 0.448 ns at the fast corner, under the conditions of the table above), and the receivers of
-  the east and APB outputs must meet hold against the fast model's earliest clock-to-output (0.790 ns for the east
-  outputs). Sign-off run s2 of commit 5be9602 left 0.153 ns of hold slack at the east outputs at the fast corner,
+  the block's pin (up to 0.478 ns at the fast corner, under the conditions of the table above), and the receivers of
+  the east and APB outputs must meet hold against the fast model's earliest clock-to-output (0.828 ns for the east
+  outputs). Sign-off run s4 of commit a7bc0a6 left 0.157 ns of hold slack at the east outputs at the fast corner,
   against the minimum output delay of 0.0 ns.
 * Setup at the ports from the slow model, against the budgets above.
 * The chip's TopMetal2 supply stripes at the pitch and offset of the feed points, or new feed points and a new IR
@@ -382,13 +382,12 @@ Chip integration must check the following with the hand-off views:
 Open items
 ----------
 
-The block is not signed off. Sign-off run s2 of commit 5be9602 ended with ``SIGNOFF FAIL``, with 27 checks passed
-and three failed:
+The block is signed off. Sign-off run s4 of commit a7bc0a6 ended with ``SIGNOFF PASS``. The following stays open for
+chip integration:
 
-* ``crossings``: the shift-mode entry of ``signoff/bta.toml`` for the functional inputs named ``bist_men``,
-  ``bist_din`` and ``bist_bm``, which match no crossing. The entry now leaves them out.
-* ``drc``: rule NW.b1 (minimum PWell width of 1.8 um between NWell regions of different nets) at two places in
-  ``bta``, (1018.64, 849.42) and (1018.64, 221.94).
-* ``record``: the run has no row in ``runs/signoff.csv``.
-
-The GDS of the hand-off views is the layout of that run, so both DRC errors are still in it.
+* Metal density was not checked by the run, and the block has no metal fill. The chip's fill must cover the block's
+  area, and the chip's density check must include it.
+* DRC and LVS treat the eight SRAM macros as black boxes and do not check inside them.
+* The equivalence check compares the netlist with the RTL with ``scan_en`` held low.
+* The payload's 64 beams need six instances of this 12-beam build, or four instances of a 16-beam build, which has
+  no layout or hand-off views yet.
