@@ -1,5 +1,5 @@
 r17: pin-edge halo for the well rule, and the frozen outline
-===========================================================
+============================================================
 
 Sign-off run s2 (r16) found two NW.b1 markers, each the width of a macro, just above the pin edges of the mirrored
 macros of channels 0 and 2. The macro's NWell reaches 0.225 um past its pin edge, and a flipped row's NWell reaches
