@@ -55,3 +55,7 @@ Left out by the run: the inside of the SRAM macros (black boxes in DRC and LVS),
 fill; the chip fills), the scan path in the equivalence and RTL checks (``scan_en`` held low), and glitch power (the
 activity comes from a run without cell delays). 16 of 26,325 compare points of the RTL check rest on 20,000 random
 cycles.
+
+``make signoff`` from a clean checkout of commit ``8e96bd9`` (run s5) then ran the same sequence as one target: the
+layout, the feed points, the floorplan check, the own checks and their spoiled inputs, and the whole sign-off, in
+22 minutes. It gave ``SIGNOFF PASS bta: 31 passed``, with ``record 20 of 20 items passed`` against the figures of s4.

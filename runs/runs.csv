@@ -17,3 +17,4 @@ r15_routed,2026-12-22,signoff timing,0.852,0,0.103,6,0,841551,scan inputs buffer
 r16_signoff,2026-12-22,signoff,0.852,0,0.103,6,2,841551,whole sign-off run s2 of the r15 layout rebuilt at commit 5be9602: crossings (three memory-test inputs in the shift entry); DRC NW.b1 twice at the flipped first rows of channels 0 and 2; no record yet
 r17_pin_halo,2026-12-22,signoff,0.998,0,0.070,5,0,843625,pin-edge halo 3.0 um for NW.b1; column 1 um down; outline frozen; whole sign-off run s3 fails only the missing record
 r18_signoff,2026-12-22,signoff,0.998,0,0.070,5,0,843625,clean checkout of a7bc0a6 rebuilt to GDS in 2 minutes; whole sign-off run s4 with --record: SIGNOFF PASS
+r18_make_signoff,2026-12-22,signoff,0.998,0,0.070,5,0,843625,make signoff from a clean checkout of 8e96bd9 (run s5): SIGNOFF PASS with the record check
