@@ -22,6 +22,10 @@ was 37,839 logic cells at 16 beams and 33,054 at 12 (``runs/synth_sizes.rst``), 
 Four instances then serve 48 beams, and the payload's 64 beams need six instances, or the four instances built at
 16 beams, which the RTL and testbench support unchanged.
 
+The specification's limits plan the block at 32,000 cells, and the size check of the sign-off accepts up to 1.5 times
+that (48,000 cells in the synthesized netlist). The die area is bounded by the outline frozen at RTL freeze, at most
+2,965,320 um2 (see `RTL freeze and outline`_).
+
 .. list-table::
    :header-rows: 1
 
@@ -479,8 +483,8 @@ RTL freeze and outline
 
 The RTL is frozen at commit ``e0a9c63``, the last change to ``rtl/``; the freeze is declared with the frozen outline in
 ``flow/bta/outline.tcl``, which the flow uses from then on in place of the outline that it derives. An RTL change
-after freeze needs a reason from a report, a review or a failing test. The outline comes from the frozen netlist at
-12 beams (flow run r17 of 2026-12-22, ``runs/r17_pin_halo.rst``):
+after freeze needs a reason from a report, a review or a failing test, and keeps this outline, whose area is the
+specification's upper limit on the die area. The outline comes from the frozen netlist at 12 beams (flow run r17 of 2026-12-22, ``runs/r17_pin_halo.rst``):
 
 .. list-table::
    :header-rows: 1
