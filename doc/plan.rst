@@ -437,10 +437,80 @@ Scan and clock gating
 ---------------------
 
 Every flop is a scan flop. There are 16 chains of balanced length, 15 on ``clk_core`` and one on ``pclk``, stitched by
-location after the first global placement. No chain ends on a synchronizer's first stage. Clock gates with a test
-enable (``sg13g2_slgcp_1``, test enable on ``scan_en``) serve each ingress write side, each egress port, the scheduler's
-beam state and the APB register banks, and synthesis may infer more. Scan ports are declared in the RTL, with the
-outputs tied low until the chains are stitched.
+location after the first global placement. No chain ends on a synchronizer's first stage. Scan ports are declared in
+the RTL, with the outputs tied low until the chains are stitched.
+
+Every clock gate is a ``bta_clock_gate`` (``sg13g2_slgcp_1``) whose test enable is ``scan_en``, so every gated flop
+shifts in scan. A gate's enable is formed from registers of its own clock, and the gate's latch holds it steady while
+the clock is high. A gated group is clocked only in the cycles in which it loads, in place of a hold multiplexer.
+Every group of 32 flops or more that loads at most once per slot strobe, APB transfer or status handshake is gated,
+and so are the ingress, scheduler and egress groups that idle between samples. The table gives the flop counts of the
+synthesized netlist at 12 beams.
+
+.. list-table:: Gated register groups
+   :header-rows: 1
+
+   * - Unit
+     - Group
+     - Flops
+     - Enable
+   * - ``bta_ingress``, each beam
+     - write side (ring index, pair register and write queue)
+     - 238
+     - write side running or started at a strobe, or a sample, word or queued word in flight
+   * - ``bta_scheduler``, each beam
+     - beam state (strobe count, read pointer, plan position and due queue)
+     - 74
+     - ``strobe``, a sample or arrival of the beam, or a due sample waiting
+   * - ``bta_scheduler``
+     - configuration in force (``applied_offset``, ``applied_enable``, ``newest``)
+     - 121
+     - ``apply``, a strobe with a staged set
+   * - ``bta_scheduler``
+     - plan bank 0
+     - 65
+     - ``apply`` while ``newest`` is set
+   * - ``bta_scheduler``
+     - plan bank 1
+     - 65
+     - ``apply`` while ``newest`` is clear
+   * - ``bta_egress``, each port
+     - unpack and output registers
+     - 86
+     - a word, an unpacked sample or a sample at the pins
+   * - ``bta_apb``
+     - working registers
+     - 173
+     - an accepted write to a configuration register
+   * - ``bta_apb``
+     - holding register
+     - 173
+     - an accepted commit
+   * - ``bta_apb``
+     - status copy (``status_copy``)
+     - 33
+     - the synchronized status request seen and not yet acknowledged
+   * - ``bta_config_sync``
+     - staged set (``staged``)
+     - 173
+     - ``take``, the synchronized configuration request not yet acknowledged
+   * - ``bta_config_sync``
+     - status snapshot (``snapshot``)
+     - 33
+     - no status request raised and no acknowledge seen
+   * - ``bta_bist``
+     - request words (``test_address``, ``test_data``, ``test_mask``)
+     - 136
+     - a memory-test request, never in functional operation
+   * - ``bta_bist``
+     - read word at the pins (``bist_dout``)
+     - 64
+     - a memory-test read returning
+
+At 12 beams the 38 gates clock 5,124 of the 7,933 flops (65%). Every other group of 32 flops or more can load in
+consecutive cycles (sample registers, bank and crossbar data), so it keeps its hold multiplexer. The own clock-gating
+check counts the gated flops of each unit in the final netlist, and fails when a unit of the table has none or when
+fewer than 60% of all flops are gated.
 
 Floorplan
 ---------

@@ -287,6 +287,7 @@ module bta
     .clk(clk_core),
     .reset_n(core_reset_n),
     .test_mode(test_mode),
+    .scan_en(scan_en),
     .bist_en(bist_en),
     .bist_bank(bist_bank),
     .bist_men(bist_men),
@@ -332,6 +333,7 @@ module bta
   bta_config_sync u_config_sync (
     .clk(clk_core),
     .reset_n(core_reset_n),
+    .scan_en(scan_en),
     .request(config_request),
     .holding(holding),
     .acknowledge(config_acknowledge),

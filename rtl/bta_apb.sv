@@ -67,6 +67,8 @@ module bta_apb
   logic acknowledge_seen;
   logic resend_seen;
   logic status_seen;
+  logic status_load;
+  logic status_clk;
   status_t status_copy;
   config_t working;
   logic working_clk;
@@ -213,12 +215,26 @@ module bta_apb
   always_ff @(posedge pclk or negedge reset_n) begin
     if (!reset_n) begin
       status_acknowledge <= 1'b0;
-      status_copy <= '0;
     end else begin
       status_acknowledge <= status_seen;
-      if (status_seen && !status_acknowledge) begin
-        status_copy <= snapshot;
-      end
+    end
+  end
+
+  // status copy, clocked only when a new snapshot is seen
+  assign status_load = status_seen & ~status_acknowledge;
+
+  bta_clock_gate u_status_gate (
+    .clk(pclk),
+    .enable(status_load),
+    .scan_en(scan_en),
+    .gated_clk(status_clk)
+  );
+
+  always_ff @(posedge status_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      status_copy <= '0;
+    end else begin
+      status_copy <= snapshot;
     end
   end
 

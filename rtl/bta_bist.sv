@@ -4,6 +4,7 @@ module bta_bist
   input  logic clk,
   input  logic reset_n,
   input  logic test_mode,
+  input  logic scan_en,
 
   // south pins
   input  logic bist_en,
@@ -31,6 +32,8 @@ module bta_bist
 );
 
   logic request;
+  logic request_clk;
+  logic read_clk;
   logic [2:0] read_stage;
   logic [2:0][BANK_BITS-1:0] bank_stage;
 
@@ -54,12 +57,18 @@ module bta_bist
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (request) begin
-      test_address <= bist_addr;
-      test_data <= bist_din;
-      test_mask <= bist_bm;
-    end
+  // request words, clocked only with a request, so idle in functional operation
+  bta_clock_gate u_request_gate (
+    .clk(clk),
+    .enable(request),
+    .scan_en(scan_en),
+    .gated_clk(request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    test_address <= bist_addr;
+    test_data <= bist_din;
+    test_mask <= bist_bm;
   end
 
   // read return: bank input register, macro, read-data register, then the pin
@@ -67,13 +76,25 @@ module bta_bist
     if (!reset_n) begin
       read_stage <= '0;
       bank_stage <= '0;
-      bist_dout <= '0;
     end else begin
       read_stage <= {read_stage[1:0], test_valid & test_read};
       bank_stage <= {bank_stage[1:0], test_bank};
-      if (read_stage[2]) begin
-        bist_dout <= read_data[bank_stage[2]];
-      end
+    end
+  end
+
+  // read word at the pins, clocked only when a read returns
+  bta_clock_gate u_read_gate (
+    .clk(clk),
+    .enable(read_stage[2]),
+    .scan_en(scan_en),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      bist_dout <= '0;
+    end else begin
+      bist_dout <= read_data[bank_stage[2]];
     end
   end
 

@@ -3,6 +3,7 @@ module bta_config_sync
 (
   input  logic clk,
   input  logic reset_n,
+  input  logic scan_en,
 
   // configuration handshake, request from the APB side
   input  logic request,
@@ -31,7 +32,10 @@ module bta_config_sync
 
   logic request_seen;
   logic take;
+  logic staged_clk;
   logic status_acknowledge_seen;
+  logic snapshot_load;
+  logic snapshot_clk;
   logic [BEAMS-1:0] due_lost_held;
   logic [BEAMS-1:0] issue_lost_held;
   logic [BEAMS-1:0] word_lost_held;
@@ -77,10 +81,16 @@ module bta_config_sync
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      staged <= holding;
-    end
+  // staged set, clocked only when a set is taken
+  bta_clock_gate u_staged_gate (
+    .clk(clk),
+    .enable(take),
+    .scan_en(scan_en),
+    .gated_clk(staged_clk)
+  );
+
+  always_ff @(posedge staged_clk) begin
+    staged <= holding;
   end
 
   // loss counters, saturating
@@ -119,18 +129,34 @@ module bta_config_sync
     end
   end
 
-  // status snapshot, held while its request is high
+  // status request, raised with each snapshot
+  assign snapshot_load = ~status_request & ~status_acknowledge_seen;
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       status_request <= 1'b0;
-      snapshot <= '0;
-    end else if (!status_request && !status_acknowledge_seen) begin
+    end else if (snapshot_load) begin
       status_request <= 1'b1;
+    end else if (status_request && status_acknowledge_seen) begin
+      status_request <= 1'b0;
+    end
+  end
+
+  // status snapshot, held while its request is high
+  bta_clock_gate u_snapshot_gate (
+    .clk(clk),
+    .enable(snapshot_load),
+    .scan_en(scan_en),
+    .gated_clk(snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      snapshot <= '0;
+    end else begin
       snapshot.staged <= staged_valid;
       snapshot.dropped <= dropped;
       snapshot.queue_full <= queue_full_cycles;
-    end else if (status_request && status_acknowledge_seen) begin
-      status_request <= 1'b0;
     end
   end
 

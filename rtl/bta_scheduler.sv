@@ -64,8 +64,10 @@ module bta_scheduler
   logic [BEAMS-1:0] enable_next;
   logic [BEAMS-1:0] applied_enable;
   logic [BEAMS-1:0][OFFSET_WIDTH-1:0] applied_offset;
-  plan_t [1:0] plan_bank;
+  plan_t plan_bank [2];
   plan_t staged_plan;
+  logic apply_clk;
+  logic [1:0] plan_load;
   logic newest;
   logic [BEAMS-1:0] issue;
   due_t [BEAMS-1:0] due_head;
@@ -101,25 +103,48 @@ module bta_scheduler
   assign staged_plan.last_short = POSITION_BITS'(staged.cp_short) + staged.fft - 1'b1;
   assign staged_plan.long_mask = staged.long_mask;
 
-  always_ff @(posedge clk or negedge reset_n) begin
+  // applied set, clocked only at an apply
+  bta_clock_gate u_apply_gate (
+    .clk(clk),
+    .enable(apply),
+    .scan_en(scan_en),
+    .gated_clk(apply_clk)
+  );
+
+  always_ff @(posedge apply_clk or negedge reset_n) begin
     if (!reset_n) begin
       applied_enable <= '0;
       newest <= 1'b0;
-    end else if (apply) begin
+    end else begin
       applied_enable <= staged.enable;
       newest <= ~newest;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (apply) begin
-      applied_offset <= staged.offset;
-      if (newest) begin
-        plan_bank[0] <= staged_plan;
-      end else begin
-        plan_bank[1] <= staged_plan;
-      end
+  always_ff @(posedge apply_clk) begin
+    applied_offset <= staged.offset;
+  end
+
+  // plan banks in turn, each clocked only when it takes the staged plan
+  assign plan_load[0] = apply & newest;
+  assign plan_load[1] = apply & ~newest;
+
+  for (genvar i = 0; i < 2; i++) begin : g_plan_bank
+    logic plan_clk;
+    plan_t plan;
+
+    bta_clock_gate u_gate (
+      .clk(clk),
+      .enable(plan_load[i]),
+      .scan_en(scan_en),
+      .gated_clk(plan_clk)
+    );
+
+    always_ff @(posedge plan_clk) begin
+      plan <= staged_plan;
     end
+
+    assign plan_bank[i] = plan;
   end
 
   // beam state

@@ -72,6 +72,6 @@ reason = "asynchronous APB reset, released through its synchronizer"
 # scan shift
 [[crossing]]
 scheme = "other"
-from = ["rst_core_n", "presetn", "slot_strobe", "beam_valid", "beam_data", "bist_en", "bist_bank", "bist_wen", "bist_ren", "bist_addr", "psel", "penable", "pwrite", "paddr", "pwdata"]
+from = ["rst_core_n", "presetn", "slot_strobe", "beam_valid", "beam_data", "bist_en", "bist_bank", "bist_wen", "bist_ren", "psel", "penable", "pwrite", "paddr", "pwdata"]
 modes = ["shift"]
-reason = "in scan shift test_mode bypasses the reset synchronizers and the functional inputs carry no data, so the shift constraints bound them without a clock relation; bist_men, bist_din and bist_bm reach only the macro pins and cross into no register"
+reason = "in scan shift test_mode bypasses the reset synchronizers and the functional inputs carry no data, so the shift constraints bound them without a clock relation; bist_men, bist_addr, bist_din and bist_bm reach only the macro pins and, with test_mode high, cross into no register"
