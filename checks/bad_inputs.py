@@ -56,6 +56,32 @@ def swap_pins(args):
     print(f"pins {' and '.join(args.pins)} swapped in {args.out}")
 
 
+def ungate_clocks(args):
+    """Replaces every clock gate whose name matches by a buffer from its clock to its gated clock."""
+    text = pathlib.Path(args.netlist).read_text()
+    cells = "|".join(re.escape(cell) for cell in args.cells)
+    count = 0
+
+    def replace(match):
+        nonlocal count
+        if not re.search(args.match, match.group(2)):
+            return match.group()
+        nets = {}
+        for pin in ("CLK", "GCLK"):
+            found = re.findall(rf"\.{pin}\((\\\S+ |[^)]*)\)", match.group(3))
+            if len(found) != 1:
+                sys.exit(f"{match.group(2).strip()}: {len(found)} {pin} pins")
+            nets[pin] = found[0]
+        count += 1
+        return f" {args.buffer} {match.group(2)}(.A({nets['CLK']}),\n    .X({nets['GCLK']}));"
+
+    text = re.sub(rf"^ ({cells}) (\\\S+ |\S+)\s*\((.*?)\);", replace, text, flags=re.M | re.S)
+    if count == 0:
+        sys.exit(f"{args.netlist}: no clock gate matches '{args.match}'")
+    pathlib.Path(args.out).write_text(text)
+    print(f"{count} clock gates replaced by {args.buffer} in {args.out}")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Writes deliberately broken copies of design inputs.")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -78,6 +104,14 @@ def main():
     pins.add_argument("--out", required=True)
     pins.add_argument("--pins", nargs=2, required=True)
     pins.set_defaults(run=swap_pins)
+
+    gates = commands.add_parser("ungate-clocks")
+    gates.add_argument("--netlist", required=True)
+    gates.add_argument("--out", required=True)
+    gates.add_argument("--cells", nargs="+", default=["sg13g2_slgcp_1", "sg13g2_lgcp_1"])
+    gates.add_argument("--buffer", default="sg13g2_buf_1")
+    gates.add_argument("--match", default="", help="pattern of the gate names to replace; every gate by default")
+    gates.set_defaults(run=ungate_clocks)
 
     args = parser.parse_args()
     args.run(args)

@@ -15,10 +15,10 @@ SRAM_MODELS := $(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_b
 CHECK_PACKAGE := $(filter %_pkg.sv,$(RTL_FILES))
 
 .PHONY: checks checks-fails check-scan check-scan-fails check-four-state check-four-state-fails check-latency \
-    check-latency-fails check-targets check-targets-fails
+    check-latency-fails check-targets check-targets-fails check-clock-gating check-clock-gating-fails
 
-checks: check-scan check-four-state check-latency check-targets
-checks-fails: check-scan-fails check-four-state-fails check-latency-fails check-targets-fails
+checks: check-scan check-four-state check-latency check-targets check-clock-gating
+checks-fails: check-scan-fails check-four-state-fails check-latency-fails check-targets-fails check-clock-gating-fails
 
 # scan shift through every chain of the placed netlist
 SCAN_CHAINS := 16
@@ -115,3 +115,26 @@ check-targets-fails: $(B)/3_3_detail_place.def $(B)/2_2_scan_swap.def
 	    $(TARGETS_ARGS) > $(CHECKS)/bad/targets.txt
 	cat $(CHECKS)/bad/targets.txt
 	grep -q '^FAIL  west pins grouped by beam' $(CHECKS)/bad/targets.txt
+
+# flops behind a clock gate, per unit and per clock; the final netlist where the goal builds it, else the placed
+# one, which has the gates but no tree yet
+CLOCK_GATING_NETLIST ?= $(B)/$(if $(filter signoff gds final handoff,$(MAKECMDGOALS)),6_final.v,3_3_detail_place.v)
+CLOCK_GATING_ARGS := --liberty $(KIT_MODELS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(KIT_MODELS)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib --clocks clk_core pclk \
+    --gated ingress scheduler egress apb config_sync bist --min-share 0.6
+
+check-clock-gating: $(CLOCK_GATING_NETLIST)
+	$(PYTHON) checks/clock_gating.py --netlist $< $(CLOCK_GATING_ARGS)
+
+# the netlist without its gates must fail, and so must one without the egress gates alone
+check-clock-gating-fails: $(CLOCK_GATING_NETLIST)
+	mkdir -p $(CHECKS)/bad
+	$(PYTHON) checks/bad_inputs.py ungate-clocks --netlist $< --out $(CHECKS)/bad/ungated.v
+	! $(PYTHON) checks/clock_gating.py --netlist $(CHECKS)/bad/ungated.v $(CLOCK_GATING_ARGS) > $(CHECKS)/bad/ungated.txt
+	grep -E '^(FAIL|CLOCK GATING)' $(CHECKS)/bad/ungated.txt
+	grep -q '^FAIL no clock gates in ' $(CHECKS)/bad/ungated.txt
+	$(PYTHON) checks/bad_inputs.py ungate-clocks --netlist $< --out $(CHECKS)/bad/egress_ungated.v --match '^\\g_egress'
+	! $(PYTHON) checks/clock_gating.py --netlist $(CHECKS)/bad/egress_ungated.v $(CLOCK_GATING_ARGS) \
+	    > $(CHECKS)/bad/egress_ungated.txt
+	grep -E '^(FAIL|CLOCK GATING)' $(CHECKS)/bad/egress_ungated.txt
+	grep -qx 'FAIL egress has none of its [0-9]* flops behind a clock gate' $(CHECKS)/bad/egress_ungated.txt
