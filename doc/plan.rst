@@ -551,10 +551,13 @@ and south of the column.
 RTL freeze and outline
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The RTL is frozen at commit ``e0a9c63``, the last change to ``rtl/``; the freeze is declared with the frozen outline in
+The RTL was frozen at commit ``e0a9c63``, and the freeze is declared with the frozen outline in
 ``flow/bta/outline.tcl``, which the flow uses from then on in place of the outline that it derives. An RTL change
 after freeze needs a reason from a report, a review or a failing test, and keeps this outline, whose area is the
-specification's upper limit on the die area. The outline comes from the frozen netlist at 12 beams (flow run r17 of 2026-12-22, ``runs/r17_pin_halo.rst``):
+specification's upper limit on the die area. One change followed, at commit ``8d291a6``: a review of the clock
+gating put eight more register groups behind gates (see `Scan and clock gating`_), which took the synthesized
+netlist from 37,439 to 35,624 cells. The outline comes from the frozen netlist at 12 beams (flow run r17 of
+2026-12-22, ``runs/r17_pin_halo.rst``):
 
 .. list-table::
    :header-rows: 1
