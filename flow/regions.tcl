@@ -28,6 +28,44 @@ proc group_at {block inst} {
     return NULL
 }
 
+# A tie that joins a group from outside its region is first moved to the middle of its loads, within the region.
+# The timing repair puts the ties that it adds for macro pins beside the macro's corner, outside the channel, and
+# the legalizer would leave them at the channel's end, up to 350 um from their pins.
+proc move_to_loads {inst group} {
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach other [[$iterm getNet] getITerms] {
+            if {$other ne $iterm} {
+                set box [$other getBBox]
+                lappend xs [$box xCenter]
+                lappend ys [$box yCenter]
+            }
+        }
+    }
+    if {![llength $xs]} {
+        return 0
+    }
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set best {}
+    foreach box [[$group getRegion] getBoundaries] {
+        set left [expr {min(max($x - $width / 2, [$box xMin]), [$box xMax] - $width)}]
+        set bottom [expr {min(max($y - $height / 2, [$box yMin]), [$box yMax] - $height)}]
+        set distance [expr {abs($left + $width / 2 - $x) + abs($bottom + $height / 2 - $y)}]
+        if {![llength $best] || $distance < [lindex $best 0]} {
+            set best [list $distance $left $bottom]
+        }
+    }
+    $inst setLocation [lindex $best 1] [lindex $best 2]
+    return 1
+}
+
 # Buffers, inverters, ties and delay cells that a step adds join a group, so that they stay with the cells they
 # serve: the group of all their loads, or of their macro's channel, where they stand in it or anywhere when
 # anywhere is true (a global placement follows); else the group whose region they stand in, if they drive or are
@@ -40,6 +78,7 @@ proc join_by_loads {block anywhere} {
         }
     }
     set joined [dict create]
+    set moved 0
     set changed 1
     while {$changed} {
         set changed 0
@@ -89,6 +128,9 @@ proc join_by_loads {block anywhere} {
                 set target $here
             }
             if {$target ne "NULL"} {
+                if {!$anywhere && $target ne $here} {
+                    incr moved [move_to_loads $inst $target]
+                }
                 $target addInst $inst
                 dict incr joined [$target getName]
                 set changed 1
@@ -97,5 +139,8 @@ proc join_by_loads {block anywhere} {
     }
     foreach name [lsort [dict keys $joined]] {
         puts "$name: [dict get $joined $name] cells joined"
+    }
+    if {!$anywhere} {
+        puts "ties moved to their loads: $moved"
     }
 }
