@@ -5,7 +5,9 @@ set ::clock_tree_built 1
 read_modes
 set_routing_layers -signal $routing_layer_bottom-$routing_layer_top
 
-# routes without overflow, or the stage fails
+# capacity held back per layer
+# Overflow against the held-back capacity does not stop the stage while physical tracks remain, so it is read in
+# the congestion report.
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }

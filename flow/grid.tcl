@@ -15,7 +15,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $top_stripe_width -pitch $top_stripe_pitch -offset $top_stripe_offset
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# One cut a layer where a stripe crosses a rail: a stack as wide as the stripe took 2 of 5 Metal2 and 4 of 12
+# Metal4 tracks in each gcell column under a stripe, and beside the macro column those are the read data's tracks.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 1
 
 # Metal5 stripes across each macro's Metal4 supply pins, joined by the TopMetal1 stripes that cross the column.
 # Metal5 runs parallel to the rails, so pdngen cannot take it into the core grid (PDN-0179), and the channels keep
