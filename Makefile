@@ -179,3 +179,4 @@ FORCE:
 
 include verify.mk
 include checks/checks.mk
+include checks/views.mk

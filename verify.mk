@@ -23,7 +23,7 @@ signoff-ci:
 ci: signoff-ci bench-sizes place equivalence early floorplan_check floorplan_check_fails checks checks-fails
 
 # every stage from the sources to GDS, the feed points, the project's own checks, then the whole sign-off
-signoff: gds power_sources floorplan_check floorplan_check_fails checks checks-fails
+signoff: gds power_sources floorplan_check floorplan_check_fails checks checks-fails handoff check-views check-views-fails
 	signoff run $(SIGNOFF_CONFIG)
 
 signoff-timing:
