@@ -20,6 +20,11 @@ sdc = ["constraints/bta_shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+[[timing.port]]
+name = ["bist_addr*", "bist_din*", "bist_bm*"]
+modes = ["shift"]
+input_pct = [0, 50]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -74,4 +79,4 @@ reason = "asynchronous APB reset, released through its synchronizer"
 scheme = "other"
 from = ["rst_core_n", "presetn", "slot_strobe", "beam_valid", "beam_data", "bist_en", "bist_bank", "bist_wen", "bist_ren", "psel", "penable", "pwrite", "paddr", "pwdata"]
 modes = ["shift"]
-reason = "in scan shift test_mode bypasses the reset synchronizers and the functional inputs carry no data, so the shift constraints bound them without a clock relation; bist_men, bist_addr, bist_din and bist_bm reach only the macro pins and, with test_mode high, cross into no register"
+reason = "in scan shift test_mode bypasses the reset synchronizers and the functional inputs carry no data, so the shift constraints bound them without a clock relation; bist_men reaches only the macro pins and crosses into no register"
