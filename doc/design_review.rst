@@ -1,8 +1,8 @@
 Design review
 =============
 
-Two readings of the plan against the requirements found the cases below, the first before design work and the
-second during the first implementation. Each row gives the failing case
+Readings of the plan against the requirements found the cases below, the first before design work, the
+second during the first implementation and the third on the signed-off layout. Each row gives the failing case
 that was shown, its severity, the change to the specification, and the testbench run (``+test=NAME``) or flow run
 that covers it. The runs are described in :doc:`plan` and their results in ``runs/``.
 
@@ -133,3 +133,33 @@ Second review
      - A commit copies the working registers into the holding register, which feeds the transfer and every resend.
        A second commit while one is in flight is refused.
      - ``resets`` (core reset with uncommitted edits), ``apb`` (write and commit while a transfer is in flight)
+
+Third review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The staged set, the configuration in force, both plan banks, the status snapshot and its APB copy, and the
+       memory-test request words (690 flops) load at most once per strobe, commit, status handshake or test request,
+       yet were clocked every cycle through hold multiplexers.
+     - low
+     - Each group has its own clock gate with ``scan_en`` as test enable. 5,124 of 7,933 flops are gated, against
+       4,434 before.
+     - own clock-gating check (each unit of the plan's table has gated flops, at least 60% of all flops gated),
+       clock power of the workload in sign-off, ``runs/r20_clock_gating.rst``
+   * - C2
+     - The final global route kept 5 tracks over the held-back capacity, 4 at the west mouth of channel 2, where
+       repair ties of banks 4 and 5 stood at the channel's end up to 380 um from their pins, and the stacks under
+       the supply stripes took the east flank's vertical tracks.
+     - medium
+     - Repair ties are moved to their loads inside the channel, and the stripe-to-rail stacks have one cut a layer.
+       3 tracks remain at the final global route, 2 of them at channel 0's west mouth.
+     - ``runs/r19_mouth_overflow.rst``, congestion report of every flow run

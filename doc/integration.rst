@@ -8,14 +8,15 @@ build has more west pins, a larger outline, and a layout and hand-off views of i
 
 The figures below come from three sources, each named where it is used:
 
-* the layout of commit ``a7bc0a6`` (outline, pins, scan chains)
-* sign-off run s4 of commit ``a7bc0a6``, a full sign-off run of that layout (clock latency, skew, slack, IR drop)
-* the hand-off views that ``make handoff`` writes from that layout (timing models and abstract)
+* the layout of commit ``324dcfb`` (outline, pins, scan chains)
+* sign-off run s7 of commit ``324dcfb``, a whole sign-off run of that layout (clock arrival, skew, slack, IR drop)
+* the hand-off views that ``make handoff`` writes from that layout (timing models and abstract), and the own views
+  check that reads them back
 
 Outline and layers
 ------------------
 
-.. list-table:: Outline (layout of commit a7bc0a6)
+.. list-table:: Outline (layout of commit 324dcfb)
    :header-rows: 1
 
    * - Item
@@ -76,8 +77,10 @@ The pin-order files ``flow/pins/west.txt`` and ``flow/pins/east.txt`` are part o
 pins in the channelizer's beam order and the east pins in the demodulators' port order, from north to south. The
 west file gives each beam's ``beam_valid`` bit followed by its 32 data bits, beam 0 first. The east file gives each
 port's ``demod_valid`` and ``demod_start`` bits, its 32 data bits, its 5 beam bits and its 4 symbol bits, port 0
-first. The floorplan spreads each list evenly along the macro column, so a change to either file changes the layout
-and needs a new flow run. The pins of the hand-off LEF stand in exactly the order of both files.
+first, so port 0 is the northmost east port. ``make pins`` writes both files from the beam count of the synthesized
+netlist (``flow/pins.py``). The floorplan spreads each list evenly along the macro column, so a change to either file
+changes the layout and needs a new flow run. The own views check confirms that the pins of the hand-off LEF stand on
+their edges in exactly the order of both files.
 
 Clocks
 ------
@@ -105,7 +108,7 @@ needs no phase relation between them.
 Each clock has a tree inside the block, and the port budgets below are measured from the mean arrival of the clock
 at the block's registers, not from the clock pin. The chip must allow for that latency (see `Checks at the top`_).
 
-.. list-table:: Clock arrival at the registers, functional mode (sign-off run s4 of commit a7bc0a6, clocks check)
+.. list-table:: Clock arrival at the registers, functional mode (sign-off run s7 of commit 324dcfb, clocks check)
    :header-rows: 1
 
    * - Clock
@@ -114,34 +117,50 @@ at the block's registers, not from the clock pin. The chip must allow for that l
      - Port registers, largest distance from the mean
    * - ``clk_core``
      - slow (1.08 V, 125 C)
-     - 1.690 ns
-     - 0.062 ns (earliest 1.628 ns)
+     - 1.604 ns
+     - 0.048 ns (earliest 1.557 ns)
    * - ``clk_core``
      - typical (1.2 V, 25 C)
-     - 1.065 ns
-     - 0.041 ns
+     - 1.007 ns
+     - 0.030 ns
    * - ``clk_core``
      - fast (1.32 V, -40 C)
-     - 0.714 ns
-     - 0.027 ns
+     - 0.667 ns
+     - 0.019 ns
    * - ``pclk``
      - slow
-     - 1.663 ns
-     - 0.007 ns
+     - 1.650 ns
+     - 0.022 ns
    * - ``pclk``
      - typical
-     - 1.027 ns
+     - 1.020 ns
      - 0.007 ns
    * - ``pclk``
      - fast
-     - 0.669 ns
-     - 0.007 ns
+     - 0.666 ns
+     - 0.006 ns
 
-In shift mode the mean arrival of ``clk_core`` is 1.689 ns at the slow corner and 0.711 ns at the fast one. The same
-run measured a clock skew of 0.174 ns over all registers and a clock transition of at most 69 ps at the typical
-corner. The macros take their clock from the upper levels of the tree, earlier than the flops. For an ideal edge at
-the pin, the timing models give the clock tree path of ``clk_core`` as 0.289 ns (earliest, the macros) to 1.673 ns
-at the slow corner and 0.114 ns to 0.660 ns at the fast one.
+In shift mode the mean arrival of ``clk_core`` is 1.608 ns at the slow corner and 0.667 ns at the fast one. The same
+run measured a clock skew of 0.303 ns over all registers, most of it between gated and free branches, and a clock
+transition of at most 63 ps at the typical corner. The macros take their clock from the upper levels of the tree,
+earlier than the flops.
+
+The timing models carry the insertion delay of each clock as its clock tree paths, which the chip's tree must balance
+against. The table reads them at a transition of 0.097 ns at the clock pin (rising edge). The earliest path of
+``clk_core`` ends at the macros.
+
+.. list-table:: Clock insertion delay in the timing models (hand-off views of the layout of commit 324dcfb)
+   :header-rows: 1
+
+   * - Clock
+     - Slow, earliest / latest
+     - Fast, earliest / latest
+   * - ``clk_core``
+     - 0.348 / 1.832 ns
+     - 0.154 / 0.710 ns
+   * - ``pclk``
+     - 1.680 / 1.763 ns
+     - 0.685 / 0.725 ns
 
 Port budgets
 ------------
@@ -192,7 +211,9 @@ output delay is the time that the output must leave for the logic outside before
 
 In functional mode ``scan_en`` and ``test_mode`` are held low, and the scan ports carry nothing. In shift mode
 (``constraints/bta_shift.sdc``) ``test_mode`` is high and ``scan_in``, ``scan_en`` and ``scan_out`` have half the
-40 ns period, 20 ns, in and out. The functional ports carry nothing in shift mode.
+40 ns period, 20 ns, in and out. The functional ports carry nothing in shift mode. The memory-test request inputs
+(``bist_addr``, ``bist_din``, ``bist_bm``) reach registers through a clock gate in shift, so they take the same
+20 ns as the scan inputs, and the tester holds them.
 
 The environment (``constraints/environment.sdc``) drives each input from an ``sg13g2_buf_4`` and loads each output
 with 10 fF, and the ``demod_*`` outputs with 20 fF, since their receivers sit across the die. The minimum delays of
@@ -217,14 +238,30 @@ Resets
 
 Both resets are active low. Assertion is asynchronous and release passes a two-flop synchronizer inside the block, so
 the chip may drive them from any clock or none. ``test_mode`` high bypasses both synchronizers and passes the pins
-directly. Each reset may be asserted alone, in mid-traffic. What each does alone, and when the ports accept transfers
-again after release, is given in :doc:`interface`.
+directly. Each reset may be asserted alone, in mid-traffic. :doc:`interface` gives the details, summed up here:
+
+.. list-table:: Reset of one domain alone
+   :header-rows: 1
+
+   * - Reset
+     - While low
+     - After release
+   * - ``rst_core_n``
+     - East and memory-test outputs are 0 at once. Every write and read side stops, the queues empty, and the staged
+       and applied configuration return to their defaults (every beam disabled). The APB registers are unchanged.
+     - Inputs are taken from the third ``clk_core`` edge with the reset high. The core asks the APB side for a resend
+       and takes the committed set within 48 edges when ``HELD`` is 1. A strobe at least 64 edges after the release
+       applies it.
+   * - ``presetn``
+     - The core keeps its configuration and traffic goes on. The working registers return to their defaults and
+       ``HELD`` is 0. A transfer that the core had taken completes, and one that it had not is dropped.
+     - ``pready`` stays low for two ``pclk`` edges after the release. A transfer begun then completes afterwards.
 
 Scan and memory test
 --------------------
 
 All flops are scan flops. The chains were stitched by location after the first global placement (layout of
-commit a7bc0a6):
+commit 324dcfb):
 
 .. list-table::
    :header-rows: 1
@@ -245,8 +282,11 @@ idle (``A_MEN`` low) and bypasses the reset synchronizers. ``scan_out`` is undef
 The SRAM macros are tested by the chip's memory test controller through the functional pins on the south edge
 (``bist_en``, ``bist_bank``, ``bist_men``, ``bist_wen``, ``bist_ren``, ``bist_addr``, ``bist_din``, ``bist_bm`` and
 ``bist_dout``), all on ``clk_core``. The BIST ports of the macros are tied off inside the block. The controller runs
-on ``clk_core`` and reads the word of a request taken at edge t from ``bist_dout`` at edge t + 4. The request protocol
-and the rule that the beams are disabled first are given in :doc:`interface`.
+on ``clk_core``. A request is taken at edge t when ``bist_en`` and ``bist_men`` are both 1, and a read word appears on
+``bist_dout`` at edge t + 4 and stays there until the next read word. Every functional access is blocked at edge
+t + 1 of every edge t at which ``bist_en`` is 1, so software disables every beam before a memory test and enables
+them again with a commit afterwards. Requests while ``test_mode`` is 1 are ignored. The
+protocol is given in full in :doc:`interface`.
 
 Supply
 ------
@@ -277,10 +317,12 @@ The chip feeds the block where its TopMetal2 stripes cross these pins. The feed 
 (``signoff/bta.power.toml``) are written by ``make power_sources`` from the final DEF, for east-west TopMetal2
 stripes at a pitch of 75.6 um per net, ``VDD`` at y = 13.6 um + k x 75.6 um and ``VSS`` 37.8 um above each ``VDD``
 stripe. That gives 19 crossings on each stripe and 513 feed points per net. With ideal supplies at those points,
-sign-off run s4 of commit a7bc0a6 found a static IR drop of 0.719 mV (0.060%) on ``VDD`` and 1.266 mV (0.106%) on
-``VSS``, against the specification's 3% of 1.2 V (36 mV) per rail. The same run gives 56.4 mW for the sustained
-workload of the testbench. The drops of the block and of the chip's grid add, so the chip's drop up to the feed
-points must stay within the 3% less the block's share. A chip grid at another pitch or offset needs new feed points
+sign-off run s7 of commit 324dcfb found a static IR drop of 3.06 mV (0.255%) on ``VDD`` and 2.89 mV (0.241%) on
+``VSS``, against the specification's 3% of 1.2 V (36 mV) per rail. The same run gives 52.4 mW for the sustained
+workload of the testbench. The drops of the block and of the chip's grid add, so the chip's grid from its supply to
+the feed points on the block's TopMetal1 stripes may drop at most 32.9 mV (2.74%) on ``VDD`` and 33.1 mV (2.76%) on
+``VSS``, with the feed points and the TopMetal2 pitch above. Each stripe is joined to the Metal1 rails of its net by
+one cut on each via layer. A chip grid at another pitch or offset needs new feed points
 (``make power_sources`` with its figures) and a new IR drop check.
 
 Hand-off views
@@ -319,45 +361,43 @@ The models leave out path exceptions that name ``-through`` or ``-to`` points, a
 such paths (the crossings into the core and APB registers, and the bound on the idle scan outputs). They model the
 functional mode only. Scan shift is timed at the top from ``bta.v``, the SPEF and ``bta_shift.sdc``.
 
-The table gives the port arcs of both models for an ideal clock edge at the pin, a data transition of 0.097 ns and a
-load of 20 fF.
+The own views check (``make check-views``) reads the views back as the chip will: a top that holds only ``bta`` is
+linked against the technology LEF, ``bta.lef`` and one corner's model, in a session of its own for each mode and
+corner. The block's clock pins see propagated clocks, and the chip's registers are clocked at the mean arrival of
+the table above. The budgets of ``constraints/`` apply, with the drivers, loads, uncertainty and 5% derate of
+sign-off. The check fails on a port of the final netlist that is missing from a view, on an abstract whose size or
+pins differ from the layout, and on any negative slack.
 
-.. list-table:: Port arcs of the timing models (hand-off views of the layout of commit a7bc0a6)
+.. list-table:: Slack of each port group read back from the hand-off views of the layout of commit 324dcfb
    :header-rows: 1
 
-   * - Arc
-     - Slow
-     - Fast
-   * - ``clk_core`` to ``demod_valid[0]``, rise, late / early
-     - 2.160 / 2.114 ns
-     - 0.872 / 0.847 ns
-   * - ``clk_core`` to the east outputs, early to late
-     - 2.063 to 2.331 ns
-     - 0.828 to 0.928 ns
-   * - ``pclk`` to ``prdata``, ``pready``, ``pslverr``
-     - 2.642 to 2.929 ns
-     - 1.029 to 1.164 ns
-   * - setup of ``beam_valid[0]``, rise / fall
-     - 1.035 / 0.860 ns
-     - 0.416 / 0.346 ns
-   * - hold of ``beam_valid[0]``, rise / fall
-     - 0.932 / 0.958 ns
-     - 0.361 / 0.372 ns
-   * - setup of the west inputs
-     - -0.702 to 1.142 ns
-     - -0.268 to 0.454 ns
-   * - hold of the west inputs
-     - 0.623 to 1.014 ns
-     - 0.237 to 0.398 ns
-   * - hold of ``slot_strobe``
-     - 1.088 to 1.092 ns
-     - 0.418 to 0.426 ns
-   * - hold of the APB inputs
-     - 0.869 to 1.218 ns
-     - 0.310 to 0.478 ns
+   * - Group
+     - Setup, slow / fast
+     - Hold, slow / fast
+   * - west (``beam_valid``, ``beam_data``)
+     - 1.923 / 3.583 ns
+     - 0.483 / 0.201 ns
+   * - ``slot_strobe``
+     - 3.508 / 3.975 ns
+     - 0.420 / 0.167 ns
+   * - east (``demod_*``)
+     - 2.828 / 3.508 ns
+     - 0.351 / 0.080 ns
+   * - APB
+     - 13.534 / 14.261 ns
+     - 0.397 / 0.139 ns
+   * - memory test
+     - 1.860 / 3.143 ns
+     - 0.351 / 0.103 ns
+   * - scan, shift mode
+     - 16.953 / 18.832 ns
+     - 0.473 / 0.157 ns
 
-Each clock-to-output arc of the fast model is at most 0.41 times its value in the slow model. The hold times in the
-table are positive because the block's clock tree delays the capture registers behind the clock pin.
+The model writer derates the setup and hold arcs of the models but not their clock-to-output arcs, so the chip must
+derate the block's instance by 5%, like its own cells. With ideal clocks at the top, the timer takes the models'
+clock tree paths out of every arc, the earliest one on hold paths, and reads false hold violations at the outputs.
+The block's ports must therefore be timed with propagated clocks. ``scan_en`` and ``test_mode`` have no arcs, since
+the models hold them by case analysis, and ``pwdata[31:26]`` connect to nothing inside the block.
 
 Checks at the top
 -----------------
@@ -365,24 +405,22 @@ Checks at the top
 Chip integration must check the following with the hand-off views:
 
 * Clock latency balance. The budgets hold only if the chip's registers that talk to the block are clocked at the
-  block's mean register arrival, which is 1.690 ns after the ``clk_core`` pin at the slow corner and 0.714 ns at the
-  fast one (1.663 ns and 0.669 ns for ``pclk``). The chip's tree must reach the block's clock pins earlier by that
-  latency at both corners, or the difference must be taken out of the budgets. The block's latency scales with the
-  corner, so a balance made at one corner must be checked at the other.
-* Hold at the block's ports from the fast model. An input must stay stable for its hold time after the clock edge at
-  the block's pin (up to 0.478 ns at the fast corner, under the conditions of the table above), and the receivers of
-  the east and APB outputs must meet hold against the fast model's earliest clock-to-output (0.828 ns for the east
-  outputs). Sign-off run s4 of commit a7bc0a6 left 0.157 ns of hold slack at the east outputs at the fast corner,
-  against the minimum output delay of 0.0 ns.
+  block's mean register arrival, 1.604 ns after the ``clk_core`` pin at the slow corner and 0.667 ns at the fast one
+  (1.650 ns and 0.666 ns for ``pclk``). The chip's tree must reach the block's clock pins earlier by that latency at
+  both corners, or the difference must be taken out of the budgets. The latency scales with the corner, so a
+  balance made at one corner must be checked at the other.
+* Hold at the block's ports from the fast model, with propagated clocks and the 5% derate on the block's instance.
+  The read-back leaves 0.080 ns at the east outputs and 0.103 ns at the memory-test ports against minimum delays
+  of 0 ns, so a chip whose registers run earlier than the mean arrival loses that margin first.
 * Setup at the ports from the slow model, against the budgets above.
 * The chip's TopMetal2 supply stripes at the pitch and offset of the feed points, or new feed points and a new IR
   drop check, with the chip's share of the 3% limit.
-* DRC and LVS of the chip with the block's GDS merged in.
+* DRC and LVS of the chip with the block's GDS merged in, and metal fill over the block.
 
 Open items
 ----------
 
-The block is signed off. Sign-off run s4 of commit a7bc0a6 ended with ``SIGNOFF PASS``. The following stays open for
+The block is signed off. Sign-off run s7 of commit 324dcfb ended with ``SIGNOFF PASS``. The following stays open for
 chip integration:
 
 * Metal density was not checked by the run, and the block has no metal fill. The chip's fill must cover the block's
@@ -391,3 +429,5 @@ chip integration:
 * The equivalence check compares the netlist with the RTL with ``scan_en`` held low.
 * The payload's 64 beams need six instances of this 12-beam build, or four instances of a 16-beam build, which has
   no layout or hand-off views yet.
+* The block's final global route leaves 3 tracks over the capacity that its router holds back, at channel 0's west
+  mouth and in the west field, none short of physical tracks. A metal change there has little room.

@@ -161,7 +161,7 @@ trials on the fixed tree were rejected:
      - Worse in four runs of five.
 
 Narrower via stacks under the supply stripes
--------------------------------------------
+--------------------------------------------
 
 The vertical overflow along the column's east edge sat in the gcell columns of the TopMetal1 stripes at
 x = 1,419.88 um (VDD) and 1,457.68 um (VSS), which had 11 vertical tracks against 19 in their neighbours. The grid

@@ -18,3 +18,8 @@ r16_signoff,2026-12-22,signoff,0.852,0,0.103,6,2,841551,whole sign-off run s2 of
 r17_pin_halo,2026-12-22,signoff,0.998,0,0.070,5,0,843625,pin-edge halo 3.0 um for NW.b1; column 1 um down; outline frozen; whole sign-off run s3 fails only the missing record
 r18_signoff,2026-12-22,signoff,0.998,0,0.070,5,0,843625,clean checkout of a7bc0a6 rebuilt to GDS in 2 minutes; whole sign-off run s4 with --record: SIGNOFF PASS
 r18_make_signoff,2026-12-22,signoff,0.998,0,0.070,5,0,843625,make signoff from a clean checkout of 8e96bd9 (run s5): SIGNOFF PASS with the record check
+r19_mouth_overflow,2026-12-22,route,1.308,0,0.068,3,0,829920,repair ties moved to their loads in the channel; one cut a layer in the stripe-to-rail stacks; overflow 5 to 3 (global-route slack of the clock-gated netlist)
+r20_clock_gating,2026-12-22,placement,,,,,,,eight more clock gates (5124 of 7933 flops gated); testbench at 12 and 16 beams; mutants 100%; placed netlist equivalent
+r21_view_readback,2026-12-22,handoff,,,,,,,hand-off views of the s5 layout read back at a top: every port group positive at slow and fast; differences to sign-off explained
+r22_signoff_s6,2026-12-22,signoff,1.531,0,0.072,3,0,829920,whole sign-off run s6 of commit e044a36: sdc fails on the memory-test request inputs in shift
+r22_signoff_s7,2026-12-22,signoff,1.531,0,0.072,3,0,829920,whole sign-off run s7 of commit 324dcfb with --record: SIGNOFF PASS; power 52.36 mW
