@@ -102,19 +102,25 @@ check-latency-fails:
 TARGETS_ARGS := --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
     --interface doc/interface.rst --aspect 1.4 --aspect-tolerance 0.005 --utilization 0.52 \
     --utilization-tolerance 0.005
+FROZEN_CELL_AREA := $(shell sed -n 's/^set cell_area //p' $(OUTLINE))
 
 check-targets: $(B)/3_3_detail_place.def $(B)/2_2_scan_swap.def
-	$(PYTHON) checks/targets.py --def $(B)/3_3_detail_place.def --floorplan $(B)/2_2_scan_swap.def $(TARGETS_ARGS)
+	$(PYTHON) checks/targets.py --def $(B)/3_3_detail_place.def --floorplan $(B)/2_2_scan_swap.def $(TARGETS_ARGS) \
+	    --frozen-cell-area $(FROZEN_CELL_AREA)
 
-# beams 0 and 11 swapped on the west edge must fail
+# beams 0 and 11 swapped on the west edge must fail, and so must an outline for a smaller frozen netlist
 check-targets-fails: $(B)/3_3_detail_place.def $(B)/2_2_scan_swap.def
 	mkdir -p $(CHECKS)/bad
 	$(PYTHON) checks/bad_inputs.py swap-pins --def $(B)/3_3_detail_place.def --out $(CHECKS)/bad/pins_swapped.def \
 	    --pins 'beam_valid[0]' 'beam_valid[11]'
 	! $(PYTHON) checks/targets.py --def $(CHECKS)/bad/pins_swapped.def --floorplan $(B)/2_2_scan_swap.def \
-	    $(TARGETS_ARGS) > $(CHECKS)/bad/targets.txt
+	    $(TARGETS_ARGS) --frozen-cell-area $(FROZEN_CELL_AREA) > $(CHECKS)/bad/targets.txt
 	cat $(CHECKS)/bad/targets.txt
 	grep -q '^FAIL  west pins grouped by beam' $(CHECKS)/bad/targets.txt
+	! $(PYTHON) checks/targets.py --def $(B)/3_3_detail_place.def --floorplan $(B)/2_2_scan_swap.def \
+	    $(TARGETS_ARGS) --frozen-cell-area 700000 > $(CHECKS)/bad/targets_area.txt
+	grep '^FAIL' $(CHECKS)/bad/targets_area.txt
+	grep -q '^FAIL  utilization of the outline at RTL freeze' $(CHECKS)/bad/targets_area.txt
 
 # flops behind a clock gate, per unit and per clock; the final netlist where the goal builds it, else the placed
 # one, which has the gates but no tree yet

@@ -556,7 +556,9 @@ The RTL was frozen at commit ``e0a9c63``, and the freeze is declared with the fr
 after freeze needs a reason from a report, a review or a failing test, and keeps this outline, whose area is the
 specification's upper limit on the die area. One change followed, at commit ``8d291a6``: a review of the clock
 gating put eight more register groups behind gates (see `Scan and clock gating`_), which took the synthesized
-netlist from 37,439 to 35,624 cells. The outline comes from the frozen netlist at 12 beams (flow run r17 of
+netlist from 37,431 to 35,616 cells and its area after the scan swap from 768,320 to 749,837 um2. In the frozen outline
+it fills 51.34% of the core, against the 51.98% for which the outline was derived, and the own targets check holds
+the outline to the frozen area and the later netlist to no more than that. The outline comes from the frozen netlist at 12 beams (flow run r17 of
 2026-12-22, ``runs/r17_pin_halo.rst``):
 
 .. list-table::
