@@ -23,3 +23,5 @@ r20_clock_gating,2026-12-22,placement,,,,,,,eight more clock gates (5124 of 7933
 r21_view_readback,2026-12-22,handoff,,,,,,,hand-off views of the s5 layout read back at a top: every port group positive at slow and fast; differences to sign-off explained
 r22_signoff_s6,2026-12-22,signoff,1.531,0,0.072,3,0,829920,whole sign-off run s6 of commit e044a36: sdc fails on the memory-test request inputs in shift
 r22_signoff_s7,2026-12-22,signoff,1.531,0,0.072,3,0,829920,whole sign-off run s7 of commit 324dcfb with --record: SIGNOFF PASS; power 52.36 mW
+r23_handoff,2026-12-22,signoff,1.531,0,0.072,3,0,829920,make signoff from a clean checkout of baf72d4 (run s8): own checks, hand-off views read back, SIGNOFF PASS with the record check
+r24_release,2026-12-22,signoff,1.531,0,0.072,3,0,829920,signoff run --release on the s8 layout (run s9): SIGNOFF PASS with nothing open
