@@ -41,6 +41,14 @@ The runs behind the release:
 Commits after ``324dcfb`` change only the own targets check, the records and the documents, and s8 rebuilt the
 final DEF and netlist of s7 byte for byte.
 
+``make signoff`` from a clean checkout of the release commit itself (``3e56232``, tag ``v1.0``, run s10) gave the
+README's figures again: the own checks and their spoiled inputs passed, the views read back with the table of r23,
+and the whole sign-off ended with SIGNOFF PASS, the record check 20 of 20, in 21 minutes::
+
+    PASS  drc          3 of 3 items passed, 1143 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS bta: 31 passed; not applicable: frozen, levels, faults
+
 Open at the release, and listed in the README: the final global route keeps 3 tracks over the held-back capacity
 (``runs/r19_mouth_overflow.rst``), metal density is not checked and the block has no fill, DRC and LVS take the SRAM
 macros as black boxes, and the equivalence and RTL checks hold ``scan_en`` low.

@@ -25,3 +25,4 @@ r22_signoff_s6,2026-12-22,signoff,1.531,0,0.072,3,0,829920,whole sign-off run s6
 r22_signoff_s7,2026-12-22,signoff,1.531,0,0.072,3,0,829920,whole sign-off run s7 of commit 324dcfb with --record: SIGNOFF PASS; power 52.36 mW
 r23_handoff,2026-12-22,signoff,1.531,0,0.072,3,0,829920,make signoff from a clean checkout of baf72d4 (run s8): own checks, hand-off views read back, SIGNOFF PASS with the record check
 r24_release,2026-12-22,signoff,1.531,0,0.072,3,0,829920,signoff run --release on the s8 layout (run s9): SIGNOFF PASS with nothing open
+r24_release_s10,2026-12-22,signoff,1.531,0,0.072,3,0,829920,make signoff from a clean checkout of the release commit 3e56232 (tag v1.0, run s10): SIGNOFF PASS with the record check
