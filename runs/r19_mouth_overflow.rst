@@ -172,7 +172,9 @@ metal area. The rails are fed at the same points, through one cut instead of fiv
 
 A local cut of the Metal2 reservation over the east flank (a region adjustment of 0.5) was tried first. The
 router takes a region adjustment as a further cut of capacity, so the overflow rose to 108 tracks, and the trial
-was dropped. Global placement driven by routability gave 10 tracks.
+was dropped. Global placement driven by routability gave 10 tracks. After the stacks were narrowed, mouth boxes
+reaching 25 and 35 um past the channel instead of 50 um, which keep the bank input registers nearer the channel's
+rows, gave 17 and 11 tracks, since the east mouth boxes shrink with them and the east flank filled again.
 
 The netlist with the added clock gates (commit 8d291a6), the tie fix and the narrower stacks, at the flow's seed on
 8 threads:
