@@ -222,6 +222,18 @@ run near their held-back capacity. The overflow at global route is therefore not
 physical tracks, and detailed routing ends with 0 violations. A taller channel would need a new floorplan of the
 column inside the frozen outline and was not tried.
 
+A later look at the repaired database of the final layout found two further causes at channel 0's west mouth.
+First, 50 buffers and inverters of long nets, mostly the scan-enable tree of the ingress units, joined channel 0's
+group because a neighbour was a member, although none drives a cell of the channel. The fence then holds them, and
+41 stand at the channel's west end, most in the lowest rows and in the side-halo strip. About 11 of the 26 nets on
+the upper overflowing edge are such nets. Second, about 28 of the 64 ``bus_data`` registers of bank 1 stand below
+the channel's rows in the mouth box, so their wires rise to the lowest rows to enter it. Releasing those buffers to
+their loads before and after the repair left 2 tracks (one mouth edge and one on the east flank) but took hold at
+global route from +0.068 to +0.024 ns, and a mouth box that keeps bank 1's registers within the channel's span
+cleared the west mouth but brought 3 tracks back on the east flank and lost hold. Neither was kept. Joining a
+buffer to a group only where it drives into the group, and a finer placement of the ``bus_data`` registers next to
+the mouth, were not tried.
+
 Not checked: sign-off, the final stage, extracted timing, antennas after detailed routing and the hold margin at
 the fast corner beyond the flow's own report. The seed runs went only to global routing, and the detailed routing
 above was run on the two global routes alone. These runs used 4 threads, with the seed and the thread count as
