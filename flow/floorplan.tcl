@@ -248,6 +248,17 @@ foreach inst [cells_named $block $crossing_prefix] {
 }
 puts "crossing: [llength [$crossing getInsts]] cells"
 
+# the memory-test read multiplexer in a strip of its own beyond the east mouths
+# Left to the placer, it stood against the column between the east mouths, and its own wires took about a hundred
+# of the vertical tracks along the column's east edge, where the read data leave the channels.
+set read_mux_x [expr {$east_edge + $east_mouth_width + $read_mux_gap}]
+set read_mux [make_group $block read_mux EXCLUSIVE [list [list $read_mux_x $column_bottom \
+    [expr {$read_mux_x + $read_mux_width}] $column_top]]]
+dict for {inst member} [register_cone [cells_named $block u_bist.] u_bist. {bist_dout*}] {
+    $read_mux addInst $inst
+}
+puts "read multiplexer: [llength [$read_mux getInsts]] cells"
+
 # the region of a kind that holds the middle of the pins on one edge that a unit's cells connect to
 proc pin_band {block cells edge kind} {
     set die [$block getDieArea]

@@ -53,6 +53,10 @@ proc move_to_loads {inst group} {
     set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
     set width [[$inst getMaster] getWidth]
     set height [[$inst getMaster] getHeight]
+    if {$group eq "NULL"} {
+        $inst setLocation [expr {round($x - $width / 2)}] [expr {round($y - $height / 2)}]
+        return 1
+    }
     set best {}
     foreach box [[$group getRegion] getBoundaries] {
         set left [expr {min(max($x - $width / 2, [$box xMin]), [$box xMax] - $width)}]
@@ -68,8 +72,11 @@ proc move_to_loads {inst group} {
 
 # Buffers, inverters, ties and delay cells that a step adds join a group, so that they stay with the cells they
 # serve: the group of all their loads, or of their macro's channel, where they stand in it or anywhere when
-# anywhere is true (a global placement follows); else the group whose region they stand in, if they drive or are
-# driven from it. Ties always go with their loads.
+# anywhere is true (a global placement follows); else the group whose region they stand in, if they drive a cell
+# of it. Ties always go with their loads. A buffer that stands in a region and drives none of its cells is moved to
+# its loads, unless a global placement follows: the fence would hold it at the region's edge, and repair buffers
+# of long nets, such as the scan enable trees, were held so at the ends of the channels, where their wires crossed
+# the mouths beside the banks' buses.
 proc join_by_loads {block anywhere} {
     set macro_group [dict create]
     foreach inst [$block getInsts] {
@@ -88,7 +95,7 @@ proc join_by_loads {block anywhere} {
                 continue
             }
             set groups {}
-            set neighbours {}
+            set served {}
             set outside 0
             foreach iterm [$inst getITerms] {
                 if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} {
@@ -108,10 +115,10 @@ proc join_by_loads {block anywhere} {
                     } else {
                         set group [$cell getGroup]
                     }
-                    lappend neighbours $group
                     if {![$iterm isOutputSignal] || ![$other isInputSignal]} {
                         continue
                     }
+                    lappend served $group
                     if {$group eq "NULL"} {
                         set outside 1
                     } elseif {$group ni $groups} {
@@ -124,7 +131,7 @@ proc join_by_loads {block anywhere} {
             if {!$outside && [llength $groups] == 1 &&
                 ([string match sg13g2_tie* $master] || $anywhere || [lindex $groups 0] eq $here)} {
                 set target [lindex $groups 0]
-            } elseif {$here ne "NULL" && $here in $neighbours} {
+            } elseif {$here ne "NULL" && $here in $served} {
                 set target $here
             }
             if {$target ne "NULL"} {
@@ -137,10 +144,29 @@ proc join_by_loads {block anywhere} {
             }
         }
     }
+    set released 0
+    if {!$anywhere} {
+        foreach inst [$block getInsts] {
+            if {[$inst getGroup] ne "NULL" || ![regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]] ||
+                [$inst getPlacementStatus] ne "PLACED" || [group_at $block $inst] eq "NULL"} {
+                continue
+            }
+            set clock 0
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+                    set clock 1
+                }
+            }
+            if {!$clock} {
+                incr released [move_to_loads $inst NULL]
+            }
+        }
+    }
     foreach name [lsort [dict keys $joined]] {
         puts "$name: [dict get $joined $name] cells joined"
     }
     if {!$anywhere} {
         puts "ties moved to their loads: $moved"
+        puts "buffers moved out of regions to their loads: $released"
     }
 }

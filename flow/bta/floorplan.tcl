@@ -34,6 +34,8 @@ set egress_width 100.0
 set crossing_prefix u_config_sync.
 set crossing_width 300.0
 set crossing_height 160.0
+set read_mux_gap 40.0
+set read_mux_width 40.0
 
 # pins
 set pin_layer_horizontal Metal3

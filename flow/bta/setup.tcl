@@ -24,8 +24,10 @@ set macro_clock_channel_cell sg13g2_buf_8
 set clock_delay_cell sg13g2_dlygate4sd3_1
 set clock_match_tolerance 0.2
 
-# timing repair after the tree
+# timing repair after the tree, and hold again on the global routes
 set hold_margin 0.1
+set route_hold_margin 0.05
+set macro_input_slew 0.357
 
 # placement
 set place_density 0.55
