@@ -161,5 +161,7 @@ Third review
        the supply stripes took the east flank's vertical tracks.
      - medium
      - Repair ties are moved to their loads inside the channel, and the stripe-to-rail stacks have one cut a layer.
-       3 tracks remain at the final global route, 2 of them at channel 0's west mouth.
-     - ``runs/r19_mouth_overflow.rst``, congestion report of every flow run
+       Buffers join a fence only where they drive one of its cells, and others standing in it go to their loads.
+       The memory-test read multiplexer has a strip of its own beyond the east mouths. Hold is repaired again on
+       the global routes. The final global route has no overflow.
+     - ``runs/r19_mouth_overflow.rst``, ``runs/r25_global_route.rst``, congestion report of every flow run

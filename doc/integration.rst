@@ -429,5 +429,6 @@ chip integration:
 * The equivalence check compares the netlist with the RTL with ``scan_en`` held low.
 * The payload's 64 beams need six instances of this 12-beam build, or four instances of a 16-beam build, which has
   no layout or hand-off views yet.
-* The block's final global route leaves 3 tracks over the capacity that its router holds back, at channel 0's west
-  mouth and in the west field, none short of physical tracks. A metal change there has little room.
+* The block's final global route has no overflow, but a few places run at the capacity that its router holds back:
+  the 40 um between the east mouth boxes and the memory-test read multiplexer strip, and the ends of the channels.
+  A metal change there has little room (``runs/r25_global_route.rst``).

@@ -589,7 +589,9 @@ Regions
 
 Ingress lies west of the column at the height of its bank, so beams 0 to 3 enter channel 0 from the west. The
 scheduler, crossbar, the memory-test read multiplexer and egress lie to the east, and the APB registers and the
-slot-strobe register in the north-east corner. The memory-test bus runs north from the south edge on the west side of
+slot-strobe register in the north-east corner. The read multiplexer has a strip of its own, 40 um wide and as tall as
+the column, 40 um beyond the east mouth boxes, so that its wires keep off the column's east edge, where the read data
+leave the channels. The memory-test bus runs north from the south edge on the west side of
 the column to the west mouths, and its read data return on the east side. Write data reach every macro through its
 own channel and never cross a macro.
 

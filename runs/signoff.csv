@@ -4,16 +4,16 @@ bta,bench_cycles,45131
 bta,bench_delivered_ratio,1
 bta,bench_dropped_samples,0
 bta,bench_write_queue_full_cycles,0
-bta,cell_area_um2,829917
+bta,cell_area_um2,831325
 bta,core_area_um2,2.91239e+06
 bta,die_area_um2,2.96532e+06
 bta,excepted_endpoints,4195
 bta,exceptions,11
-bta,hold_slack_ns,0.071936
+bta,hold_slack_ns,0.075179
 bta,max_delays_ns,8.333
 bta,period_ns,8.333
-bta,power_mw,52.3637
-bta,setup_slack_ns,1.53131
+bta,power_mw,52.2632
+bta,setup_slack_ns,1.76555
 bta,synth_cells,35616
-bta,timed_endpoints,44017
-bta,wire_length_um,3.82773e+06
+bta,timed_endpoints,44019
+bta,wire_length_um,3.75594e+06
