@@ -8,15 +8,15 @@ build has more west pins, a larger outline, and a layout and hand-off views of i
 
 The figures below come from three sources, each named where it is used:
 
-* the layout of commit ``324dcfb`` (outline, pins, scan chains)
-* sign-off run s7 of commit ``324dcfb``, a whole sign-off run of that layout (clock arrival, skew, slack, IR drop)
+* the layout of commit ``933a447`` (outline, pins, scan chains)
+* sign-off run s11 of commit ``933a447``, a whole sign-off run of that layout (clock arrival, skew, slack, IR drop)
 * the hand-off views that ``make handoff`` writes from that layout (timing models and abstract), and the own views
   check that reads them back
 
 Outline and layers
 ------------------
 
-.. list-table:: Outline (layout of commit 324dcfb)
+.. list-table:: Outline (layout of commit 933a447)
    :header-rows: 1
 
    * - Item
@@ -108,7 +108,7 @@ needs no phase relation between them.
 Each clock has a tree inside the block, and the port budgets below are measured from the mean arrival of the clock
 at the block's registers, not from the clock pin. The chip must allow for that latency (see `Checks at the top`_).
 
-.. list-table:: Clock arrival at the registers, functional mode (sign-off run s7 of commit 324dcfb, clocks check)
+.. list-table:: Clock arrival at the registers, functional mode (sign-off run s11 of commit 933a447, clocks check)
    :header-rows: 1
 
    * - Clock
@@ -117,50 +117,50 @@ at the block's registers, not from the clock pin. The chip must allow for that l
      - Port registers, largest distance from the mean
    * - ``clk_core``
      - slow (1.08 V, 125 C)
-     - 1.604 ns
-     - 0.048 ns (earliest 1.557 ns)
+     - 1.702 ns
+     - 0.077 ns (earliest 1.626 ns)
    * - ``clk_core``
      - typical (1.2 V, 25 C)
-     - 1.007 ns
-     - 0.030 ns
+     - 1.078 ns
+     - 0.043 ns
    * - ``clk_core``
      - fast (1.32 V, -40 C)
-     - 0.667 ns
-     - 0.019 ns
+     - 0.724 ns
+     - 0.025 ns
    * - ``pclk``
      - slow
-     - 1.650 ns
-     - 0.022 ns
+     - 1.780 ns
+     - 0.026 ns
    * - ``pclk``
      - typical
-     - 1.020 ns
-     - 0.007 ns
+     - 1.094 ns
+     - 0.012 ns
    * - ``pclk``
      - fast
-     - 0.666 ns
-     - 0.006 ns
+     - 0.708 ns
+     - 0.010 ns
 
-In shift mode the mean arrival of ``clk_core`` is 1.608 ns at the slow corner and 0.667 ns at the fast one. The same
-run measured a clock skew of 0.303 ns over all registers, most of it between gated and free branches, and a clock
-transition of at most 63 ps at the typical corner. The macros take their clock from the upper levels of the tree,
+In shift mode the mean arrival of ``clk_core`` is 1.707 ns at the slow corner and 0.723 ns at the fast one. The same
+run measured a clock skew of 0.313 ns over all registers, most of it between gated and free branches, and a clock
+transition of at most 70 ps at the typical corner. The macros take their clock from the upper levels of the tree,
 earlier than the flops.
 
 The timing models carry the insertion delay of each clock as its clock tree paths, which the chip's tree must balance
 against. The table reads them at a transition of 0.097 ns at the clock pin (rising edge). The earliest path of
 ``clk_core`` ends at the macros.
 
-.. list-table:: Clock insertion delay in the timing models (hand-off views of the layout of commit 324dcfb)
+.. list-table:: Clock insertion delay in the timing models (hand-off views of the layout of commit 933a447)
    :header-rows: 1
 
    * - Clock
      - Slow, earliest / latest
      - Fast, earliest / latest
    * - ``clk_core``
-     - 0.348 / 1.832 ns
-     - 0.154 / 0.710 ns
+     - 0.348 / 1.877 ns
+     - 0.154 / 0.743 ns
    * - ``pclk``
-     - 1.680 / 1.763 ns
-     - 0.685 / 0.725 ns
+     - 1.797 / 1.877 ns
+     - 0.722 / 0.770 ns
 
 Port budgets
 ------------
@@ -261,7 +261,7 @@ Scan and memory test
 --------------------
 
 All flops are scan flops. The chains were stitched by location after the first global placement (layout of
-commit 324dcfb):
+commit 933a447):
 
 .. list-table::
    :header-rows: 1
@@ -317,10 +317,10 @@ The chip feeds the block where its TopMetal2 stripes cross these pins. The feed 
 (``signoff/bta.power.toml``) are written by ``make power_sources`` from the final DEF, for east-west TopMetal2
 stripes at a pitch of 75.6 um per net, ``VDD`` at y = 13.6 um + k x 75.6 um and ``VSS`` 37.8 um above each ``VDD``
 stripe. That gives 19 crossings on each stripe and 513 feed points per net. With ideal supplies at those points,
-sign-off run s7 of commit 324dcfb found a static IR drop of 3.06 mV (0.255%) on ``VDD`` and 2.89 mV (0.241%) on
-``VSS``, against the specification's 3% of 1.2 V (36 mV) per rail. The same run gives 52.4 mW for the sustained
+sign-off run s11 of commit 933a447 found a static IR drop of 3.20 mV (0.266%) on ``VDD`` and 2.99 mV (0.249%) on
+``VSS``, against the specification's 3% of 1.2 V (36 mV) per rail. The same run gives 52.3 mW for the sustained
 workload of the testbench. The drops of the block and of the chip's grid add, so the chip's grid from its supply to
-the feed points on the block's TopMetal1 stripes may drop at most 32.9 mV (2.74%) on ``VDD`` and 33.1 mV (2.76%) on
+the feed points on the block's TopMetal1 stripes may drop at most 32.8 mV (2.73%) on ``VDD`` and 33.0 mV (2.75%) on
 ``VSS``, with the feed points and the TopMetal2 pitch above. Each stripe is joined to the Metal1 rails of its net by
 one cut on each via layer. A chip grid at another pitch or offset needs new feed points
 (``make power_sources`` with its figures) and a new IR drop check.
@@ -368,30 +368,30 @@ the table above. The budgets of ``constraints/`` apply, with the drivers, loads,
 sign-off. The check fails on a port of the final netlist that is missing from a view, on an abstract whose size or
 pins differ from the layout, and on any negative slack.
 
-.. list-table:: Slack of each port group read back from the hand-off views of the layout of commit 324dcfb
+.. list-table:: Slack of each port group read back from the hand-off views of the layout of commit 933a447
    :header-rows: 1
 
    * - Group
      - Setup, slow / fast
      - Hold, slow / fast
    * - west (``beam_valid``, ``beam_data``)
-     - 1.923 / 3.583 ns
-     - 0.483 / 0.201 ns
+     - 1.779 / 3.550 ns
+     - 0.884 / 0.366 ns
    * - ``slot_strobe``
-     - 3.508 / 3.975 ns
-     - 0.420 / 0.167 ns
+     - 3.492 / 3.952 ns
+     - 0.449 / 0.195 ns
    * - east (``demod_*``)
-     - 2.828 / 3.508 ns
-     - 0.351 / 0.080 ns
+     - 2.840 / 3.523 ns
+     - 0.374 / 0.074 ns
    * - APB
-     - 13.534 / 14.261 ns
-     - 0.397 / 0.139 ns
+     - 13.430 / 14.218 ns
+     - 0.369 / 0.130 ns
    * - memory test
-     - 1.860 / 3.143 ns
-     - 0.351 / 0.103 ns
+     - 2.070 / 3.157 ns
+     - 0.574 / 0.132 ns
    * - scan, shift mode
-     - 16.953 / 18.832 ns
-     - 0.473 / 0.157 ns
+     - 16.764 / 18.773 ns
+     - 0.428 / 0.138 ns
 
 The model writer derates the setup and hold arcs of the models but not their clock-to-output arcs, so the chip must
 derate the block's instance by 5%, like its own cells. With ideal clocks at the top, the timer takes the models'
@@ -405,13 +405,13 @@ Checks at the top
 Chip integration must check the following with the hand-off views:
 
 * Clock latency balance. The budgets hold only if the chip's registers that talk to the block are clocked at the
-  block's mean register arrival, 1.604 ns after the ``clk_core`` pin at the slow corner and 0.667 ns at the fast one
-  (1.650 ns and 0.666 ns for ``pclk``). The chip's tree must reach the block's clock pins earlier by that latency at
+  block's mean register arrival, 1.702 ns after the ``clk_core`` pin at the slow corner and 0.724 ns at the fast one
+  (1.780 ns and 0.708 ns for ``pclk``). The chip's tree must reach the block's clock pins earlier by that latency at
   both corners, or the difference must be taken out of the budgets. The latency scales with the corner, so a
   balance made at one corner must be checked at the other.
 * Hold at the block's ports from the fast model, with propagated clocks and the 5% derate on the block's instance.
-  The read-back leaves 0.080 ns at the east outputs and 0.103 ns at the memory-test ports against minimum delays
-  of 0 ns, so a chip whose registers run earlier than the mean arrival loses that margin first.
+  The read-back leaves 0.074 ns of hold at the east outputs and at least 0.130 ns at the other ports, so a chip
+  whose registers run earlier than the mean arrival loses that margin first.
 * Setup at the ports from the slow model, against the budgets above.
 * The chip's TopMetal2 supply stripes at the pitch and offset of the feed points, or new feed points and a new IR
   drop check, with the chip's share of the 3% limit.
@@ -420,7 +420,7 @@ Chip integration must check the following with the hand-off views:
 Open items
 ----------
 
-The block is signed off. Sign-off run s7 of commit 324dcfb ended with ``SIGNOFF PASS``. The following stays open for
+The block is signed off. Sign-off run s11 of commit 933a447 ended with ``SIGNOFF PASS``. The following stays open for
 chip integration:
 
 * Metal density was not checked by the run, and the block has no metal fill. The chip's fill must cover the block's

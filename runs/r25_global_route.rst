@@ -222,8 +222,8 @@ the flow rebuilt from the sources) ended with SIGNOFF PASS and wrote ``runs/sign
      - 0, match, 0
      - 0, match, 0
 
-The worst functional setup path now starts at a west input port: the s7 path from the scheduler's due count lost its
-late launch clock with the new placement.
+The worst functional setup path now starts at a west input port. The scheduler path that bound s7 was not looked
+at again.
 
 Not checked: the seed runs went to the global route only, and their hold figures are the flow's estimate at the
 global route.
