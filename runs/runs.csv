@@ -27,3 +27,5 @@ r23_handoff,2026-12-22,signoff,1.531,0,0.072,3,0,829920,make signoff from a clea
 r24_release,2026-12-22,signoff,1.531,0,0.072,3,0,829920,signoff run --release on the s8 layout (run s9): SIGNOFF PASS with nothing open
 r24_release_s10,2026-12-22,signoff,1.531,0,0.072,3,0,829920,make signoff from a clean checkout of the release commit 3e56232 (tag v1.0, run s10): SIGNOFF PASS with the record check
 r25_global_route_s11,2026-12-22,signoff,1.766,0,0.075,0,0,831325,whole sign-off run s11 of commit 933a447 with --record: SIGNOFF PASS; global route without overflow; power 52.26 mW
+r26_release_s12,2026-12-22,signoff,1.766,0,0.075,0,0,831325,make signoff from a clean checkout of 5908ed0 (run s12): own checks, hand-off views read back, SIGNOFF PASS with the record check
+r26_release_s13,2026-12-22,signoff,1.766,0,0.075,0,0,831325,signoff run --release on the s12 layout (run s13): SIGNOFF PASS with nothing open
