@@ -15,8 +15,9 @@ file delete -force $build/reports/5_congestion.rpt $build/reports/5_congestion_f
 global_route -congestion_report_file $build/reports/5_congestion_first.rpt -verbose
 
 # hold again on the global routes, then the routes again in full
-# The repair after the tree times the wires from the placement. On the global routes the clock reaches some
-# registers later, and hold at the input ports moved by up to 0.14 ns from layout to layout.
+# The repair after the tree times the wires from the placement. On the global routes the clock of the register
+# that the input budgets refer to arrives earlier and the input wires are faster, and hold at the input ports lost
+# up to 0.14 ns.
 estimate_parasitics -global_routing
 report_worst_slack -min -digits 3
 repair_timing -hold -hold_margin $route_hold_margin

@@ -27,13 +27,15 @@ the crossbar. The multiplexer now has an exclusive strip of its own, 40 um wide,
 and as tall as the column (``flow/floorplan.tcl``, ``read_mux_gap`` and ``read_mux_width``). Its wires leave the
 column's edge, and the read data cross the band once, at their mouth.
 
-Hold on the global routes. The repair after the tree times the wires from the placement and met hold with its
-0.1 ns margin, but on the global routes hold read -0.036 ns at the memory-test and beam inputs, where the clock
-reaches the capture registers later than on the placement estimate. Across the trials below hold at the global
-route ranged from -0.063 to +0.072 ns for the same repair. The global-route stage (``flow/global_route.tcl``) now
-repairs hold again with the global routes' parasitics (``route_hold_margin``, 0.05 ns), legalizes, and routes again
-in full, so that the congestion report is that of the final cells. The repair added 877 hold buffers and resized 245
-cells, +0.4% of cell area.
+Hold on the global routes. The repair after the tree times the wires from the placement and met hold with its 0.1 ns
+margin, but on the global routes hold read -0.036 ns at the memory-test and beam inputs. At the fast corner, on
+``g_ingress[0].u_ingress.sample_data[27]``, the clock of the register to which the input budgets refer arrived 0.11 ns
+earlier on the global routes (0.67 against 0.78 ns), the input's path was 0.09 ns faster, and the capture clock stayed
+at 0.91 ns, so the slack went from +0.16 to -0.03 ns. Across the trials below hold at the global route ranged from
+-0.042 to +0.072 ns for the same repair at the flow's seed, and reached -0.063 ns at another seed. The global-route
+stage (``flow/global_route.tcl``) now repairs hold again with the global routes' parasitics (``route_hold_margin``,
+0.05 ns), legalizes, and routes again in full, so that the congestion report is that of the final cells. The repair
+added 877 hold buffers and resized 245 cells, +0.4% of cell area.
 
 Slew at the macros' inputs. With these changes the first sign-off timing run failed the slew limit at two
 ``A_DIN`` pins (0.671 ns at bank 5's bit 36, limit 0.595 ns): the repair after the tree had sized their drivers
