@@ -239,3 +239,5 @@ the fast corner beyond the flow's own report. The seed runs went only to global 
 above was run on the two global routes alone. These runs used 4 threads, with the seed and the thread count as
 the only changes to the scripts. The stage scripts take the router's thread count from ``flow/bta/setup.tcl`` (8),
 whatever ``THREADS`` says. At seed 1, 4 threads gave congestion reports identical to those of the 8-thread runs.
+
+The remaining overflow was later removed by the changes of ``runs/r25_global_route.rst``.

@@ -170,6 +170,10 @@ placement's seeds 1 to 4 on 4 threads. Seed 1 gives the flow's own placement.
      - west side-halo strip of channel 3 (x = 619.2 um, y = 280.8 um, vertical)
      - +0.070
 
+The strip was also tried 60 and 80 um beyond the east mouth boxes, at the same four seeds: 0, 1, 2, 0 and 0, 0, 2, 0
+tracks, three of the five in the gap beside the strip (x = 1,576.8 um), one at the column's east edge by channel 0 and
+one in the west field. The gap stays at 40 um.
+
 The layout at the flow's seed has no overflow, but the margin is one track at a few places, most in the 40 um between
 the east mouth boxes and the read multiplexer strip, where the crossbar's inputs and the read data run north and
 south. A later metal change there has little room.
