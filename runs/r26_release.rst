@@ -60,6 +60,15 @@ the notes brought to the arrival of s11 (1.702 ns slow, 0.724 ns fast for ``clk_
 same views gives the table of ``doc/integration.rst``: the least hold is 0.074 ns at the east outputs at the fast
 corner, against 0.080 ns for release 1.0.
 
+``make signoff`` from a clean checkout of the release commit itself (``c57f74a``, tag ``v1.1``, run s14) rebuilt the
+final DEF of s11 and s12 byte for byte, passed the own checks and their spoiled inputs, read the views back with the
+table of the integration notes (least hold 0.074 ns at the east outputs), and ended with SIGNOFF PASS, the record
+check 20 of 20, in 24 minutes::
+
+    PASS  drc          3 of 3 items passed, 1260 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS bta: 31 passed; not applicable: frozen, levels, faults
+
 Open at the release, and listed in the README: the global route's margin is one track at a few places (1 or 2 tracks
 at other placement seeds), metal density is not checked and the block has no fill, DRC and LVS take the SRAM macros
 as black boxes, and the equivalence and RTL checks hold ``scan_en`` low.

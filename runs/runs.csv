@@ -29,3 +29,4 @@ r24_release_s10,2026-12-22,signoff,1.531,0,0.072,3,0,829920,make signoff from a 
 r25_global_route_s11,2026-12-22,signoff,1.766,0,0.075,0,0,831325,whole sign-off run s11 of commit 933a447 with --record: SIGNOFF PASS; global route without overflow; power 52.26 mW
 r26_release_s12,2026-12-22,signoff,1.766,0,0.075,0,0,831325,make signoff from a clean checkout of 5908ed0 (run s12): own checks, hand-off views read back, SIGNOFF PASS with the record check
 r26_release_s13,2026-12-22,signoff,1.766,0,0.075,0,0,831325,signoff run --release on the s12 layout (run s13): SIGNOFF PASS with nothing open
+r26_release_s14,2026-12-22,signoff,1.766,0,0.075,0,0,831325,make signoff from a clean checkout of the release commit c57f74a (tag v1.1, run s14): SIGNOFF PASS with the record check
