@@ -25,7 +25,7 @@ MACRO_LIBERTIES = $(foreach macro,$(MACROS),$(KIT_LIB_DIR)/sg13g2_sram/lib/$(mac
 # equivalence of the flow's last netlist with the RTL; scan is held off and its outputs left out
 # resolved when the rule runs, since the build folder may not exist yet when make starts and the checker refuses
 # a path through a link
-EQUIV_DIR = $$(realpath $(BUILD))/equivalence
+EQUIV_DIR = $$(realpath $(BUILD))/equivalence/$(BLOCK)
 EQUIV_BUDGET := 3600
 
 .PHONY: eqcheck equivalence
