@@ -1,3 +1,5 @@
+# the level: bta, the released 12-beam build, or bta16, the 16-beam build; both are made from the same RTL top
+LEVELS := bta bta16
 BLOCK := bta
 TOP := bta
 THREADS := 8
@@ -14,14 +16,19 @@ MACRO_LEF := $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
 KIT_LIB_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 LIBERTY_SLOW := $(KIT_LIB_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
-# sources and defines from design.json once it exists; BEAMS overrides the package default
-RTL_FILES ?= $(shell $(PYTHON) flow/sources.py files)
-DEFINES ?= $(shell $(PYTHON) flow/sources.py defines) $(if $(BEAMS),BTA_BEAMS=$(BEAMS))
+# each level's design description, pin orders and settings; a derived level's settings are read over the released
+# ones, so that only what differs stands in its folder
+DESIGN := $(if $(filter bta,$(BLOCK)),design.json,designs/$(BLOCK).json)
+PIN_DIR := $(if $(filter bta,$(BLOCK)),flow/pins,flow/$(BLOCK)/pins)
+SETTINGS := flow/bta/setup.tcl flow/bta/floorplan.tcl $(if $(filter-out bta,$(BLOCK)),flow/$(BLOCK)/setup.tcl flow/$(BLOCK)/floorplan.tcl)
+
+# sources and defines from the design description once it exists; BEAMS overrides them
+RTL_FILES ?= $(shell $(PYTHON) flow/sources.py --design $(DESIGN) files)
+DEFINES ?= $(shell $(PYTHON) flow/sources.py --design $(DESIGN) defines) $(if $(BEAMS),BTA_BEAMS=$(BEAMS))
 
 SDC_FUNC := constraints/bta_func.sdc
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
-SETTINGS := flow/$(BLOCK)/setup.tcl flow/$(BLOCK)/floorplan.tcl
-PINS := flow/pins/west.txt flow/pins/east.txt
+PINS := $(PIN_DIR)/west.txt $(PIN_DIR)/east.txt
 
 # the outline is derived from the synthesized area until a frozen copy is committed beside the settings
 OUTLINE := $(if $(wildcard flow/$(BLOCK)/outline.tcl),flow/$(BLOCK)/outline.tcl,$(B)/outline.tcl)
@@ -29,12 +36,12 @@ OUTLINE := $(if $(wildcard flow/$(BLOCK)/outline.tcl),flow/$(BLOCK)/outline.tcl,
 LAST_NETLIST := 3_3_detail_place.v
 
 STAGE_ENV = BLOCK_DIR=flow/$(BLOCK) FLOW_DIR=flow OUTLINE=$(OUTLINE) PLATFORM_DIR=$(PLATFORM_DIR) KIT_LIB_DIR=$(KIT_LIB_DIR) \
-    BUILD_DIR=$(B) PIN_DIR=flow/pins
+    BUILD_DIR=$(B) PIN_DIR=$(PIN_DIR)
 STAMP = $(PYTHON) flow/stamp.py
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan grid place clock_tree repair global_route route final gds handoff power_sources place_reports picture floorplan_check floorplan_check_fails pins early \
+.PHONY: all synth floorplan grid place clock_tree repair global_route route final gds handoff level-handoff power_sources place_reports picture floorplan_check floorplan_check_fails pins early \
     clean FORCE
 .DELETE_ON_ERROR:
 
@@ -105,18 +112,23 @@ $(B)/6_final.gds: $(B)/6_final.def flow/stream.py
 	    -r $(CURDIR)/flow/stream.py > logs/6_stream.log 2>&1 || (tail -20 logs/6_stream.log; exit 1)
 	tail -1 $(B)/logs/6_stream.log
 
-# hand-off views: GDS, abstract LEF, netlist, constraints, and Liberty and SPEF at each corner, one session a corner
-HANDOFF := build/handoff
+# hand-off views: GDS, abstract LEF, netlist, constraints, and Liberty and SPEF at each corner, one session a corner;
+# each level's views name its cell after the level, so that both builds can stand in one library
+HANDOFF := build/handoff/$(BLOCK)
 HANDOFF_CORNERS := slow fast
 
-handoff: $(B)/6_final.gds $(B)/6_final.odb flow/handoff.tcl
+handoff:
+	$(foreach level,$(LEVELS),$(MAKE) --no-print-directory BLOCK=$(level) level-handoff &&) true
+
+level-handoff: $(B)/6_final.gds $(B)/6_final.odb flow/handoff.tcl flow/rename_gds.py
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
-	$(foreach corner,$(HANDOFF_CORNERS),$(STAGE_ENV) VIEW=model CORNER=$(corner) HANDOFF_DIR=$(HANDOFF) \
+	$(foreach corner,$(HANDOFF_CORNERS),$(STAGE_ENV) VIEW=model CORNER=$(corner) HANDOFF_DIR=$(HANDOFF) CELL=$(BLOCK) \
 	    $(ROUTER_RUN) flow/handoff.tcl > $(B)/logs/handoff_$(corner).log 2>&1 || { tail -20 $(B)/logs/handoff_$(corner).log; exit 1; };)
-	$(STAGE_ENV) VIEW=constraints CORNER=slow HANDOFF_DIR=$(HANDOFF) $(ROUTER_RUN) flow/handoff.tcl \
+	$(STAGE_ENV) VIEW=constraints CORNER=slow HANDOFF_DIR=$(HANDOFF) CELL=$(BLOCK) $(ROUTER_RUN) flow/handoff.tcl \
 	    > $(B)/logs/handoff_constraints.log 2>&1 || (tail -20 $(B)/logs/handoff_constraints.log; exit 1)
-	cp $(B)/6_final.gds $(HANDOFF)/bta.gds
+	$(KLAYOUT) -zz -rd source=$(B)/6_final.gds -rd top=$(TOP) -rd cell=$(BLOCK) -rd out=$(HANDOFF)/$(BLOCK).gds \
+	    -r flow/rename_gds.py
 	ls -l $(HANDOFF)
 
 # sign-off's supply feed points: the chip's TopMetal2 stripes, one net every 75.6 um, cross the block's TopMetal1
@@ -136,14 +148,17 @@ $(B)/reports/3_place.rpt: $(B)/3_3_detail_place.odb flow/place_report.tcl flow/c
 	    >> $@
 	cat $@
 
-picture: doc/images/placed.png doc/images/routed.png
+# the released level's pictures keep their names, a derived level's carry its own
+IMAGES := doc/images/$(if $(filter-out bta,$(BLOCK)),$(BLOCK)_)
 
-doc/images/placed.png: $(B)/3_3_detail_place.def flow/picture.tcl
+picture: $(IMAGES)placed.png $(IMAGES)routed.png
+
+$(IMAGES)placed.png: $(B)/3_3_detail_place.def flow/picture.tcl
 	mkdir -p doc/images
 	LAYOUT=$< WIRES=none WIDTH=800 PLATFORM_DIR=$(PLATFORM_DIR) IMAGE=$@ $(PICTURE_RUN) flow/picture.tcl > $(B)/logs/picture_placed.log 2>&1 \
 	    || (tail -20 $(B)/logs/picture_placed.log; exit 1)
 
-doc/images/routed.png: $(B)/6_final.def flow/picture.tcl
+$(IMAGES)routed.png: $(B)/6_final.def flow/picture.tcl
 	mkdir -p doc/images
 	LAYOUT=$< WIRES=all WIDTH=560 PLATFORM_DIR=$(PLATFORM_DIR) IMAGE=$@ $(PICTURE_RUN) flow/picture.tcl > $(B)/logs/picture_routed.log 2>&1 \
 	    || (tail -20 $(B)/logs/picture_routed.log; exit 1)
@@ -152,28 +167,28 @@ CHECK_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(MACRO_LEF)
 
 floorplan_check: $(B)/3_3_detail_place.def $(B)/2_2_scan_swap.odb
 	$(PYTHON) checks/floorplan_check.py --def $(B)/3_3_detail_place.def --floorplan $(B)/2_2_scan_swap.def \
-	    --lef $(CHECK_LEFS) --settings $(SETTINGS) --pins flow/pins
+	    --lef $(CHECK_LEFS) --settings $(SETTINGS) --pins $(PIN_DIR)
 
 # the check must fail on a layout with one west pin moved to the east edge
 floorplan_check_fails: $(B)/3_3_detail_place.def $(B)/2_2_scan_swap.odb
-	mkdir -p $(BUILD)/bad
+	mkdir -p $(BUILD)/bad/$(BLOCK)
 	awk -v width=$$(awk '/^DIEAREA/ {print $$7; exit}' $(B)/3_3_detail_place.def) \
 	    '/^    - beam_valid\[0\] / {moving = 1} moving && /PLACED|FIXED/ {sub(/\( [0-9]+ /, "( " width - 360 " "); moving = 0} {print}' \
-	    $(B)/3_3_detail_place.def > $(BUILD)/bad/moved_pin.def
-	! $(PYTHON) checks/floorplan_check.py --def $(BUILD)/bad/moved_pin.def --floorplan $(B)/2_2_scan_swap.def \
-	    --lef $(CHECK_LEFS) --settings $(SETTINGS) --pins flow/pins
+	    $(B)/3_3_detail_place.def > $(BUILD)/bad/$(BLOCK)/moved_pin.def
+	! $(PYTHON) checks/floorplan_check.py --def $(BUILD)/bad/$(BLOCK)/moved_pin.def --floorplan $(B)/2_2_scan_swap.def \
+	    --lef $(CHECK_LEFS) --settings $(SETTINGS) --pins $(PIN_DIR)
 
 # pin orders from the beam count of the synthesized netlist
 pins: $(B)/1_synth.v
-	$(PYTHON) flow/pins.py --out flow/pins --beams \
+	$(PYTHON) flow/pins.py --out $(PIN_DIR) --beams \
 	    $$(grep -Eo 'input \[([0-9]+):0\] beam_valid' $< | grep -Eo '[0-9]+' | head -1 | awk '{print $$1 + 1}')
 
 # constraints and taps of the placed block
 early: $(B)/3_3_detail_place.def
-	signoff run signoff/$(BLOCK).toml --early $< --out $(BUILD)/early
+	signoff run signoff/$(BLOCK).toml --early $< --out $(BUILD)/early/$(BLOCK)
 
 clean:
-	rm -rf $(B) $(BUILD)/early $(BUILD)/equivalence
+	rm -rf $(B) $(BUILD)/early/$(BLOCK) $(BUILD)/equivalence/$(BLOCK)
 
 FORCE:
 

@@ -2,9 +2,9 @@
 
 SIGNOFF_CONFIG := signoff/$(BLOCK).toml
 BEAMS_BUILT := $(shell sed -n 's/^`define BTA_BEAMS //p' rtl/bta_pkg.sv)
-VERIFY_BUILD := build/verify
+VERIFY_BUILD := build/verify/$(BLOCK)
 
-.PHONY: bench bench-sizes signoff-ci ci signoff signoff-timing
+.PHONY: bench bench-sizes signoff-ci ci level-ci signoff level-signoff signoff-timing
 
 # the testbench at the built beam count, and at the other ends of the accepted range
 bench:
@@ -18,12 +18,20 @@ bench-sizes:
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(VERIFY_BUILD)/function
 
-# every landing: sources, the other beam counts, the flow through placement, equivalence, early sign-off and the
-# floorplan targets
-ci: signoff-ci bench-sizes place equivalence early floorplan_check floorplan_check_fails checks checks-fails
+# every landing, for each level: sources, the flow through placement, equivalence, early sign-off and the floorplan
+# targets; the other beam counts once
+ci: bench-sizes
+	$(foreach level,$(LEVELS),$(MAKE) --no-print-directory BLOCK=$(level) level-ci &&) true
 
-# every stage from the sources to GDS, the feed points, the project's own checks, then the whole sign-off
-signoff: gds power_sources floorplan_check floorplan_check_fails checks checks-fails handoff check-views check-views-fails
+level-ci: signoff-ci place equivalence early floorplan_check floorplan_check_fails checks checks-fails
+
+# each level from the sources to GDS, the feed points, the project's own checks, the hand-off views read back,
+# then the whole sign-off
+signoff:
+	$(foreach level,$(LEVELS),$(MAKE) --no-print-directory BLOCK=$(level) level-signoff &&) true
+
+level-signoff: gds power_sources floorplan_check floorplan_check_fails checks checks-fails level-handoff check-views \
+    check-views-fails
 	signoff run $(SIGNOFF_CONFIG)
 
 signoff-timing:

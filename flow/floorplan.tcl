@@ -104,8 +104,29 @@ set column_right [expr {$column_x + $macro_width}]
 set west_pins [read_pin_order $::env(PIN_DIR)/west.txt]
 set east_pins [read_pin_order $::env(PIN_DIR)/east.txt]
 
+# the band of rows that faces a pair of banks, split halfway across the gaps between pairs
+proc pair_band {pair} {
+    global column_top column_bottom pair_pitch pair_gap macro_pairs
+    set band_top [expr {$pair == 0 ? $column_top : $column_top - $pair * $pair_pitch + $pair_gap / 2}]
+    set band_bottom [expr {$pair == $macro_pairs - 1 ? $column_bottom : $column_top - ($pair + 1) * $pair_pitch + $pair_gap / 2}]
+    return [list $band_bottom $band_top]
+}
+
 # west beams, beam 0 northmost, and east ports, port 0 northmost, along the column
-place_along [lreverse $west_pins] $pin_layer_horizontal west $column_bottom $column_top
+# Spread over the whole column, the pins of a beam at a band's edge can stand in the next band, so a level may
+# spread each pair's share of the west pins within the pair's own band.
+if {$west_pins_by_band} {
+    set band_pins [expr {[llength $west_pins] / $macro_pairs}]
+    if {$band_pins * $macro_pairs != [llength $west_pins]} {
+        error "[llength $west_pins] west pins do not share out evenly over $macro_pairs bands"
+    }
+    for {set pair 0} {$pair < $macro_pairs} {incr pair} {
+        set names [lrange $west_pins [expr {$pair * $band_pins}] [expr {($pair + 1) * $band_pins - 1}]]
+        place_along [lreverse $names] $pin_layer_horizontal west {*}[pair_band $pair]
+    }
+} else {
+    place_along [lreverse $west_pins] $pin_layer_horizontal west $column_bottom $column_top
+}
 place_along [lreverse $east_pins] $pin_layer_horizontal east $column_bottom $column_top
 
 # clocks and resets in the middle of the north edge, the apb and the strobe in its east part
@@ -204,8 +225,7 @@ set east_edge [expr {$column_right + $halo_side}]
 for {set pair 0} {$pair < $macro_pairs} {incr pair} {
     set channel_top [expr {$column_top - $pair * $pair_pitch - $macro_height}]
     set channel_bottom [expr {$channel_top - $channel_height}]
-    set band_top [expr {$pair == 0 ? $column_top : $column_top - $pair * $pair_pitch + $pair_gap / 2}]
-    set band_bottom [expr {$pair == $macro_pairs - 1 ? $column_bottom : $column_top - ($pair + 1) * $pair_pitch + $pair_gap / 2}]
+    lassign [pair_band $pair] band_bottom band_top
     set mouth_bottom [expr {$channel_bottom - $mouth_reach}]
     set mouth_top [expr {$channel_top + $mouth_reach}]
     set west_mouth_edge [expr {$west_edge - $west_mouth_width}]

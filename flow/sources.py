@@ -6,10 +6,13 @@ import sys
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Prints the RTL files or defines of the design, from design.json once it exists.")
+    parser = argparse.ArgumentParser(description="Prints the RTL files or defines of the design, from its design "
+                                     "description once it exists.")
     parser.add_argument("what", choices=["files", "defines"])
+    parser.add_argument("--design", type=pathlib.Path, default=pathlib.Path("design.json"),
+                        help="the level's design description")
     args = parser.parse_args()
-    design = pathlib.Path("design.json")
+    design = args.design
     if design.is_file():
         data = json.loads(design.read_text())
         if args.what == "files":
@@ -24,7 +27,7 @@ def main():
         return
     rtl = sorted(pathlib.Path("rtl").glob("*.sv"))
     if not rtl:
-        sys.exit("sources: no design.json and no rtl/*.sv")
+        sys.exit(f"sources: no {design} and no rtl/*.sv")
     package = [path for path in rtl if path.name == "bta_pkg.sv"]
     print(" ".join(str(path) for path in package + [path for path in rtl if path not in package]))
 

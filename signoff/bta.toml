@@ -1,4 +1,4 @@
-include = ["signoff/bta.limits.toml", "signoff/bta.power.toml"]
+include = ["signoff/bta.limits.toml", "signoff/bta.power.toml", "signoff/bta.common.toml"]
 design = "design.json"
 
 [vars]
@@ -9,74 +9,7 @@ synth = "$layout/1_synth.v"
 def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
 
-[[mode]]
-name = "func"
-sdc = ["constraints/bta_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/bta_shift.sdc"]
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-[[timing.port]]
-name = ["bist_addr*", "bist_din*", "bist_bm*"]
-modes = ["shift"]
-input_pct = [0, 50]
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the scan chains are stitched after the first global placement, so the RTL ties scan_out low"
-
-[[allow]]
-what = "unread_input"
-names = ["pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
-reason = "no register field uses write-data bits 31 to 26, so the APB input register leaves them out"
-
 # generated files that are committed
 [[rebuilt]]
 committed = "signoff/bta.power.toml"
 built = "$layout/power_sources.toml"
-
-# configuration and status crossings
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_apb.request", "u_apb.status_acknowledge", "u_config_sync.acknowledge", "u_config_sync.resend", "u_config_sync.status_request"]
-reason = "request, acknowledge and resend levels of the four-phase handshakes, each into a two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_apb.holding"]
-to = ["u_config_sync.staged"]
-reason = "the holding register is stable from the request until the acknowledge, and the core loads it only once the synchronized request is high"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_config_sync.snapshot"]
-to = ["u_apb.status_copy"]
-reason = "the snapshot is stable from the status request until its acknowledge, and the APB side copies it only once the synchronized request is high"
-
-# resets
-[[crossing]]
-scheme = "reset"
-from = ["rst_core_n"]
-to = ["u_core_reset_sync.first_stage", "u_core_reset_sync.second_stage"]
-modes = ["func"]
-reason = "asynchronous core reset, released through its synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["presetn"]
-to = ["u_apb_reset_sync.first_stage", "u_apb_reset_sync.second_stage"]
-modes = ["func"]
-reason = "asynchronous APB reset, released through its synchronizer"
-
-# scan shift
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "presetn", "slot_strobe", "beam_valid", "beam_data", "bist_en", "bist_bank", "bist_wen", "bist_ren", "psel", "penable", "pwrite", "paddr", "pwdata"]
-modes = ["shift"]
-reason = "in scan shift test_mode bypasses the reset synchronizers and the functional inputs carry no data, so the shift constraints bound them without a clock relation; bist_men reaches only the macro pins and crosses into no register"

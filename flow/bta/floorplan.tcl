@@ -38,6 +38,7 @@ set read_mux_gap 40.0
 set read_mux_width 40.0
 
 # pins
+set west_pins_by_band 0
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal4
 set north_middle_pins {clk_core rst_core_n}

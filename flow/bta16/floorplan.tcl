@@ -1,0 +1,5 @@
+# the 16-beam level: the released floorplan settings, then only what differs from them
+source $::env(FLOW_DIR)/bta/floorplan.tcl
+
+# pins: four beams a band, each beam's pins facing its own channel
+set west_pins_by_band 1

@@ -1,0 +1,20 @@
+include = ["signoff/bta16.limits.toml", "signoff/bta16.power.toml", "signoff/bta.common.toml"]
+design = "designs/bta16.json"
+
+[vars]
+layout = "build/flow/bta16"
+
+[files]
+synth = "$layout/1_synth.v"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
+
+# generated files that are committed
+[[rebuilt]]
+committed = "signoff/bta16.power.toml"
+built = "$layout/power_sources.toml"
+
+# the outline fixed from the level's first netlist: 2,095.68 x 1,496.88 um
+[[goal]]
+figure = "die_area_um2"
+max = 3136982
