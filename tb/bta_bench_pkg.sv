@@ -1005,7 +1005,7 @@ package bta_bench_pkg;
       s = core_edge;
       wait_edge(s + 125 * DELAY / 16 + 800);
 
-      // core reset 0 to 140 ns after the edge that completed a commit, with clk_core stopped while it lasts,
+      // core reset 1 to 141 ns after the edge that completed a commit, with clk_core stopped while it lasts,
       // then an APB reset. The core side of the handshake falls with its reset, so the APB side is idle once
       // presetn has passed, and a commit made while the core is still in reset is accepted and taken after it
       for (int i = 0; i < 8; i++) begin
@@ -1015,8 +1015,10 @@ package bta_bench_pkg;
         write_config(edited);
         fork
           begin
+            // the reset falls after a delay rather than on the pready event, because the simulator carries a write
+            // made on that event through logic ahead of an asynchronous reset only at its next timed event
             @(posedge vif.pready);
-            #(20.0 * i);
+            #(1.0 + 20.0 * i);
             vif.rst_core_n = 0;
             core_reset_hold = 1;
             vif.core_clock_stop = 1;
