@@ -169,7 +169,8 @@ floorplan_check: $(B)/3_3_detail_place.def $(B)/2_2_scan_swap.odb
 	$(PYTHON) checks/floorplan_check.py --def $(B)/3_3_detail_place.def --floorplan $(B)/2_2_scan_swap.def \
 	    --lef $(CHECK_LEFS) --settings $(SETTINGS) --pins $(PIN_DIR)
 
-# the check must fail on a layout with one west pin moved to the east edge
+# the check must fail on a layout with one west pin moved to the east edge, on one with the first and last beams
+# swapped on the west edge, and on the layout held to another level's pin orders
 floorplan_check_fails: $(B)/3_3_detail_place.def $(B)/2_2_scan_swap.odb
 	mkdir -p $(BUILD)/bad/$(BLOCK)
 	awk -v width=$$(awk '/^DIEAREA/ {print $$7; exit}' $(B)/3_3_detail_place.def) \
@@ -177,6 +178,18 @@ floorplan_check_fails: $(B)/3_3_detail_place.def $(B)/2_2_scan_swap.odb
 	    $(B)/3_3_detail_place.def > $(BUILD)/bad/$(BLOCK)/moved_pin.def
 	! $(PYTHON) checks/floorplan_check.py --def $(BUILD)/bad/$(BLOCK)/moved_pin.def --floorplan $(B)/2_2_scan_swap.def \
 	    --lef $(CHECK_LEFS) --settings $(SETTINGS) --pins $(PIN_DIR)
+	$(PYTHON) checks/bad_inputs.py swap-pins --def $(B)/3_3_detail_place.def --out $(BUILD)/bad/$(BLOCK)/swapped_pins.def \
+	    --pins 'beam_valid[0]' 'beam_valid[$(CHECK_LAST_BEAM)]'
+	! $(PYTHON) checks/floorplan_check.py --def $(BUILD)/bad/$(BLOCK)/swapped_pins.def --floorplan $(B)/2_2_scan_swap.def \
+	    --lef $(CHECK_LEFS) --settings $(SETTINGS) --pins $(PIN_DIR) > $(BUILD)/bad/$(BLOCK)/swapped_pins.txt
+	grep -E '^(FAIL|floorplan check)' $(BUILD)/bad/$(BLOCK)/swapped_pins.txt
+	grep -qx 'FAIL  west pins in the committed order from north to south' $(BUILD)/bad/$(BLOCK)/swapped_pins.txt
+	$(foreach level,$(filter-out $(BLOCK),$(LEVELS)),! $(PYTHON) checks/floorplan_check.py \
+	    --def $(B)/3_3_detail_place.def --floorplan $(B)/2_2_scan_swap.def --lef $(CHECK_LEFS) --settings $(SETTINGS) \
+	    --pins $(if $(filter bta,$(level)),flow/pins,flow/$(level)/pins) > $(BUILD)/bad/$(BLOCK)/pins_of_$(level).txt && \
+	    grep -E '^(FAIL|floorplan check)' $(BUILD)/bad/$(BLOCK)/pins_of_$(level).txt && \
+	    grep -q '^FAIL  every \(port has a planned edge\|planned pin is a port\)' \
+	    $(BUILD)/bad/$(BLOCK)/pins_of_$(level).txt &&) true
 
 # pin orders from the beam count of the synthesized netlist
 pins: $(B)/1_synth.v

@@ -6,6 +6,10 @@ import re
 import shutil
 import sys
 
+from floorplan_check import Def
+from settings import read_settings
+from targets import beam_pins, channel_of, pair_bands
+
 
 def cut_scan_input(args):
     """Ties the scan data input of one scan flop low, in a copy of a netlist."""
@@ -56,6 +60,31 @@ def swap_pins(args):
     print(f"pins {' and '.join(args.pins)} swapped in {args.out}")
 
 
+def cross_band(args):
+    """Moves the southmost west pin of the last beam of channel 0 just south of that channel's band, still north of the
+    next beam's pins, in a copy of a DEF."""
+    layout = Def(args.def_file)
+    bands = pair_bands(read_settings(*args.settings, args.outline))
+    beams = beam_pins({name: pin for name, pin in layout.pins.items() if pin})
+    last = max(beam for beam in beams if channel_of(beam, len(beams), len(bands)) == 0)
+    name, pin = min(beams[last].items(), key=lambda item: item[1]["box"][1])
+    following = max(other["box"][3] for other in beams[last + 1].values())
+    half = (pin["box"][3] - pin["box"][1]) / 2
+    centre = (bands[0][0] + following) / 2
+    if not following < centre - half < centre + half < bands[0][0]:
+        sys.exit(f"{name}: no room between the band edge at {bands[0][0]:.2f} um and beam {last + 1} at "
+                 f"{following:.2f} um")
+    text = pathlib.Path(args.def_file).read_text()
+    match = re.search(rf"^    - {re.escape(name)} .*?\+ (?:FIXED|PLACED) \( -?\d+ (-?\d+) \) \S+ ;", text, re.M | re.S)
+    if not match:
+        sys.exit(f"{args.def_file}: no placed pin {name}")
+    shift = round((centre - (pin["box"][1] + pin["box"][3]) / 2) * layout.units)
+    text = text[:match.start(1)] + str(int(match.group(1)) + shift) + text[match.end(1):]
+    pathlib.Path(args.out).write_text(text)
+    print(f"{name} of beam {last} moved from y = {pin['box'][1]:.2f} um to {centre - half:.2f} um, south of the band "
+          f"of channel 0 ({bands[0][0]:.2f} um) and north of beam {last + 1} ({following:.2f} um), in {args.out}")
+
+
 def ungate_clocks(args):
     """Replaces every clock gate whose name matches by a buffer from its clock to its gated clock."""
     text = pathlib.Path(args.netlist).read_text()
@@ -104,6 +133,13 @@ def main():
     pins.add_argument("--out", required=True)
     pins.add_argument("--pins", nargs=2, required=True)
     pins.set_defaults(run=swap_pins)
+
+    band = commands.add_parser("cross-band")
+    band.add_argument("--def", dest="def_file", required=True)
+    band.add_argument("--out", required=True)
+    band.add_argument("--settings", nargs="+", required=True)
+    band.add_argument("--outline", required=True)
+    band.set_defaults(run=cross_band)
 
     gates = commands.add_parser("ungate-clocks")
     gates.add_argument("--netlist", required=True)

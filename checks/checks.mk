@@ -6,13 +6,19 @@ RTL_FILES ?= $(shell $(PYTHON) flow/sources.py files)
 
 include tools/checks_tools.mk
 
-CHECKS := build/checks
+CHECKS := build/checks/$(BLOCK)
 CHECK_TIME_LIMIT := 600
 KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CELL_MODELS := $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 SRAM_MODELS := $(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
     $(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v
 CHECK_PACKAGE := $(filter %_pkg.sv,$(RTL_FILES))
+
+# the level's beam count, from its defines or else the package's default, and its settings
+CHECK_BEAMS := $(or $(lastword $(patsubst BTA_BEAMS=%,%,$(filter BTA_BEAMS=%,$(DEFINES)))),\
+    $(shell sed -n 's/^`define BTA_BEAMS //p' $(CHECK_PACKAGE)))
+CHECK_LAST_BEAM := $(shell expr $(CHECK_BEAMS) - 1)
+check_setting = $(lastword $(shell sed -n 's/^set $(1) //p' $(SETTINGS)))
 
 .PHONY: checks checks-fails check-scan check-scan-fails check-four-state check-four-state-fails check-latency \
     check-latency-fails check-targets check-targets-fails check-clock-gating check-clock-gating-fails
@@ -21,8 +27,8 @@ checks: check-scan check-four-state check-latency check-targets check-clock-gati
 checks-fails: check-scan-fails check-four-state-fails check-latency-fails check-targets-fails check-clock-gating-fails
 
 # scan shift through every chain of the placed netlist
-SCAN_CHAINS := 16
-SCAN_APB_CHAIN := 15
+SCAN_CHAINS := $(call check_setting,scan_chains)
+SCAN_APB_CHAIN := $(call check_setting,scan_apb_chain)
 
 # $(call scan_shift,netlist,log)
 define scan_shift
@@ -46,9 +52,10 @@ check-scan-fails: $(B)/3_3_detail_place.v
 	grep -E '^(chain .* broken|FAIL|scan shift)' $(CHECKS)/bad/scan_cut.txt
 	grep -q '^FAIL .* chains repeat the pattern at scan_out' $(CHECKS)/bad/scan_cut.txt
 
-# no unknown control output from an all-X start, on the RTL and on the synthesized netlist; three beams and a
-# plan without prefixes, so that samples leave soon after the switchover
-FOUR_STATE_RUN := +enable=821 +fft=64 +symbols=2 +cp_short=0 +cp_long=0 +deliver=64 +edges=6000
+# no unknown control output from an all-X start, on the RTL and on the synthesized netlist; the first, a middle
+# and the last beam, and a plan without prefixes, so that samples leave soon after the switchover
+FOUR_STATE_ENABLE := $(shell printf '%x' $$(( 1 | 1 << ($(CHECK_BEAMS) - 1) / 2 | 1 << ($(CHECK_BEAMS) - 1) )))
+FOUR_STATE_RUN := +enable=$(FOUR_STATE_ENABLE) +fft=64 +symbols=2 +cp_short=0 +cp_long=0 +deliver=64 +edges=6000
 
 # $(call four_state,files,log)
 define four_state
@@ -97,34 +104,51 @@ check-latency-fails:
 	grep -qx 'LATENCY FAIL' $(CHECKS)/bad/latency.log
 	grep -q 'written 5 cycles after the west pin while its bank was free' $(CHECKS)/bad/latency.log
 
-# outline, starting utilization and pin edges against the specification's targets; the outline is rounded to
-# whole rows and sites, which moves the aspect and the utilization by less than 0.005
+# outline, starting utilization, pin edges and west bands against the specification's targets and the level's
+# frozen outline; the outline is rounded to whole rows and sites, which moves the aspect and the utilization by less
+# than 0.005
 TARGETS_ARGS := --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
     --interface doc/interface.rst --aspect 1.4 --aspect-tolerance 0.005 --utilization 0.52 \
-    --utilization-tolerance 0.005
+    --utilization-tolerance 0.005 --settings $(SETTINGS) --beams $(CHECK_BEAMS)
 FROZEN_CELL_AREA := $(shell sed -n 's/^set cell_area //p' $(OUTLINE))
+
+# frozen outlines of the other levels
+OTHER_OUTLINES := $(wildcard $(foreach level,$(filter-out $(BLOCK),$(LEVELS)),flow/$(level)/outline.tcl))
 
 check-targets: $(B)/3_3_detail_place.def $(B)/2_2_scan_swap.def
 	$(PYTHON) checks/targets.py --def $(B)/3_3_detail_place.def --floorplan $(B)/2_2_scan_swap.def $(TARGETS_ARGS) \
-	    --frozen-cell-area $(FROZEN_CELL_AREA)
+	    --outline $(OUTLINE) --frozen-cell-area $(FROZEN_CELL_AREA)
 
-# beams 0 and 11 swapped on the west edge must fail, and so must an outline for a smaller frozen netlist
+# the first and last beams swapped on the west edge must fail, and so must one pin of the last beam of channel 0
+# moved south of its band, an outline for a smaller frozen netlist, and the outline of another level
 check-targets-fails: $(B)/3_3_detail_place.def $(B)/2_2_scan_swap.def
 	mkdir -p $(CHECKS)/bad
 	$(PYTHON) checks/bad_inputs.py swap-pins --def $(B)/3_3_detail_place.def --out $(CHECKS)/bad/pins_swapped.def \
-	    --pins 'beam_valid[0]' 'beam_valid[11]'
+	    --pins 'beam_valid[0]' 'beam_valid[$(CHECK_LAST_BEAM)]'
 	! $(PYTHON) checks/targets.py --def $(CHECKS)/bad/pins_swapped.def --floorplan $(B)/2_2_scan_swap.def \
-	    $(TARGETS_ARGS) --frozen-cell-area $(FROZEN_CELL_AREA) > $(CHECKS)/bad/targets.txt
+	    $(TARGETS_ARGS) --outline $(OUTLINE) --frozen-cell-area $(FROZEN_CELL_AREA) > $(CHECKS)/bad/targets.txt
 	cat $(CHECKS)/bad/targets.txt
 	grep -q '^FAIL  west pins grouped by beam' $(CHECKS)/bad/targets.txt
+	$(PYTHON) checks/bad_inputs.py cross-band --def $(B)/3_3_detail_place.def --out $(CHECKS)/bad/pin_across_band.def \
+	    --settings $(SETTINGS) --outline $(OUTLINE)
+	! $(PYTHON) checks/targets.py --def $(CHECKS)/bad/pin_across_band.def --floorplan $(B)/2_2_scan_swap.def \
+	    $(TARGETS_ARGS) --outline $(OUTLINE) --frozen-cell-area $(FROZEN_CELL_AREA) > $(CHECKS)/bad/targets_band.txt
+	grep -E '^(FAIL|ok    west pins grouped)' $(CHECKS)/bad/targets_band.txt
+	grep -q "^FAIL  west pins inside their channel's band" $(CHECKS)/bad/targets_band.txt
+	grep -q '^ok    west pins grouped by beam' $(CHECKS)/bad/targets_band.txt
 	! $(PYTHON) checks/targets.py --def $(B)/3_3_detail_place.def --floorplan $(B)/2_2_scan_swap.def \
-	    $(TARGETS_ARGS) --frozen-cell-area 700000 > $(CHECKS)/bad/targets_area.txt
+	    $(TARGETS_ARGS) --outline $(OUTLINE) --frozen-cell-area 700000 > $(CHECKS)/bad/targets_area.txt
 	grep '^FAIL' $(CHECKS)/bad/targets_area.txt
 	grep -q '^FAIL  utilization of the outline at RTL freeze' $(CHECKS)/bad/targets_area.txt
+	$(foreach outline,$(OTHER_OUTLINES),! $(PYTHON) checks/targets.py --def $(B)/3_3_detail_place.def \
+	    --floorplan $(B)/2_2_scan_swap.def $(TARGETS_ARGS) --outline $(outline) \
+	    --frozen-cell-area $$(sed -n 's/^set cell_area //p' $(outline)) > $(CHECKS)/bad/targets_outline.txt && \
+	    grep '^FAIL' $(CHECKS)/bad/targets_outline.txt && \
+	    grep -q '^FAIL  die .* um, frozen outline' $(CHECKS)/bad/targets_outline.txt &&) true
 
 # flops behind a clock gate, per unit and per clock; the final netlist where the goal builds it, else the placed
 # one, which has the gates but no tree yet
-CLOCK_GATING_NETLIST ?= $(B)/$(if $(filter signoff gds final handoff,$(MAKECMDGOALS)),6_final.v,3_3_detail_place.v)
+CLOCK_GATING_NETLIST ?= $(B)/$(if $(filter signoff level-signoff gds final handoff level-handoff,$(MAKECMDGOALS)),6_final.v,3_3_detail_place.v)
 CLOCK_GATING_ARGS := --liberty $(KIT_MODELS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $(KIT_MODELS)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib --clocks clk_core pclk \
     --gated ingress scheduler egress apb config_sync bist --min-share 0.6

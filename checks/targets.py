@@ -6,6 +6,7 @@ import re
 import sys
 
 from floorplan_check import Def, lef_sizes
+from settings import read_settings
 
 
 def port_edges(path):
@@ -43,6 +44,34 @@ def east_group(name):
     return index // widths.get(base, 1)
 
 
+def pair_bands(settings):
+    """Band of rows that faces each pair of banks, pair 0 at the north, split halfway across the gaps between pairs,
+    as the floorplan computes it from the outline and the settings."""
+    top, bottom = float(settings["column_top"]), float(settings["column_bottom"])
+    pitch, gap, pairs = float(settings["pair_pitch"]), float(settings["pair_gap"]), int(settings["macro_pairs"])
+    bands = []
+    for pair in range(pairs):
+        band_top = top if pair == 0 else top - pair * pitch + gap / 2
+        band_bottom = bottom if pair == pairs - 1 else top - (pair + 1) * pitch + gap / 2
+        bands.append((band_bottom, band_top))
+    return bands
+
+
+def beam_pins(pins):
+    """West pins by beam: beam_valid[b] and beam_data[32b] to beam_data[32b+31]."""
+    beams = {}
+    for name, pin in pins.items():
+        base, _ = base_and_index(name)
+        if base in ("beam_valid", "beam_data"):
+            beams.setdefault(west_group(name), {})[name] = pin
+    return beams
+
+
+def channel_of(beam, beams, pairs):
+    """Channel c takes beams c * beams / pairs to (c + 1) * beams / pairs - 1."""
+    return beam * pairs // beams
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="placed", required=True, help="the placed layout")
@@ -55,12 +84,16 @@ def main():
     parser.add_argument("--utilization-tolerance", type=float, required=True)
     parser.add_argument("--frozen-cell-area", type=float, required=True,
                         help="cell area after the scan swap that the outline was derived from at RTL freeze")
+    parser.add_argument("--settings", nargs="+", required=True, help="the level's settings, later files winning")
+    parser.add_argument("--outline", required=True, help="the level's frozen outline")
+    parser.add_argument("--beams", type=int, required=True, help="beam count of the level's design")
     args = parser.parse_args()
 
     placed = Def(args.placed)
     floorplan = Def(args.floorplan)
     sizes = lef_sizes(args.lef)
     edges = port_edges(args.interface)
+    settings = read_settings(*args.settings, args.outline)
     failures = []
 
     def check(condition, text):
@@ -76,6 +109,9 @@ def main():
     check(abs(aspect - args.aspect) <= args.aspect_tolerance,
           f"aspect {urx - llx:.2f} / {ury - lly:.2f} um = {aspect:.4f}, target {args.aspect} +- {args.aspect_tolerance}")
     check(floorplan.die == placed.die, "die of the placed layout is the floorplan's")
+    outline = [0.0, 0.0, float(settings["die_width"]), float(settings["die_height"])]
+    check(all(abs(a - b) < 1e-3 for a, b in zip(placed.die, outline)),
+          f"die {urx - llx:.2f} x {ury - lly:.2f} um, frozen outline {outline[2]:.2f} x {outline[3]:.2f} um")
 
     # starting utilization: the core is the span of the rows, which stop short of the macros but not of the core edges
     rows = floorplan.rows
@@ -132,6 +168,27 @@ def main():
         order = [group for _, group in sorted(placed_pins, reverse=True)]
         check(bool(order) and order == sorted(order),
               f"{edge} pins grouped by {label}, {label} 0 northmost, {len(set(order))} {label}s")
+
+    # each beam's west pins within the band of its own channel
+    beams = beam_pins({name: pin for name, pin in pins.items() if pin})
+    complete = sorted(beams) == list(range(args.beams)) and all(len(beams[beam]) == 33 for beam in beams)
+    check(complete, f"{len(beams)} beams of 33 west pins, the design has {args.beams}")
+    bands = pair_bands(settings)
+    outside = []
+    for channel, (band_bottom, band_top) in enumerate(bands):
+        members = [beam for beam in sorted(beams) if channel_of(beam, args.beams, len(bands)) == channel]
+        boxes = [pin["box"] for beam in members for pin in beams[beam].values()]
+        for beam in members:
+            for name, pin in sorted(beams[beam].items(), key=lambda item: -item[1]["box"][1]):
+                if pin["box"][1] < band_bottom - 1e-3 or pin["box"][3] > band_top + 1e-3:
+                    outside.append(f"{name} of beam {beam} at y = {pin['box'][1]:.2f} um, band of channel {channel} "
+                                   f"{band_bottom:.2f} to {band_top:.2f} um")
+        span = f"y = {min(box[1] for box in boxes):.2f} to {max(box[3] for box in boxes):.2f} um" if boxes else "none"
+        print(f"      channel {channel}: beams {members[0] if members else '-'} to {members[-1] if members else '-'}, "
+              f"pins at {span}, band {band_bottom:.2f} to {band_top:.2f} um")
+    more = f" and {len(outside) - 4} more" if len(outside) > 4 else ""
+    check(complete and not outside, f"west pins inside their channel's band, {len(bands)} channels"
+          f"{': ' + '; '.join(outside[:4]) + more if outside else ''}")
 
     print(f"targets: {'FAIL' if failures else 'pass'}, {len(failures)} of the checks above failed")
     sys.exit(1 if failures else 0)

@@ -26,6 +26,11 @@ NOTES = {}
 GROUP_LINE = re.compile(r"^group (\w+) (\d+) (-?[\d.]+) (\S+) (-?[\d.]+) (\S+)$", re.M)
 
 DECLARATION = re.compile(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(\w+)\s*;", re.M)
+ADORNMENT = re.compile(r"([=\-~^\"'`#*+.:_])\1*")
+ARRIVAL_TABLE = re.compile(r"^\.\. list-table:: Clock arrival at the registers, functional mode.*?\n\n"
+                           r"(.*?)(?=\n\n\S|\n*\Z)", re.M | re.S)
+SHIFT_ARRIVAL = re.compile(r"In\s+shift\s+mode\s+the\s+mean\s+arrival\s+of\s+``clk_core``\s+is\s+([\d.]+)\s+ns\s+"
+                           r"at\s+the\s+slow\s+corner\s+and\s+([\d.]+)\s+ns\s+at\s+the\s+fast\s+one")
 
 
 def netlist_ports(path, module):
@@ -74,13 +79,75 @@ def top_netlist(ports, block, top):
     return "\n".join(lines) + "\n"
 
 
-def clock_arrivals(path):
-    """Mean clock arrival at the registers by mode, corner and clock, from the integration notes."""
+def headings(text):
+    """Section titles of a reStructuredText document: (offset, depth, title), depth by the order in which the
+    underline characters first appear."""
+    lines = text.splitlines(keepends=True)
+    offsets = [0]
+    for line in lines:
+        offsets.append(offsets[-1] + len(line))
+    characters = []
+    found = []
+    for index in range(len(lines) - 1):
+        title, underline = lines[index].rstrip(), lines[index + 1].rstrip()
+        if title and not title[0].isspace() and ADORNMENT.fullmatch(underline) and len(underline) >= len(title):
+            if underline[0] not in characters:
+                characters.append(underline[0])
+            found.append((offsets[index], characters.index(underline[0]), title))
+    return found
+
+
+def level_spans(text, block, top, levels):
+    """Where the integration notes give a level's own figures: the sections whose titles name its cell and no other
+    level's. The released level, whose cell is the RTL top, may instead take the notes without the sections of
+    other levels."""
+    def named(title):
+        return {level for level in set(levels) | {block} if re.search(rf"(?<!\w){re.escape(level)}(?!\w)", title)}
+
+    sections = []
+    found = headings(text)
+    for index, (start, depth, title) in enumerate(found):
+        end = next((offset for offset, deeper, _ in found[index + 1:] if deeper <= depth), len(text))
+        if named(title):
+            sections.append((start, end, named(title)))
+    own = [(start, end) for start, end, names in sections if names == {block}]
+    if not own:
+        if block != top:
+            raise ValueError(f"no section of the integration notes has a title that names {block}")
+        cuts = sorted((start, end) for start, end, names in sections if block not in names)
+        own, position = [], 0
+        for start, end in cuts:
+            if start > position:
+                own.append((position, start))
+            position = max(position, end)
+        own.append((position, len(text)))
+    spans = []
+    for start, end in sorted(own):
+        if spans and start <= spans[-1][1]:
+            spans[-1] = (spans[-1][0], max(spans[-1][1], end))
+        else:
+            spans.append((start, end))
+    return spans
+
+
+def arrival_table(text, block, top, levels):
+    """The one clock arrival table of a level's part of the integration notes, as a match in the whole text."""
+    tables = [match for start, end in level_spans(text, block, top, levels)
+              for match in ARRIVAL_TABLE.finditer(text[:end], start)]
+    if len(tables) != 1:
+        raise ValueError(f"{len(tables)} tables of the clock arrival at the registers in the integration notes on "
+                         f"{block}, one expected")
+    return tables[0]
+
+
+def clock_arrivals(path, block, top, levels):
+    """Mean clock arrival at the registers by mode, corner and clock, from the level's part of the integration
+    notes."""
     text = pathlib.Path(path).read_text()
-    table = re.search(r"^\.\. list-table:: Clock arrival at the registers, functional mode.*?\n\n(.*?)\n\n\S",
-                      text, re.M | re.S)
-    if not table:
-        raise ValueError(f"{path}: no table of the clock arrival at the registers")
+    try:
+        table = arrival_table(text, block, top, levels)
+    except ValueError as error:
+        raise ValueError(f"{path}: {error}") from None
     arrivals = {}
     for row in re.split(r"^   \* - ", table.group(1), flags=re.M)[2:]:
         cells = [cell.strip() for cell in re.split(r"^     - ", row, flags=re.M)]
@@ -90,10 +157,12 @@ def clock_arrivals(path):
         if not (clock and corner and mean):
             raise ValueError(f"{path}: unreadable row in the clock arrival table: {' | '.join(cells)}")
         arrivals.setdefault("func", {}).setdefault(corner.group(1), {})[clock.group(1)] = float(mean.group(1))
-    shift = re.search(r"In shift mode the mean arrival of ``clk_core`` is ([\d.]+) ns at the slow\s+corner and "
-                      r"([\d.]+) ns at the fast one", text)
-    if not shift:
-        raise ValueError(f"{path}: no mean arrival of clk_core in shift mode")
+    shifts = [match for start, end in level_spans(text, block, top, levels)
+              for match in SHIFT_ARRIVAL.finditer(text[:end], start)]
+    if len(shifts) != 1:
+        raise ValueError(f"{path}: {len(shifts)} statements of the mean arrival of clk_core in shift mode in the "
+                         f"notes on {block}, one expected")
+    shift = shifts[0]
     arrivals["shift"] = {"slow": {"clk_core": float(shift.group(1))}, "fast": {"clk_core": float(shift.group(2))}}
     for corner in ("slow", "fast"):
         if sorted(arrivals["func"].get(corner, {})) != ["clk_core", "pclk"]:
@@ -103,8 +172,8 @@ def clock_arrivals(path):
 
 def write_inputs(args):
     """Top netlist, port bits, clock arrivals and port groups for the timer sessions."""
-    ports, used = netlist_ports(args.netlist, args.block)
-    arrivals = clock_arrivals(args.integration)
+    ports, used = netlist_ports(args.netlist, args.top)
+    arrivals = clock_arrivals(args.integration, args.block, args.top, args.levels)
     args.out.mkdir(parents=True, exist_ok=True)
     (args.out / "top.v").write_text(top_netlist(ports, args.block, f"{args.block}_views_top"))
     bits = port_bits(ports, used)
@@ -121,12 +190,57 @@ def write_inputs(args):
           f"{': ' + ' '.join(open_bits) if open_bits else ''}")
 
 
+def gds_top_cells(path):
+    """Cells of a GDS stream that no other cell references."""
+    data = pathlib.Path(path).read_bytes()
+    defined, referenced = [], set()
+    position = 0
+    while position + 4 <= len(data):
+        length, kind = int.from_bytes(data[position:position + 2], "big"), data[position + 2]
+        if length < 4:
+            raise ValueError(f"{path}: a record of {length} bytes at byte {position}")
+        if kind in (0x06, 0x12):
+            name = data[position + 4:position + length].rstrip(b"\0").decode()
+            if kind == 0x06:
+                defined.append(name)
+            else:
+                referenced.add(name)
+        elif kind == 0x04:
+            break
+        position += length
+    return [name for name in defined if name not in referenced]
+
+
+def view_names(views, block):
+    """The names that each hand-off view gives the block, against the level's cell name: (view, found, wanted)."""
+    def head(path, size=1 << 16):
+        with open(path, errors="replace") as handle:
+            return handle.read(size)
+
+    names = [(f"{block}.lef", re.findall(r"^MACRO (\S+)", (views / f"{block}.lef").read_text(), re.M), [block]),
+             (f"{block}.v", re.findall(r"^\s*module\s+(\w+)", (views / f"{block}.v").read_text(), re.M), [block]),
+             (f"{block}.gds", gds_top_cells(views / f"{block}.gds"), [block])]
+    for corner in CORNERS:
+        liberty = (views / f"{block}_{corner}.lib").read_text()
+        names.append((f"{block}_{corner}.lib library",
+                      re.findall(r"^\s*library\s*\(\s*\"?([\w$]+)", liberty, re.M), [f"{block}_{corner}"]))
+        names.append((f"{block}_{corner}.lib cells",
+                      re.findall(r"^\s*cell\s*\(\s*\"?([\w$]+)\"?\s*\)", liberty, re.M), [block]))
+        spef = head(views / f"{block}_{corner}.spef")
+        names.append((f"{block}_{corner}.spef", re.findall(r'^\*DESIGN "([^"]*)"', spef, re.M), [block]))
+    for mode in GROUPS:
+        names.append((f"{block}_{mode}.sdc", re.findall(r"^current_design (\S+)", head(views / f"{block}_{mode}.sdc"),
+                                                         re.M), [block]))
+    return names
+
+
 def run_session(args, mode, corner):
     """One timer session: its group figures and its failures, among them a missing verdict or one that the exit
     status contradicts."""
     log = args.out / f"{mode}_{corner}.log"
     environment = dict(os.environ, VIEWS_DIR=str(args.views), WORK_DIR=str(args.out), CONSTRAINTS_DIR=args.constraints,
-                       CORNER=corner, MODE=mode, BLOCK=args.block, TECH_LEF=args.tech_lef, CELL_LEF=args.cell_lef,
+                       CORNER=corner, MODE=mode, BLOCK=args.block, TOP=args.top, TECH_LEF=args.tech_lef,
+                       CELL_LEF=args.cell_lef,
                        CELL_LIBERTY=getattr(args, f"cell_liberty_{corner}"))
     command = shlex.split(args.timer) + [args.script]
     try:
@@ -158,7 +272,10 @@ def main():
                                                  "block: ports, pins and outline, and the port budgets at each "
                                                  "corner.")
     parser.add_argument("--views", type=pathlib.Path, required=True, help="folder of the hand-off views")
-    parser.add_argument("--block", required=True)
+    parser.add_argument("--block", required=True, help="the level's cell name in the views")
+    parser.add_argument("--top", required=True, help="the RTL top, the module of the final netlist and the name of "
+                                                    "the constraints")
+    parser.add_argument("--levels", nargs="+", required=True, help="cell names of every level")
     parser.add_argument("--netlist", required=True, help="the block's final netlist")
     parser.add_argument("--def", dest="layout", required=True, help="the block's final DEF")
     parser.add_argument("--integration", required=True, help="the integration notes")
@@ -182,6 +299,17 @@ def main():
         print("VIEWS FAIL")
         sys.exit(1)
     failures = []
+
+    # the level's cell name in every view
+    try:
+        for view, found, wanted in view_names(args.views, args.block):
+            right = found == wanted
+            print(f"{'ok   ' if right else 'FAIL '} {view}: {' '.join(found) or 'none'}")
+            if not right:
+                failures.append(f"names: {view} names {' '.join(found) or 'nothing'}, not {' '.join(wanted)}")
+    except (OSError, ValueError, UnicodeDecodeError) as error:
+        print(f"FAIL  {error}")
+        failures.append(f"names: {error}")
 
     # outline and pins
     pins = subprocess.run([sys.executable, str(pathlib.Path(__file__).with_name("views_pins.py")),
