@@ -31,6 +31,7 @@ if {$::env(VIEW) eq "constraints"} {
     read_modes
     foreach {mode file} $modes {
         write_sdc -mode $mode -no_timestamp $out/${cell}_$mode.sdc
+        rename_view $out/${cell}_$mode.sdc "^(current_design )$design()\$"
     }
     exit
 }

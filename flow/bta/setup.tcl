@@ -26,6 +26,8 @@ set clock_match_tolerance 0.2
 
 # timing repair after the tree, and hold again on the global routes
 set hold_margin 0.1
+set fanout_limit 8
+set fanout_buffer sg13g2_buf_2
 set route_hold_margin 0.05
 set macro_input_slew 0.357
 
