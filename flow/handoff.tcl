@@ -31,7 +31,7 @@ if {$::env(VIEW) eq "constraints"} {
     read_modes
     foreach {mode file} $modes {
         write_sdc -mode $mode -no_timestamp $out/${cell}_$mode.sdc
-        rename_view $out/${cell}_$mode.sdc "^(current_design )$design()\$"
+        rename_view $out/${cell}_$mode.sdc "^(current_design )${design}()\$"
     }
     exit
 }
@@ -62,15 +62,15 @@ unset parasitics
 read_spef $out/${cell}_$name.spef
 
 write_timing_model -library_name ${cell}_$name $out/${cell}_$name.lib
-rename_view $out/${cell}_$name.lib "^(\\s*cell\\s*\\(\"?)$design(\"?\\))"
-rename_view $out/${cell}_$name.spef "^(\\*DESIGN \")$design(\")\$"
+rename_view $out/${cell}_$name.lib "^(\\s*cell\\s*\\(\"?)${design}(\"?\\))"
+rename_view $out/${cell}_$name.spef "^(\\*DESIGN \")${design}(\")\$"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 # views that do not depend on the corner, written once from the slow session
 if {$name eq "slow"} {
     write_abstract_lef $out/$cell.lef
-    rename_view $out/$cell.lef "^((?:MACRO|END|  FOREIGN) )$design((?: 0 0 ;)?)\$"
+    rename_view $out/$cell.lef "^((?:MACRO|END|  FOREIGN) )${design}((?: 0 0 ;)?)\$"
     write_verilog $out/$cell.v
-    rename_view $out/$cell.v "^(module )$design( )"
+    rename_view $out/$cell.v "^(module )${design}( )"
 }
