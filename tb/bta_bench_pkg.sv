@@ -109,6 +109,7 @@ package bta_bench_pkg;
     bist_request_t bist_queue [$];
     bit bist_level = 0;
     bit bist_hold = 0;
+    bit bist_at [longint];
     longint bist_checks = 0;
     logic [63:0] read_back [BANKS][BANK_WORDS];
     bit stale [BEAM_ROWS][256];
@@ -1496,6 +1497,67 @@ package bta_bench_pkg;
       wait_bist_idle();
     endtask
 
+    // most beams whose regions meet one bank, so that beams this many apart never share a bank
+    function int bank_sharers();
+      int most = 1;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        int sharing = 0;
+        for (int b = 0; b < BEAMS; b++)
+          if (b * REGION / BANK_WORDS <= bank && ((b + 1) * REGION - 1) / BANK_WORDS >= bank)
+            sharing++;
+        if (sharing > most)
+          most = sharing;
+      end
+      return most;
+    endfunction
+
+    // bist_en is high while a word waits and low only in the cycle before the next word of its beam enters, so the
+    // head leaves its write queue at the same edge as the next word enters, twice on every beam. The queue then
+    // holds one word and never fills. Beams that share a bank take separate turns, and no read side runs, so nothing
+    // may be lost and the delay line must hold every word.
+    task queue_handover();
+      beam_config_t settings;
+      logic [31:0] dropped;
+      logic [31:0] queue_full;
+      longint first;
+      longint words [3];
+      longint none [BEAM_ROWS];
+      int groups;
+      int lost;
+
+      wait_not_busy();
+      beams_stop();
+      settings = make_config(ALL_BEAMS, default_plan());
+      configure(settings);
+      strobe_now();
+      groups = bank_sharers();
+      for (int g = 0; g < groups; g++) begin
+        first = core_edge + 10;
+        for (int j = 0; j < 3; j++)
+          words[j] = first + 7 + 14 * j;
+        for (int b = g; b < BEAMS; b += groups) begin
+          beam_on[b] = 1;
+          gap_mode[b] = 2;
+          next_arrival[b] = first + (model.written[b] % 2 == 0 ? 0 : 7);
+        end
+        for (longint e = words[0] + 2; e <= words[2]; e++)
+          if (e != words[1] + 1)
+            bist_at[e] = 1;
+        wait_edge(words[2] + 8);
+        for (int b = g; b < BEAMS; b += groups)
+          beam_on[b] = 0;
+        wait_core(20);
+      end
+      bist_at.delete();
+      check_counters(1, dropped, queue_full);
+      $display("write queue handover on %0d groups of beams: DROPPED %0d, QUEUE_FULL %0d", groups, dropped,
+               queue_full);
+      for (int b = 0; b < BEAMS; b++)
+        none[b] = 0;
+      read_delay_line();
+      check_delay_line(none, none, lost);
+    endtask
+
     task test_bist();
       beam_config_t settings;
       logic [31:0] dropped;
@@ -1736,6 +1798,8 @@ package bta_bench_pkg;
       reg_check(DROPPED, 32'h0);
       reg_check(QUEUE_FULL, 32'h0);
       bist_level = 0;
+
+      queue_handover();
     endtask
 
     // early, late and missing strobes, and two strobes less than D samples apart

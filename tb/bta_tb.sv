@@ -199,7 +199,7 @@ module bta_tb;
       request = bench.bist_queue.pop_front();
     end else begin
       request = '0;
-      request.en = bench.bist_level;
+      request.en = bench.bist_level || bench.bist_at.exists(e + 1);
     end
     bist_en = request.en;
     bist_bank = request.bank;
