@@ -17,3 +17,21 @@ bta,setup_slack_ns,1.76555
 bta,synth_cells,35616
 bta,timed_endpoints,44019
 bta,wire_length_um,3.75594e+06
+bta16,bench_beam_rate_per_kcycle,128
+bta16,bench_cycles,45191
+bta16,bench_delivered_ratio,1
+bta16,bench_dropped_samples,0
+bta16,bench_write_queue_full_cycles,0
+bta16,cell_area_um2,947295
+bta16,core_area_um2,3.08253e+06
+bta16,die_area_um2,3.13698e+06
+bta16,excepted_endpoints,4738
+bta16,exceptions,11
+bta16,hold_slack_ns,0.083293
+bta16,max_delays_ns,8.333
+bta16,period_ns,8.333
+bta16,power_mw,66.1873
+bta16,setup_slack_ns,1.85793
+bta16,synth_cells,39554
+bta16,timed_endpoints,51576
+bta16,wire_length_um,4.14343e+06
