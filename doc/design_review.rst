@@ -1,10 +1,10 @@
 Design review
 =============
 
-Readings of the plan against the requirements found the cases below, the first before design work, the
-second during the first implementation and the third on the signed-off layout. Each row gives the failing case
-that was shown, its severity, the change to the specification, and the testbench run (``+test=NAME``) or flow run
-that covers it. The runs are described in :doc:`plan` and their results in ``runs/``.
+Readings of the plan against the requirements found the cases below, the first before design work, the second during
+the first implementation, the third on the signed-off layout and the last on the 16-beam level. Each row gives the
+failing case that was shown, its severity, the change to the specification, and the testbench run (``+test=NAME``)
+or flow run that covers it. The runs are described in :doc:`plan` and their results in ``runs/``.
 
 First review
 ------------
@@ -165,3 +165,37 @@ Third review
        The memory-test read multiplexer has a strip of its own beyond the east mouths. Hold is repaired again on
        the global routes. The final global route has no overflow.
      - ``runs/r19_mouth_overflow.rst``, ``runs/r25_global_route.rst``, congestion report of every flow run
+
+Review of the 16-beam level
+---------------------------
+
+The 16-beam level ``bta16`` was read against the requirements, the plan and the released specification, and its
+budgets were computed again at 16 beams.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The west pin pitch was taken as the core height over 528 pins, about 2.8 um. Spread so, beam 0's pins stood
+       about 69 um north of the column, where no west band exists, and beam 4's pins fell into band 0, so channel c
+       no longer took exactly beams 4c to 4c+3.
+     - low
+     - The west pins stay along the column's 1,249.96 um, about 2.37 um apart (2.10 to 2.52 um on the Metal3
+       tracks). Each band's 132 pins are spread within the band, since spread over the whole column the last pin
+       of beam 3 stood 0.07 um inside band 1.
+     - own targets check on ``bta16`` (west pins grouped by beam, each beam's pins inside its channel's band, with
+       a pin moved across a band edge as its spoiled input), the floorplan stage's band lookup
+   * - D2
+     - The area estimate took the clock-gating saving off the first count at 16 beams (877,655 um2), which predates
+       the growth to the freeze, and so counted the saving twice.
+     - low
+     - The estimate is about 875,000 um2, and the outline is taken from the level's first netlist alone: 859,406
+       um2 after the scan swap, 2,095.68 x 1,496.88 um.
+     - the derivation table of ``bta16`` in :doc:`plan`, own targets check (utilization 0.5206 at the frozen
+       netlist, aspect 1.4000, die equal to the frozen outline)

@@ -1,12 +1,14 @@
 Integration notes
 =================
 
-The block ``bta`` is one flat hard macro with eight SRAM macros, built with 12 beams (``define BTA_BEAMS 12`` in
-``rtl/bta_pkg.sv``). Four instances therefore serve 48 beams. The payload's 64 beams need six instances, or four
-instances of a 16-beam build. The RTL builds and passes its testbench at any beam count from 12 to 20, but a 16-beam
-build has more west pins, a larger outline, and a layout and hand-off views of its own, none of which exist yet.
+The block is delivered in two builds of the same RTL, each one flat hard macro with eight SRAM macros. ``bta16`` is
+built with 16 beams (``BTA_BEAMS`` 16), and the payload's four instances take it for their 64 beams. ``bta`` is the
+released 12-beam build (``define BTA_BEAMS 12`` in ``rtl/bta_pkg.sv``), of which four instances serve 48 beams. The
+sections up to `The 16-beam build bta16`_ describe ``bta``, and that section gives what differs for ``bta16``: the
+outline, the west pins, the clock arrival and insertion delay, the supply and the hand-off views. Ports, port
+budgets, resets, memory test and the checks at the top are the same for both.
 
-The figures below come from three sources, each named where it is used:
+The figures of ``bta`` below come from three sources, each named where it is used:
 
 * the layout of commit ``933a447`` (outline, pins, scan chains)
 * sign-off run s11 of commit ``933a447``, a whole sign-off run of that layout (clock arrival, skew, slack, IR drop)
@@ -328,7 +330,7 @@ one cut on each via layer. A chip grid at another pitch or offset needs new feed
 Hand-off views
 --------------
 
-``make handoff`` writes the views into ``build/handoff/`` from the final database of the flow. The target depends on
+``make handoff`` writes the views into ``build/handoff/bta/`` from the final database of the flow. The target depends on
 that database, so it first reruns any flow stage whose inputs have changed.
 
 .. list-table::
@@ -417,18 +419,196 @@ Chip integration must check the following with the hand-off views:
   drop check, with the chip's share of the 3% limit.
 * DRC and LVS of the chip with the block's GDS merged in, and metal fill over the block.
 
+The 16-beam build ``bta16``
+---------------------------
+
+``bta16`` has the ports of ``bta`` with 16 beams on the west edge, ``beam_valid[15:0]`` and ``beam_data[511:0]``,
+and everything else as described above. Its figures come from the layout of commit ``d843986``, from whole sign-off
+run s16 of that layout, and from the hand-off views that ``make handoff`` writes from it.
+
+.. list-table:: Outline of bta16 (layout of commit d843986)
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 2,095.68 um (west to east) by 1,496.88 um
+   * - Core
+     - 7.68 um to 2,088.0 um by 7.56 um to 1,489.32 um, 392 rows of 3.78 um
+   * - Macros
+     - eight ``RM_IHPSG13_1P_256x64_c2_bm_bist`` in one column from x = 655.68 um, y = 123.92 um to 1,373.88 um
+   * - Routing layers
+     - Metal1 to TopMetal1, TopMetal2 free for the chip
+
+Pins of bta16
+~~~~~~~~~~~~~
+
+.. list-table:: Pin edges of bta16 (abstract LEF of the hand-off views)
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Span along the edge
+   * - West
+     - ``beam_valid``, ``beam_data``
+     - 528
+     - y = 125.16 um to 1,372.56 um, in the order of ``flow/bta16/pins/west.txt``, 2.10 to 2.52 um apart
+       (2.367 um on average)
+   * - East
+     - ``demod_valid``, ``demod_start``, ``demod_data``, ``demod_beam``, ``demod_symbol``
+     - 172
+     - y = 127.68 um to 1,370.04 um, in the order of ``flow/bta16/pins/east.txt``, 7.14 to 7.56 um apart
+   * - North, middle
+     - ``clk_core``, ``rst_core_n``
+     - 2
+     - x = 1,037.76 um and 1,057.92 um
+   * - North, east part
+     - ``slot_strobe``, ``pclk``, ``presetn``, the APB ports
+     - 84
+     - x = 1,448.64 um to 2,084.16 um
+   * - South, west of the column
+     - memory-test inputs (``bist_en`` to ``bist_bm``)
+     - 143
+     - x = 10.08 um to 648.48 um
+   * - South, east of the column
+     - ``bist_dout``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 98
+     - x = 1,448.16 um to 2,084.64 um
+
+The west file lists the 16 beams in the channelizer's order, beam 0 northmost, each beam's ``beam_valid`` bit and
+then its 32 data bits. Channel c takes beams 4c to 4c + 3, and their 132 pins are spread within the channel's band of
+the column, 2.358 um apart in the outer bands and 2.377 um in the inner two before rounding to the Metal3 tracks.
+Every beam's pins therefore face its own channel, which the own targets check confirms. The east file is that of
+``bta``.
+
+Clocks of bta16
+~~~~~~~~~~~~~~~
+
+``clk_core`` clocks 8,852 flops and the eight macros, and ``pclk`` 514 flops. The port budgets are measured from the
+mean register arrival, as for ``bta``.
+
+.. list-table:: Clock arrival at the registers, functional mode (sign-off run s16 of commit d843986, clocks check)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Mean arrival
+     - Port registers, largest distance from the mean
+   * - ``clk_core``
+     - slow (1.08 V, 125 C)
+     - 1.709 ns
+     - 0.085 ns (earliest 1.624 ns)
+   * - ``clk_core``
+     - typical (1.2 V, 25 C)
+     - 1.080 ns
+     - 0.048 ns
+   * - ``clk_core``
+     - fast (1.32 V, -40 C)
+     - 0.725 ns
+     - 0.024 ns
+   * - ``pclk``
+     - slow
+     - 1.689 ns
+     - 0.010 ns
+   * - ``pclk``
+     - typical
+     - 1.046 ns
+     - 0.006 ns
+   * - ``pclk``
+     - fast
+     - 0.684 ns
+     - 0.010 ns
+
+In shift mode the mean arrival of ``clk_core`` is 1.708 ns at the slow corner and 0.723 ns at the fast one. The same
+run measured a clock skew of 0.293 ns over all registers and a clock transition of at most 73 ps at the typical
+corner.
+
+.. list-table:: Clock insertion delay in the timing models of bta16 (hand-off views of the layout of commit d843986)
+   :header-rows: 1
+
+   * - Clock
+     - Slow, earliest / latest
+     - Fast, earliest / latest
+   * - ``clk_core``
+     - 0.358 / 1.861 ns
+     - 0.156 / 0.742 ns
+   * - ``pclk``
+     - 1.732 / 1.813 ns
+     - 0.705 / 0.753 ns
+
+The table reads the models' clock tree paths at a transition of 0.097 ns at the clock pin (rising edge). The
+earliest path of ``clk_core`` ends at the macros.
+
+Scan of bta16
+~~~~~~~~~~~~~
+
+Chains 0 to 14 on ``clk_core`` hold 590 or 591 flops each, 8,852 in all, and chain 15 on ``pclk`` holds 514, with
+the ports of ``bta``.
+
+Supply of bta16
+~~~~~~~~~~~~~~~
+
+The supply pins are 27 ``VDD`` and 28 ``VSS`` TopMetal1 stripes, 2.2 um wide, at the centre lines of ``bta``
+(x = 59.08 um + k x 75.6 um and 21.28 um + k x 75.6 um), from y = 7.34 um to 1,489.54 um (``VDD``) and 6.93 um to
+1,489.95 um (``VSS``). The feed points of sign-off (``signoff/bta16.power.toml``) follow the same TopMetal2 stripes as
+those of ``bta``, 20 crossings on each stripe, 540 for ``VDD`` and 560 for ``VSS``. Sign-off run s16 found a static
+IR drop of 3.25 mV (0.271%) on ``VDD`` and 2.71 mV (0.226%) on ``VSS``, with 66.2 mW in the sustained workload at 16
+beams. The chip's grid from its supply to the feed points may therefore drop at most 32.7 mV (2.73%) on ``VDD`` and
+33.3 mV (2.77%) on ``VSS``.
+
+Hand-off views of bta16
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` writes the views of both builds, each into a folder of its own: ``build/handoff/bta/`` and
+``build/handoff/bta16/``. Each view of the 16-beam build names its cell ``bta16``: the GDS top cell, the LEF macro
+and its ``FOREIGN`` name, the Liberty library (``bta16_slow``, ``bta16_fast``) and cell, the netlist module, the
+SPEF design and the SDC's ``current_design``. Both builds can therefore stand in one library. The standard cells and
+SRAM macros inside them are the kit's and carry the kit's names in both. The layout and the sign-off of ``bta16``
+keep the RTL's top name ``bta``, and only the views are renamed. The files are ``bta16.gds``, ``bta16.lef``,
+``bta16.v``, ``bta16_slow.lib``, ``bta16_fast.lib``, ``bta16_slow.spef``, ``bta16_fast.spef``, ``bta16_func.sdc``
+and ``bta16_shift.sdc``, made as described for ``bta``. The own views check reads them back for a top that
+instantiates ``bta16``, and fails on any view that names another cell.
+
+.. list-table:: Slack of each port group read back from the hand-off views of bta16 (layout of commit d843986)
+   :header-rows: 1
+
+   * - Group
+     - Setup, slow / fast
+     - Hold, slow / fast
+   * - west (``beam_valid``, ``beam_data``)
+     - 1.838 / 3.579 ns
+     - 0.487 / 0.196 ns
+   * - ``slot_strobe``
+     - 3.215 / 3.838 ns
+     - 0.672 / 0.287 ns
+   * - east (``demod_*``)
+     - 2.945 / 3.556 ns
+     - 0.355 / 0.073 ns
+   * - APB
+     - 13.426 / 14.218 ns
+     - 0.392 / 0.132 ns
+   * - memory test
+     - 2.180 / 3.238 ns
+     - 0.431 / 0.113 ns
+   * - scan, shift mode
+     - 16.380 / 18.656 ns
+     - 0.445 / 0.146 ns
+
+As for ``bta``, the least hold margin lies at the east outputs at the fast corner (0.073 ns), and the chip's tree must
+balance against the arrival of the table above at both corners.
+
 Open items
 ----------
 
-The block is signed off. Sign-off run s11 of commit 933a447 ended with ``SIGNOFF PASS``. The following stays open for
-chip integration:
+Both builds are signed off. Sign-off run s11 of commit 933a447 ended with ``SIGNOFF PASS`` for ``bta``, and run s16
+of commit d843986 for ``bta16``. The following stays open for chip integration:
 
-* Metal density was not checked by the run, and the block has no metal fill. The chip's fill must cover the block's
-  area, and the chip's density check must include it.
+* Metal density was not checked by the runs, and neither build has metal fill. The chip's fill must cover the
+  block's area, and the chip's density check must include it.
 * DRC and LVS treat the eight SRAM macros as black boxes and do not check inside them.
 * The equivalence check compares the netlist with the RTL with ``scan_en`` held low.
-* The payload's 64 beams need six instances of this 12-beam build, or four instances of a 16-beam build, which has
-  no layout or hand-off views yet.
-* The block's final global route has no overflow, but a few places run at the capacity that its router holds back:
-  the 40 um between the east mouth boxes and the memory-test read multiplexer strip, and the ends of the channels.
-  A metal change there has little room (``runs/r25_global_route.rst``).
+* The final global route of ``bta`` has no overflow, but a few places run at the capacity that its router holds
+  back: the 40 um between the east mouth boxes and the memory-test read multiplexer strip, and the ends of the
+  channels. A metal change there has little room (``runs/r25_global_route.rst``). ``bta16`` routed without overflow
+  at four placement seeds (``runs/r27_bta16_layout.rst``).

@@ -584,6 +584,69 @@ the outline to the frozen area and the later netlist to no more than that. The o
      - 1,249.96 um of column in a 1,440.18 um core, from y = 101.24 um to 1,351.2 um, with 24 rows of cells north and
        south of it
 
+The 16-beam level
+~~~~~~~~~~~~~~~~~
+
+The payload's four instances carry 64 beams, so the block is also built at 16 beams as a second level, ``bta16``,
+beside the released 12-beam ``bta``. It is made from the frozen RTL with ``BTA_BEAMS`` set to 16 and from the same
+constraints, testbench and flow scripts. Its own parts are its settings in ``flow/bta16/``, which are read after the
+released ones, its pin orders in ``flow/bta16/pins/``, its outline in ``flow/bta16/outline.tcl`` and its sign-off
+configuration ``signoff/bta16.toml``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``bta``
+     - ``bta16``
+   * - beams, region per beam
+     - 12, R = 170 words, up to three beams a bank
+     - 16, R = 128 words, beams 2k and 2k + 1 in bank k
+   * - read slots
+     - K = 3
+     - K = 4, beams 4p to 4p + 3 on port p
+   * - beams a channel and west band
+     - 3
+     - 4, beams 4c to 4c + 3 in channel c
+   * - west pins, pitch
+     - 396, spread along the column, 3.16 um
+     - 528, each band's 132 spread within the band, 2.36 to 2.38 um (2.10 to 2.52 um on the tracks)
+
+The column and channels are those of the released level. A channel's cut carries the same 168 wires at any beam
+count, and the taller core leaves 29 rows north of the column and 30 south. Spread over the whole column, the last
+pin of beam 3 would stand 0.07 um inside band 1, so at 16 beams each band's pins are spread within the band
+(``west_pins_by_band``).
+
+The outline is derived from the level's first netlist exactly as the released one was, and is fixed from there on,
+since its RTL was already frozen. Its die area is a goal of ``signoff/bta16.toml``. The first netlist at 16 beams
+(flow run r27) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Figure
+   * - synthesized standard cells
+     - 39,554 cells, 723,246.6 um2 (37,039 logic cells)
+   * - scan swap, 9,366 flops to their scan twins
+     - +136,159.8 um2, so ``A_cells`` = 859,406.4 um2
+   * - macros, ``A_macros``
+     - 8 x 784.48 x 118.78 um = 745,444.3 um2
+   * - core area at 52%
+     - (859,406.4 + 745,444.3) / 0.52 = 3,086,251.4 um2
+   * - die height, 1.4 times as wide as tall, core margins 7.68 um (x) and 7.56 um (y)
+     - solving ``(1.4 H - 2 x 7.68) (H - 2 x 7.56) = 3,086,251.4`` gives H = 1,497.79 um
+   * - core rounded to whole rows and sites
+     - 392 rows of 3.78 um = 1,481.76 um by 4,334 sites of 0.48 um = 2,080.32 um, core area 3,082,534.9 um2
+   * - die
+     - 2,095.68 um wide, 1,496.88 um tall, 3,136,981 um2; aspect 1.4000, utilization 0.5206
+   * - column fit
+     - 1,249.96 um of column in a 1,481.76 um core, from y = 123.92 um to 1,373.88 um, with 29 rows of cells
+       north and 30 south of it
+
+Four instances of ``bta16`` take 12.55 mm2 for the payload's 64 beams, where the released level would need six
+instances and 17.79 mm2.
+
 Regions
 ~~~~~~~
 
