@@ -30,3 +30,7 @@ r25_global_route_s11,2026-12-22,signoff,1.766,0,0.075,0,0,831325,whole sign-off 
 r26_release_s12,2026-12-22,signoff,1.766,0,0.075,0,0,831325,make signoff from a clean checkout of 5908ed0 (run s12): own checks, hand-off views read back, SIGNOFF PASS with the record check
 r26_release_s13,2026-12-22,signoff,1.766,0,0.075,0,0,831325,signoff run --release on the s12 layout (run s13): SIGNOFF PASS with nothing open
 r26_release_s14,2026-12-22,signoff,1.766,0,0.075,0,0,831325,make signoff from a clean checkout of the release commit c57f74a (tag v1.1, run s14): SIGNOFF PASS with the record check
+r27_bta16_layout,2026-12-22,global_route,1.646,0,0.083,0,,,bta16 first layout (flow of d843986) on 8 threads: both global routes without overflow; seeds 2/3/4 on 4 threads also 0/0/0; detailed routing 0 violations
+r28_bta16_signoff_s15,2026-12-22,signoff,1.886,0,0.087,0,0,947291,whole sign-off of bta16 on the first layout in the working tree (run s15): SIGNOFF FAIL on mutants (bench reset check) and electrical (fanout 10 in shift) and record
+r28_bta16_signoff_s16,2026-12-22,signoff,1.858,0,0.083,0,0,947295,whole sign-off run s16 of bta16 on a clean checkout of d843986 with --record: SIGNOFF PASS; power 66.19 mW
+r28_bta16_signoff_s17,2026-12-22,signoff,1.858,0,0.083,0,0,947295,signoff run --release of bta16 on the s16 layout (run s17): SIGNOFF PASS with nothing open
