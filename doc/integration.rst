@@ -53,11 +53,12 @@ edges are on Metal4.
    * - West
      - ``beam_valid``, ``beam_data``
      - 396
-     - y = 102.9 um to 1,349.46 um, in the order of ``flow/pins/west.txt``
+     - y = 102.9 um to 1,349.46 um, in the order of ``flow/pins/west.txt``, 2.94 to 3.36 um apart (3.156 um on
+       average)
    * - East
      - ``demod_valid``, ``demod_start``, ``demod_data``, ``demod_beam``, ``demod_symbol``
      - 172
-     - y = 105.0 um to 1,347.36 um, in the order of ``flow/pins/east.txt``
+     - y = 105.0 um to 1,347.36 um, in the order of ``flow/pins/east.txt``, 7.14 to 7.56 um apart
    * - North, middle
      - ``clk_core``, ``rst_core_n``
      - 2

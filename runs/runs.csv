@@ -34,3 +34,4 @@ r27_bta16_layout,2026-12-22,global_route,1.646,0,0.083,0,,,bta16 first layout (f
 r28_bta16_signoff_s15,2026-12-22,signoff,1.886,0,0.087,0,0,947291,whole sign-off of bta16 on the first layout in the working tree (run s15): SIGNOFF FAIL on mutants (bench reset check) and electrical (fanout 10 in shift) and record
 r28_bta16_signoff_s16,2026-12-22,signoff,1.858,0,0.083,0,0,947295,whole sign-off run s16 of bta16 on a clean checkout of d843986 with --record: SIGNOFF PASS; power 66.19 mW
 r28_bta16_signoff_s17,2026-12-22,signoff,1.858,0,0.083,0,0,947295,signoff run --release of bta16 on the s16 layout (run s17): SIGNOFF PASS with nothing open
+r29_release_s18,2026-12-23,signoff,1.858,0,0.083,0,0,947295,make signoff from a clean checkout of 872e6b1 (run s18): both builds rebuilt (same DEFs as s11 and s16); own checks and views read back; SIGNOFF PASS for bta (setup 1.766; hold 0.075) and bta16 with the record check
