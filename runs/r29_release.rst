@@ -46,5 +46,11 @@ in s16.
     PASS  record       20 of 20 items passed, 0 s
     SIGNOFF PASS bta16: 31 passed; not applicable: frozen, levels, faults
 
+After the tag, ``make signoff`` from a clean checkout of the release commit ``88a40dc`` (tag ``v1.2``, run s19) gave
+the same final DEFs of both builds, passed the own checks and the views read-back on both, and ended with SIGNOFF
+PASS for ``bta`` and for ``bta16``, each with the record check 20 of 20, in 47 minutes. ``.ci/run`` on a clean clone
+of the tag, with an empty environment and no HOME, passed in 8 minutes 2 seconds for both levels while s19 shared the
+machine.
+
 Not checked by these runs: metal density (neither build has fill), the inside of the SRAM macros, and the scan path
 in equivalence (``scan_en`` held low, covered by the own scan shift check).

@@ -35,3 +35,4 @@ r28_bta16_signoff_s15,2026-12-22,signoff,1.886,0,0.087,0,0,947291,whole sign-off
 r28_bta16_signoff_s16,2026-12-22,signoff,1.858,0,0.083,0,0,947295,whole sign-off run s16 of bta16 on a clean checkout of d843986 with --record: SIGNOFF PASS; power 66.19 mW
 r28_bta16_signoff_s17,2026-12-22,signoff,1.858,0,0.083,0,0,947295,signoff run --release of bta16 on the s16 layout (run s17): SIGNOFF PASS with nothing open
 r29_release_s18,2026-12-23,signoff,1.858,0,0.083,0,0,947295,make signoff from a clean checkout of 872e6b1 (run s18): both builds rebuilt (same DEFs as s11 and s16); own checks and views read back; SIGNOFF PASS for bta (setup 1.766; hold 0.075) and bta16 with the record check
+r29_release_s19,2026-12-23,signoff,1.858,0,0.083,0,0,947295,make signoff from a clean checkout of the release commit 88a40dc (tag v1.2; run s19): same DEFs; SIGNOFF PASS for bta and bta16 with the record check; CI 8 min 2 s on the tag
