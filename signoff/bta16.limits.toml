@@ -94,3 +94,6 @@ max = 0
 figure = "bench_write_queue_full_cycles"
 max = 0
 
+[[goal]]
+figure = "die_area_um2"
+max = 3136982

@@ -14,7 +14,3 @@ gds = "$layout/6_final.gds"
 committed = "signoff/bta16.power.toml"
 built = "$layout/power_sources.toml"
 
-# the outline fixed from the level's first netlist: 2,095.68 x 1,496.88 um
-[[goal]]
-figure = "die_area_um2"
-max = 3136982
