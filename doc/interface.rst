@@ -361,7 +361,8 @@ within 12 ``clk_core`` edges of the ``pclk`` edge that raised ``pready`` on the 
 strobe. Once ``BUSY`` reads 0 after a commit, the next strobe applies it.
 
 ``STATUS.STAGED``, ``DROPPED`` and ``QUEUE_FULL`` show the core's state as it was no more than 32 ``pclk`` cycles
-earlier. The counters count from the last core reset.
+earlier while the core is out of reset. While ``rst_core_n`` is low, and until a copy taken after its release
+arrives, they show the last copy taken before the reset. The counters count from the last core reset.
 
 Outcomes where requests meet
 ----------------------------
@@ -421,6 +422,87 @@ Outcomes where requests meet
        in between missing from the delay line.
    * - Memory-test read and write at once (``bist_wen`` and ``bist_ren``)
      - Write-through: the word is written under the mask and the read returns the new word.
+
+Loss counter clear (ECO 1)
+--------------------------
+
+The builds ``bta_eco1`` and ``bta16_eco1`` carry ECO 1, which lets software clear ``DROPPED`` and ``QUEUE_FULL``
+while traffic runs. The builds ``bta`` and ``bta16`` of release 1.2 do not have it: there 0x028 is not in the register
+table and ``STATUS[3]`` reads 0. A write of 0 to 0x028 tells them apart, since only ECO 1 answers it without
+``pslverr``. Everything else in this document holds for all four builds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x008
+     - ``STATUS``
+     - read
+     - 0
+     - [3] CLEARING: a clear is in flight. Bits 2 to 0 as above
+   * - 0x028
+     - ``CLEAR``
+     - write
+     -
+     - [0] write 1 to clear ``DROPPED``, [1] write 1 to clear ``QUEUE_FULL``. Reads give 0. Writing 0 does nothing
+
+A write of ``CLEAR`` with bit 0 or bit 1 set is accepted while CLEARING is 0. It sets CLEARING and sends the request to
+the core, which applies it at one ``clk_core`` edge, the clearing edge. Both counters are cleared at the same edge when
+both bits are set. The clearing edge comes no later than 12 ``clk_core`` edges after the ``pclk`` edge at which
+``pready`` rises on the write. A write of ``CLEAR`` with bit 0 or bit 1 set while CLEARING is 1 ends with ``pslverr`` and has
+no effect, so the clear in flight keeps its bits.
+
+Clearing edge. At that edge a cleared counter restarts from the losses that the core counts at the edge, as if it had
+been 0 before it. Every loss is counted once, either before the clear, which discards it, or after it. A loss that
+occurs before the edge at which ``pready`` rises on the write never counts after the clear, and one that occurs more than 12
+``clk_core`` edges after it always does. A counter that was saturated at 65,535 counts again from the clear.
+
+CLEARING stays 1 until a copy of the counters taken after the clearing edge has reached the APB side and the
+handshake has returned to rest, which takes at most 32 ``pclk`` cycles from the write while the core is out of reset.
+A read of a cleared counter that starts after CLEARING falls counts only losses after the clear, unless ``presetn``
+fell during the clear (see below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A loss at the clearing edge
+     - Counted after the clear, once.
+   * - Clear at saturation
+     - The counter restarts from 0 plus the losses counted at the clearing edge.
+   * - Bits 0 and 1 in one write
+     - Both counters are cleared at the same clearing edge.
+   * - ``CLEAR`` written with bit 0 or 1 while CLEARING is 1
+     - Refused with ``pslverr``. The clear in flight and its bits are unchanged.
+   * - ``CLEAR`` written with bits 1 and 0 both 0
+     - Accepted without ``pslverr``, also while CLEARING is 1, and does nothing.
+   * - ``rst_core_n`` alone during a clear, in mid-traffic
+     - The counters are 0 from the reset and count from its release. CLEARING stays 1 while the core is in reset.
+       After the release the core applies the clear in flight (the counters are still 0), and CLEARING falls within
+       32 ``pclk`` cycles of the release of ``rst_core_n``.
+   * - ``presetn`` alone during a clear, in mid-traffic
+     - The clear in flight is applied at most once, and always to both of its counters or to neither, so a counter
+       read afterwards holds either the full count or a count from the clear, never a mix. CLEARING reads 1 after the
+       reset for as long as the core still acknowledges a clear, so a new clear is accepted only with the handshake at
+       rest. ``DROPPED`` and ``QUEUE_FULL`` read 0 after the reset until the next copy of the counters arrives. That copy
+       can still be one taken before the clearing edge, so software that needs a count from the clear writes
+       ``CLEAR`` again once CLEARING reads 0.
+   * - ``CLEAR`` write in the first access after ``presetn`` ends
+     - Accepted when the core acknowledges no clear, and refused with ``pslverr`` while it still does.
+   * - ``CLEAR`` write in the first access after ``rst_core_n`` ends, or while it is low
+     - Accepted. The core applies it once it is out of reset and takes inputs.
+   * - Counter read in the first access after ``presetn`` ends
+     - Returns 0, the reset value of the APB side's copy.
+   * - Counter read in the first access after ``rst_core_n`` ends
+     - Returns the last copy taken before the reset until a copy taken after it arrives, within 32 ``pclk``
+       cycles.
+   * - Scan shift and memory test
+     - A clear has no effect on either. Losses during a memory test are counted as above and can be cleared.
 
 Memory test
 -----------
