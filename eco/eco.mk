@@ -1,0 +1,39 @@
+# ECO 1: the patched copy of the sources; rtl/, model/ and tb/ stay as released
+ECO1_DIR := build/eco1
+ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
+ECO1_SOURCES := $(wildcard rtl/*.sv model/*.sv tb/*.sv tb/*.sh)
+
+.PHONY: eco1-sources
+
+eco1-sources: $(ECO1_DIR)/stamps/sources
+
+$(ECO1_DIR)/stamps/sources.in: $(ECO1_SOURCES) $(ECO1_PATCHES) FORCE
+	@mkdir -p $(ECO1_DIR)/stamps
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(ECO1_DIR)/stamps/sources: $(ECO1_DIR)/stamps/sources.in
+	rm -rf $(ECO1_DIR)/rtl $(ECO1_DIR)/model $(ECO1_DIR)/tb
+	mkdir -p $(ECO1_DIR)
+	cp -r rtl model tb $(ECO1_DIR)/
+	$(foreach patch,$(ECO1_PATCHES),patch -p1 --no-backup-if-mismatch -s -d $(ECO1_DIR) < $(patch) &&) true
+	touch $@
+
+$(ECO1_DIR)/rtl/%.sv $(ECO1_DIR)/model/%.sv $(ECO1_DIR)/tb/%.sv: $(ECO1_DIR)/stamps/sources
+	@test -f $@
+
+# the change on the base level's final database
+ifneq ($(BASE),$(BLOCK))
+START := $(BUILD)/$(BASE)
+
+$(START)/6_final.odb: FORCE
+	$(MAKE) --no-print-directory BLOCK=$(BASE) final
+
+$(B)/stamps/6_final: flow/eco.tcl flow/open.tcl flow/checks.tcl $(SETTINGS) $(OUTLINE) $(SDC_FILES) $(START)/6_final.odb \
+    $(B)/1_synth.v FORCE
+	$(STAMP) $@ $(filter-out FORCE,$^) --value "$(THREADS) $(KIT_LIB_DIR)"
+
+$(B)/6_final.odb: $(B)/stamps/6_final
+	mkdir -p $(B)/logs $(B)/reports
+	$(STAGE_ENV) START_DIR=$(START) SYNTH_NETLIST=$(B)/1_synth.v $(ROUTER_RUN) flow/eco.tcl > $(B)/logs/6_eco.log 2>&1 \
+	    || (tail -20 $(B)/logs/6_eco.log; exit 1)
+endif
