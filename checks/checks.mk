@@ -1,6 +1,9 @@
 PYTHON ?= python3
 BUILD ?= build/flow
 B ?= $(BUILD)/bta
+BASE ?= $(BLOCK)
+PLACED ?= $(B)/3_3_detail_place
+FLOORPLAN ?= $(B)/2_2_scan_swap
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 RTL_FILES ?= $(shell $(PYTHON) flow/sources.py files)
 
@@ -21,12 +24,13 @@ CHECK_LAST_BEAM := $(shell expr $(CHECK_BEAMS) - 1)
 check_setting = $(lastword $(shell sed -n 's/^set $(1) //p' $(SETTINGS)))
 
 .PHONY: checks checks-fails check-scan check-scan-fails check-four-state check-four-state-fails check-latency \
-    check-latency-fails check-targets check-targets-fails check-clock-gating check-clock-gating-fails
+    check-latency-fails check-targets check-targets-fails check-clock-gating check-clock-gating-fails \
+    floorplan_check_eco_fails
 
 checks: check-scan check-four-state check-latency check-targets check-clock-gating
 checks-fails: check-scan-fails check-four-state-fails check-latency-fails check-targets-fails check-clock-gating-fails
 
-# scan shift through every chain of the placed netlist
+# scan shift through every chain of the placed netlist, or of an ECO's final one
 SCAN_CHAINS := $(call check_setting,scan_chains)
 SCAN_APB_CHAIN := $(call check_setting,scan_apb_chain)
 
@@ -37,13 +41,13 @@ define scan_shift
 	    $(SRAM_MODELS)) > $(2) 2>&1 || (tail -20 $(2); exit 1)
 endef
 
-check-scan: $(B)/3_3_detail_place.v
+check-scan: $(PLACED).v
 	$(call scan_shift,$<,$(CHECKS)/scan/shift.log)
 	$(PYTHON) checks/scan_report.py --log $(CHECKS)/scan/shift.log --netlist $< --chains $(SCAN_CHAINS) \
 	    --apb-chain $(SCAN_APB_CHAIN)
 
 # one scan data input tied low must break its chain
-check-scan-fails: $(B)/3_3_detail_place.v
+check-scan-fails: $(PLACED).v
 	mkdir -p $(CHECKS)/bad
 	$(PYTHON) checks/bad_inputs.py cut-scan-input --netlist $< --out $(CHECKS)/bad/scan_cut.v
 	$(call scan_shift,$(CHECKS)/bad/scan_cut.v,$(CHECKS)/bad/scan_cut.log)
@@ -71,12 +75,14 @@ check-four-state: $(B)/1_synth.v
 	$(call four_state,$(CHECK_PACKAGE) $<,$(CHECKS)/four_state/synth.log)
 	grep -qx 'XCHECK PASS' $(CHECKS)/four_state/synth.log
 
-# a memory-test output register without its reset must show unknown
-check-four-state-fails:
+# a memory-test output register without its reset must show unknown; an ECO level spoils its patched copy
+CHECK_RTL_DIR := $(patsubst %/,%,$(dir $(firstword $(RTL_FILES))))
+
+check-four-state-fails: $(RTL_FILES)
 	mkdir -p $(CHECKS)/bad
-	$(PYTHON) checks/bad_inputs.py drop-line --rtl rtl --out $(CHECKS)/bad/rtl --file bta_bist.sv \
+	$(PYTHON) checks/bad_inputs.py drop-line --rtl $(CHECK_RTL_DIR) --out $(CHECKS)/bad/rtl --file bta_bist.sv \
 	    --line "bist_dout <= '0;"
-	$(call four_state,$(addprefix $(CHECKS)/bad/,$(RTL_FILES)),$(CHECKS)/bad/four_state.log)
+	$(call four_state,$(patsubst $(CHECK_RTL_DIR)/%,$(CHECKS)/bad/rtl/%,$(RTL_FILES)),$(CHECKS)/bad/four_state.log)
 	grep -qx 'XCHECK FAIL' $(CHECKS)/bad/four_state.log
 	grep -q '^unknown at .*bist_dout x' $(CHECKS)/bad/four_state.log
 
@@ -94,12 +100,12 @@ define latency
 	grep -E '^latency fault at' $(2) | head -5
 endef
 
-check-latency:
+check-latency: $(RTL_FILES)
 	$(call latency,+write_bound=5 +read_cycles=7,$(CHECKS)/latency/latency.log)
 	grep -qx 'LATENCY PASS' $(CHECKS)/latency/latency.log
 
 # a write bound of 4 cycles must fail
-check-latency-fails:
+check-latency-fails: $(RTL_FILES)
 	$(call latency,+write_bound=4 +read_cycles=7,$(CHECKS)/bad/latency.log)
 	grep -qx 'LATENCY FAIL' $(CHECKS)/bad/latency.log
 	grep -q 'written 5 cycles after the west pin while its bank was free' $(CHECKS)/bad/latency.log
@@ -112,43 +118,43 @@ TARGETS_ARGS := --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef
     --utilization-tolerance 0.005 --settings $(SETTINGS) --beams $(CHECK_BEAMS)
 FROZEN_CELL_AREA := $(shell sed -n 's/^set cell_area //p' $(OUTLINE))
 
-# frozen outlines of the other levels
-OTHER_OUTLINES := $(wildcard $(foreach level,$(filter-out $(BLOCK),$(LEVELS)),flow/$(level)/outline.tcl))
+# frozen outlines of the other levels; an ECO level has its base level's
+OTHER_OUTLINES := $(wildcard $(foreach level,$(filter-out $(BASE),$(LEVELS)),flow/$(level)/outline.tcl))
 
-check-targets: $(B)/3_3_detail_place.def $(B)/2_2_scan_swap.def
-	$(PYTHON) checks/targets.py --def $(B)/3_3_detail_place.def --floorplan $(B)/2_2_scan_swap.def $(TARGETS_ARGS) \
+check-targets: $(PLACED).def $(FLOORPLAN).def
+	$(PYTHON) checks/targets.py --def $(PLACED).def --floorplan $(FLOORPLAN).def $(TARGETS_ARGS) \
 	    --outline $(OUTLINE) --frozen-cell-area $(FROZEN_CELL_AREA)
 
 # the first and last beams swapped on the west edge must fail, and so must one pin of the last beam of channel 0
 # moved south of its band, an outline for a smaller frozen netlist, and the outline of another level
-check-targets-fails: $(B)/3_3_detail_place.def $(B)/2_2_scan_swap.def
+check-targets-fails: $(PLACED).def $(FLOORPLAN).def
 	mkdir -p $(CHECKS)/bad
-	$(PYTHON) checks/bad_inputs.py swap-pins --def $(B)/3_3_detail_place.def --out $(CHECKS)/bad/pins_swapped.def \
+	$(PYTHON) checks/bad_inputs.py swap-pins --def $(PLACED).def --out $(CHECKS)/bad/pins_swapped.def \
 	    --pins 'beam_valid[0]' 'beam_valid[$(CHECK_LAST_BEAM)]'
-	! $(PYTHON) checks/targets.py --def $(CHECKS)/bad/pins_swapped.def --floorplan $(B)/2_2_scan_swap.def \
+	! $(PYTHON) checks/targets.py --def $(CHECKS)/bad/pins_swapped.def --floorplan $(FLOORPLAN).def \
 	    $(TARGETS_ARGS) --outline $(OUTLINE) --frozen-cell-area $(FROZEN_CELL_AREA) > $(CHECKS)/bad/targets.txt
 	cat $(CHECKS)/bad/targets.txt
 	grep -q '^FAIL  west pins grouped by beam' $(CHECKS)/bad/targets.txt
-	$(PYTHON) checks/bad_inputs.py cross-band --def $(B)/3_3_detail_place.def --out $(CHECKS)/bad/pin_across_band.def \
+	$(PYTHON) checks/bad_inputs.py cross-band --def $(PLACED).def --out $(CHECKS)/bad/pin_across_band.def \
 	    --settings $(SETTINGS) --outline $(OUTLINE)
-	! $(PYTHON) checks/targets.py --def $(CHECKS)/bad/pin_across_band.def --floorplan $(B)/2_2_scan_swap.def \
+	! $(PYTHON) checks/targets.py --def $(CHECKS)/bad/pin_across_band.def --floorplan $(FLOORPLAN).def \
 	    $(TARGETS_ARGS) --outline $(OUTLINE) --frozen-cell-area $(FROZEN_CELL_AREA) > $(CHECKS)/bad/targets_band.txt
 	grep -E '^(FAIL|ok    west pins grouped)' $(CHECKS)/bad/targets_band.txt
 	grep -q "^FAIL  west pins inside their channel's band" $(CHECKS)/bad/targets_band.txt
 	grep -q '^ok    west pins grouped by beam' $(CHECKS)/bad/targets_band.txt
-	! $(PYTHON) checks/targets.py --def $(B)/3_3_detail_place.def --floorplan $(B)/2_2_scan_swap.def \
+	! $(PYTHON) checks/targets.py --def $(PLACED).def --floorplan $(FLOORPLAN).def \
 	    $(TARGETS_ARGS) --outline $(OUTLINE) --frozen-cell-area 700000 > $(CHECKS)/bad/targets_area.txt
 	grep '^FAIL' $(CHECKS)/bad/targets_area.txt
 	grep -q '^FAIL  utilization of the outline at RTL freeze' $(CHECKS)/bad/targets_area.txt
-	$(foreach outline,$(OTHER_OUTLINES),! $(PYTHON) checks/targets.py --def $(B)/3_3_detail_place.def \
-	    --floorplan $(B)/2_2_scan_swap.def $(TARGETS_ARGS) --outline $(outline) \
+	$(foreach outline,$(OTHER_OUTLINES),! $(PYTHON) checks/targets.py --def $(PLACED).def \
+	    --floorplan $(FLOORPLAN).def $(TARGETS_ARGS) --outline $(outline) \
 	    --frozen-cell-area $$(sed -n 's/^set cell_area //p' $(outline)) > $(CHECKS)/bad/targets_outline.txt && \
 	    grep '^FAIL' $(CHECKS)/bad/targets_outline.txt && \
 	    grep -q '^FAIL  die .* um, frozen outline' $(CHECKS)/bad/targets_outline.txt &&) true
 
 # flops behind a clock gate, per unit and per clock; the final netlist where the goal builds it, else the placed
-# one, which has the gates but no tree yet
-CLOCK_GATING_NETLIST ?= $(B)/$(if $(filter signoff level-signoff gds final handoff level-handoff,$(MAKECMDGOALS)),6_final.v,3_3_detail_place.v)
+# one, which has the gates but no tree yet, or an ECO's final one
+CLOCK_GATING_NETLIST ?= $(if $(filter signoff level-signoff gds final handoff level-handoff,$(MAKECMDGOALS)),$(B)/6_final.v,$(PLACED).v)
 CLOCK_GATING_ARGS := --liberty $(KIT_MODELS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $(KIT_MODELS)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib --clocks clk_core pclk \
     --gated ingress scheduler egress apb config_sync bist --min-share 0.6
@@ -168,3 +174,23 @@ check-clock-gating-fails: $(CLOCK_GATING_NETLIST)
 	    > $(CHECKS)/bad/egress_ungated.txt
 	grep -E '^(FAIL|CLOCK GATING)' $(CHECKS)/bad/egress_ungated.txt
 	grep -qx 'FAIL egress has none of its [0-9]* flops behind a clock gate' $(CHECKS)/bad/egress_ungated.txt
+
+# an ECO level's floorplan check also reads the layout it started from, to place the new scan flops in the chains
+ECO_START_DEF := $(if $(filter-out $(BASE),$(BLOCK)),$(BUILD)/$(BASE)/6_final.def)
+ECO_FLOORPLAN_CHECK = $(PYTHON) checks/floorplan_check.py --floorplan $(FLOORPLAN).def --lef $(CHECK_LEFS) \
+    --settings $(SETTINGS) --pins $(PIN_DIR) --start $(ECO_START_DEF)
+
+# a new clk_core flop moved to the end of its chain must fail, and so must one moved into the chain of another
+floorplan_check_eco_fails: $(PLACED).def $(FLOORPLAN).def $(ECO_START_DEF)
+	test -n "$(ECO_START_DEF)" || (echo "$(BLOCK) is not an ECO level"; exit 1)
+	mkdir -p $(BUILD)/bad/$(BLOCK)
+	$(PYTHON) checks/bad_inputs.py eco-scan --spoil last --def $(PLACED).def --start $(ECO_START_DEF) \
+	    --settings $(SETTINGS) --out $(BUILD)/bad/$(BLOCK)/eco_last.def
+	! $(ECO_FLOORPLAN_CHECK) --def $(BUILD)/bad/$(BLOCK)/eco_last.def > $(BUILD)/bad/$(BLOCK)/eco_last.txt
+	grep -E '^(FAIL|floorplan check)' $(BUILD)/bad/$(BLOCK)/eco_last.txt
+	grep -q '^FAIL  no new clk_core flop last in its chain: ' $(BUILD)/bad/$(BLOCK)/eco_last.txt
+	$(PYTHON) checks/bad_inputs.py eco-scan --spoil same-chain --def $(PLACED).def --start $(ECO_START_DEF) \
+	    --settings $(SETTINGS) --out $(BUILD)/bad/$(BLOCK)/eco_same_chain.def
+	! $(ECO_FLOORPLAN_CHECK) --def $(BUILD)/bad/$(BLOCK)/eco_same_chain.def > $(BUILD)/bad/$(BLOCK)/eco_same_chain.txt
+	grep -E '^(FAIL|floorplan check)' $(BUILD)/bad/$(BLOCK)/eco_same_chain.txt
+	grep -q '^FAIL  new clk_core flops each in a different clk_core chain' $(BUILD)/bad/$(BLOCK)/eco_same_chain.txt

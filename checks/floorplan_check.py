@@ -11,6 +11,8 @@ from settings import read_settings  # noqa: E402
 
 ORIENTATION = {"N": "R0", "FS": "MX", "S": "R180", "FN": "MY", "W": "R90", "E": "R270", "FW": "MXR90", "FE": "MYR90"}
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+# cells that a scan, scan-enable or clock net passes through: buffers, inverters and delay cells
+REPEATER = re.compile(r"sg13g2_(buf|inv|dlygate4sd\d)_")
 
 
 class Def:
@@ -69,6 +71,73 @@ class Def:
         match = re.search(rf"^{name} \d+ ;\n(.*?)^END {name}", text, re.M | re.S)
         return match.group(1) if match else ""
 
+    def connect(self):
+        """The net of every instance pin and of every port."""
+        self.pin_net = {}
+        for net, connections in self.nets.items():
+            for instance, pin in connections:
+                self.pin_net[(instance, pin)] = net
+        self.port_net = {pin: net for (instance, pin), net in self.pin_net.items() if instance == "PIN"}
+
+    def through_buffers(self, net):
+        """The nets that a net reaches through buffers, inverter pairs and delay cells, with itself."""
+        reached = [net]
+        frontier = [net]
+        while frontier:
+            current = frontier.pop()
+            for instance, pin in self.nets.get(current, []):
+                if instance == "PIN" or pin != "A" or not REPEATER.match(self.components[instance]["master"]):
+                    continue
+                output = self.pin_net.get((instance, "X")) or self.pin_net.get((instance, "Y"))
+                if output and output not in reached:
+                    reached.append(output)
+                    frontier.append(output)
+        return reached
+
+    def scan_chains(self, flops, count):
+        """Each chain from scan_in[i] as its flops in order and whether it reaches scan_out[i]. A chain stops at a
+        fork, or at a flop that an earlier chain holds."""
+        chained = set()
+        chains = []
+        for chain in range(count):
+            net = self.port_net.get(f"scan_in[{chain}]")
+            members = []
+            reaches = False
+            while net is not None:
+                nets = self.through_buffers(net)
+                following = [instance for current in nets for instance, pin in self.nets.get(current, [])
+                             if pin == "SCD" and instance in flops]
+                reaches = any(("PIN", f"scan_out[{chain}]") in self.nets.get(current, []) for current in nets)
+                if len(following) != 1 or following[0] in chained:
+                    break
+                chained.add(following[0])
+                members.append(following[0])
+                net = self.pin_net.get((following[0], "Q"))
+            chains.append((members, reaches))
+        return chains
+
+    def clock_port(self, instance):
+        """The port that clocks an instance, up through buffers, inverters, delay cells and clock gates."""
+        net = self.pin_net.get((instance, "CLK"))
+        seen = set()
+        while net is not None and net not in seen:
+            seen.add(net)
+            ports = [pin for current, pin in self.nets.get(net, []) if current == "PIN"]
+            if ports:
+                return ports[0]
+            drivers = [(current, pin) for current, pin in self.nets.get(net, [])
+                       if current != "PIN" and pin in ("X", "Y", "GCLK")]
+            if len(drivers) != 1:
+                return None
+            driver, pin = drivers[0]
+            if pin == "GCLK":
+                net = self.pin_net.get((driver, "CLK"))
+            elif REPEATER.match(self.components[driver]["master"]):
+                net = self.pin_net.get((driver, "A"))
+            else:
+                return None
+        return None
+
 
 def lef_sizes(paths):
     sizes = {}
@@ -89,6 +158,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--settings", nargs="+", required=True)
     parser.add_argument("--pins", type=pathlib.Path, required=True)
+    parser.add_argument("--start", help="an ECO's starting layout, whose chains the new scan flops joined")
     args = parser.parse_args()
 
     settings = read_settings(*args.settings)
@@ -195,58 +265,55 @@ def main():
     # scan chains, stitched from scan_in[i] to scan_out[i]
     scan_masters = settings["scan_twins"][1::2]
     flops = {name for name, part in placed.components.items() if part["master"] in scan_masters}
-    pin_net = {}
-    for net, connections in placed.nets.items():
-        for instance, pin in connections:
-            pin_net[(instance, pin)] = net
-    port_net = {pin: net for net, connections in placed.nets.items() for instance, pin in connections if instance == "PIN"}
-
-    def through_buffers(net):
-        """The nets that a net reaches through buffers and inverter pairs, with itself."""
-        reached = [net]
-        frontier = [net]
-        while frontier:
-            current = frontier.pop()
-            for instance, pin in placed.nets.get(current, []):
-                if instance == "PIN" or pin != "A" or not re.match(r"sg13g2_(buf|inv)_", placed.components[instance]["master"]):
-                    continue
-                output = pin_net.get((instance, "X")) or pin_net.get((instance, "Y"))
-                if output and output not in reached:
-                    reached.append(output)
-                    frontier.append(output)
-        return reached
-
-    chained = {}
+    placed.connect()
     chains = int(settings["scan_chains"])
-    lengths = []
-    for chain in range(chains):
-        net = port_net.get(f"scan_in[{chain}]")
-        members = []
-        reaches = False
-        while net is not None:
-            nets = through_buffers(net)
-            following = [instance for current in nets for instance, pin in placed.nets.get(current, [])
-                         if pin == "SCD" and instance in flops]
-            reaches = any(("PIN", f"scan_out[{chain}]") in placed.nets.get(current, []) for current in nets)
-            if len(following) != 1 or following[0] in chained:
-                break
-            chained[following[0]] = chain
-            members.append(following[0])
-            net = pin_net.get((following[0], "Q"))
+    apb_chain = int(settings["scan_apb_chain"])
+    traced = placed.scan_chains(flops, chains)
+    for chain, (members, reaches) in enumerate(traced):
         end = members[-1] if members else None
         never_last = end is not None and any(fnmatch.fnmatchcase(end.replace("\\", ""), pattern) for pattern in settings["scan_never_last"])
         check(members and reaches and not never_last,
               f"chain {chain}: {len(members)} flops from scan_in to scan_out, last {end}")
-        lengths.append(len(members))
-    check(len(chained) == len(flops), f"{len(chained)} of {len(flops)} scan flops in a chain")
-    core_lengths = [length for chain, length in enumerate(lengths) if chain != int(settings["scan_apb_chain"])]
+    lengths = [len(members) for members, _ in traced]
+    check(sum(lengths) == len(flops), f"{sum(lengths)} of {len(flops)} scan flops in a chain")
+    core_lengths = [length for chain, length in enumerate(lengths) if chain != apb_chain]
     check(core_lengths and max(core_lengths) - min(core_lengths) <= 1, f"clk_core chains of {min(core_lengths or [0])} to {max(core_lengths or [0])} flops")
 
-    # scan enable reaches every flop through buffers alone, at most eight loads a net
-    tree = set(through_buffers(port_net.get("scan_en")))
+    # an ECO's new scan flops: each clk_core one in a chain of its own and never last, the pclk ones in the pclk chain
+    if args.start:
+        start = Def(args.start)
+        start.connect()
+        start_flops = {name for name, part in start.components.items() if part["master"] in scan_masters}
+        before = [len(members) for members, _ in start.scan_chains(start_flops, chains)]
+        print(f"      chain lengths before: {' '.join(str(length) for length in before)}")
+        print(f"      chain lengths after:  {' '.join(str(length) for length in lengths)}")
+        added = sorted(flops - start_flops)
+        check(bool(added), f"{len(added)} scan flops that the start does not have")
+        place = {flop: (chain, index, len(members)) for chain, (members, _) in enumerate(traced)
+                 for index, flop in enumerate(members)}
+        clocks = {flop: placed.clock_port(flop) for flop in added}
+        core = [flop for flop in added if clocks[flop] == "clk_core"]
+        apb = [flop for flop in added if clocks[flop] == "pclk"]
+        for flop in core:
+            chain, index, length = place.get(flop, (None, None, None))
+            print(f"      new clk_core flop {flop}: " +
+                  (f"chain {chain}, flop {index + 1} of {length}" if chain is not None else "in no chain"))
+        other = [flop for flop in added if flop not in core and flop not in apb]
+        check(not other, f"{len(core)} new flops on clk_core and {len(apb)} on pclk"
+              f"{': not ' + ' '.join(f'{flop} ({clocks[flop]})' for flop in other) if other else ''}")
+        taken = [place[flop][0] for flop in core if flop in place]
+        check(len(taken) == len(core) and apb_chain not in taken and len(set(taken)) == len(taken),
+              f"new clk_core flops each in a different clk_core chain: chains {' '.join(map(str, taken)) or 'none'}")
+        last = [flop for flop in core if flop in place and place[flop][1] == place[flop][2] - 1]
+        check(not last, f"no new clk_core flop last in its chain{': ' + ' '.join(last) if last else ''}")
+        astray = [flop for flop in apb if place.get(flop, (None,))[0] != apb_chain]
+        check(not astray, f"new pclk flops in chain {apb_chain}{': not ' + ' '.join(astray) if astray else ''}")
+
+    # scan enable reaches every flop through buffers and hold delay cells, at most eight loads a net
+    tree = set(placed.through_buffers(placed.port_net.get("scan_en")))
     widest = max(len([1 for instance, pin in placed.nets.get(net, []) if instance != "PIN" and pin not in ("X", "Y")])
                  for net in tree)
-    enabled = sum(1 for flop in flops if pin_net.get((flop, "SCE")) in tree)
+    enabled = sum(1 for flop in flops if placed.pin_net.get((flop, "SCE")) in tree)
     check(enabled == len(flops), f"scan enable reaches {enabled} of {len(flops)} scan flops")
     check(widest <= 8, f"scan enable tree: at most {widest} loads on a net")
 

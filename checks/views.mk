@@ -13,8 +13,11 @@ VIEW_FILES = $(addprefix $(HANDOFF)/$(BLOCK),.lef _slow.lib _fast.lib .v _slow.s
 VIEWS_CELLS := $(KIT_LIB_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell
 VIEWS_NOTES := doc/integration.rst
 
+# every level's cell name, so that the notes on one level are told from those on another
+VIEWS_LEVELS = $(LEVELS) $(ECO_LEVELS)
+
 # $(call views_check,views folder,output folder,integration notes)
-views_check = $(PYTHON) checks/views_check.py --views $(1) --block $(BLOCK) --top $(TOP) --levels $(LEVELS) \
+views_check = $(PYTHON) checks/views_check.py --views $(1) --block $(BLOCK) --top $(TOP) --levels $(VIEWS_LEVELS) \
     --netlist $(VIEWS_NETLIST) --def $(VIEWS_DEF) --integration $(or $(3),$(VIEWS_NOTES)) \
     --interface doc/interface.rst --pins $(PIN_DIR) --constraints constraints \
     --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --cell-lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
@@ -35,7 +38,7 @@ check-views: $(VIEW_FILES) $(VIEWS_NETLIST) $(VIEWS_DEF)
 # the slow model without one east output, the abstract without one west input, the abstract named after another
 # level, and the integration notes without this level's clock arrival table, must each fail
 VIEWS_BAD = $(VIEWS_OUT)/bad
-VIEWS_OTHER = $(firstword $(filter-out $(BLOCK),$(LEVELS)))
+VIEWS_OTHER = $(firstword $(filter-out $(BASE),$(LEVELS)))
 
 check-views-fails: $(VIEW_FILES) $(VIEWS_NETLIST) $(VIEWS_DEF)
 	rm -rf $(VIEWS_BAD)
@@ -58,8 +61,8 @@ check-views-fails: $(VIEW_FILES) $(VIEWS_NETLIST) $(VIEWS_DEF)
 	    ! $(call views_check,$(VIEWS_BAD)/name,$(VIEWS_BAD)/name_read) > $(VIEWS_BAD)/name.txt 2>&1 && \
 	    grep -E '^(FAIL|VIEWS)' $(VIEWS_BAD)/name.txt && \
 	    grep -qx 'FAIL names: $(BLOCK).lef names $(other), not $(BLOCK)' $(VIEWS_BAD)/name.txt &&) true
-	$(PYTHON) checks/views_spoil.py --view $(VIEWS_NOTES) --drop-arrivals $(BLOCK) --top $(TOP) --levels $(LEVELS) \
-	    --out $(VIEWS_BAD)/integration.rst
+	$(PYTHON) checks/views_spoil.py --view $(VIEWS_NOTES) --drop-arrivals $(BLOCK) --top $(TOP) \
+	    --levels $(VIEWS_LEVELS) --out $(VIEWS_BAD)/integration.rst
 	! $(call views_check,$(HANDOFF),$(VIEWS_BAD)/notes_read,$(VIEWS_BAD)/integration.rst) > $(VIEWS_BAD)/notes.txt 2>&1
 	grep -E '^(FAIL|VIEWS)' $(VIEWS_BAD)/notes.txt
 	grep -q '^FAIL .*: 0 tables of the clock arrival at the registers in the integration notes on $(BLOCK)' \
