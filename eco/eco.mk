@@ -37,3 +37,18 @@ $(B)/6_final.odb: $(B)/stamps/6_final
 	$(STAGE_ENV) START_DIR=$(START) SYNTH_NETLIST=$(B)/1_synth.v $(ROUTER_RUN) flow/eco.tcl > $(B)/logs/6_eco.log 2>&1 \
 	    || (tail -20 $(B)/logs/6_eco.log; exit 1)
 endif
+
+# the added cells of an ECO level marked on its outline and macros
+ifneq ($(BASE),$(BLOCK))
+ECO_IMAGE := doc/images/$(BLOCK)_added.png
+
+.PHONY: eco_picture
+
+eco_picture: $(ECO_IMAGE)
+
+$(ECO_IMAGE): $(B)/6_final.def $(START)/6_final.def flow/eco_picture.py
+	mkdir -p doc/images
+	$(KLAYOUT) -zz -rd design=$(B)/6_final.def -rd start=$(START)/6_final.def -rd width=560 -rd lefs="$(STREAM_LEFS)" \
+	    -rd out=$@ -r flow/eco_picture.py > $(B)/logs/eco_picture.log 2>&1 || (tail -20 $(B)/logs/eco_picture.log; exit 1)
+	tail -1 $(B)/logs/eco_picture.log
+endif
