@@ -107,6 +107,14 @@ proc data {q d} {
         }
     }
 }
+proc register_of {q} {
+    foreach iterm [$q getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    error "[$q getName] has no driver"
+}
 proc rewire {iterm net} {
     touch [$iterm getNet]
     $iterm disconnect
@@ -185,7 +193,11 @@ data $select0 $select0_next
 set select1_next [net select1_next]
 cell sg13g2_mux2_1 select1_next [list A0 $select1 A1 [q u_apb.data_held\[1\]] S $clear X $select1_next]
 data $select1 $select1_next
-data $acknowledge_meta $acknowledge
+# the acknowledge crosses the die to the apb side through a buffer beside its register, which keeps the long wire
+# off the register that also starts the clearing edge
+set acknowledge_far [net acknowledge_far]
+set acknowledge_buffer [cell sg13g2_buf_2 acknowledge_buffer [list A $acknowledge X $acknowledge_far]]
+data $acknowledge_meta $acknowledge_far
 data $acknowledge_seen $acknowledge_meta
 set wait_load [net wait_load]
 cell sg13g2_and2_1 wait_load [list A $clear_request B $acknowledge_seen X $wait_load]
@@ -272,7 +284,7 @@ foreach inst [$block getInsts] {
         dict set placed $inst 1
     }
 }
-for {set round 0} {$round < 3} {incr round} {
+for {set round 0} {$round < 8} {incr round} {
     foreach inst $added {
         if {[dict exists $placed $inst]} {
             continue
@@ -290,6 +302,7 @@ foreach inst $added {
         error "[$inst getName] reaches no placed cell"
     }
 }
+$acknowledge_buffer setLocation {*}[[register_of $acknowledge] getLocation]
 
 # clock, reset and scan enable of each new register from the nearest net of its kind with room under the fanout
 # limit; the select and synchronizer registers on the apb side keep no reset
@@ -470,8 +483,8 @@ puts "added: [llength $added] cells, [llength $flops] of them registers"
 
 # scan: each new core register joins a different chain shorter than the longest, after the flop nearest to it and
 # never at a chain's end; the apb registers join the pclk chain the same way. The nearest flops of another chain can
-# lie on other clock leaves, so a core register is joined to both its neighbours in the chain through delay cells,
-# to hold.
+# lie far away on other clock leaves, so a core register is joined to both its neighbours in the chain through delay
+# cells, to hold, each beside the register that drives it, so that no register drives the long wire itself.
 set scan_delay_cell sg13g2_dlygate4sd3_1
 proc scan_driver {net} {
     foreach iterm [$net getITerms] {
@@ -546,7 +559,7 @@ proc insert_after {previous inst delayed} {
         set name [regsub -all {[^A-Za-z0-9]+} [lindex [split [$inst getName] $] 0] _]
         set scan_in [net scan_in_$name]
         set delay [cell $scan_delay_cell scan_in_$name [list A $scan_net X $scan_in]]
-        $delay setLocation {*}[$inst getLocation]
+        $delay setLocation {*}[[register_of $scan_net] getLocation]
         $delay setPlacementStatus PLACED
         set scan_net $scan_in
     }
@@ -559,7 +572,7 @@ proc insert_after {previous inst delayed} {
     set name [regsub -all {[^A-Za-z0-9]+} [lindex [split [$inst getName] $] 0] _]
     set delayed_net [net scan_$name]
     set delay [cell $scan_delay_cell scan_$name [list A [[$inst findITerm Q] getNet] X $delayed_net]]
-    $delay setLocation {*}[$following getLocation]
+    $delay setLocation {*}[$inst getLocation]
     $delay setPlacementStatus PLACED
     rewire [$following findITerm SCD] $delayed_net
 }
