@@ -19,19 +19,21 @@ signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(VERIFY_BUILD)/function
 
 # every landing, for each level: sources, the flow through placement, equivalence, early sign-off and the floorplan
-# targets; the other beam counts once
+# targets; the other beam counts once; the function part of each ECO level on its patched copy
 ci: bench-sizes
 	$(foreach level,$(LEVELS),$(MAKE) --no-print-directory BLOCK=$(level) level-ci &&) true
+	$(foreach level,$(ECO_LEVELS),$(MAKE) --no-print-directory BLOCK=$(level) eco1-sources signoff-ci &&) true
 
 level-ci: signoff-ci place equivalence early floorplan_check floorplan_check_fails checks checks-fails
 
 # each level from the sources to GDS, the feed points, the project's own checks, the hand-off views read back,
-# then the whole sign-off
+# then the whole sign-off; the ECO levels after their base levels
 signoff:
-	$(foreach level,$(LEVELS),$(MAKE) --no-print-directory BLOCK=$(level) level-signoff &&) true
+	$(foreach level,$(LEVELS) $(ECO_LEVELS),$(MAKE) --no-print-directory BLOCK=$(level) level-signoff &&) true
 
+# an ECO level also proves its final netlist equal to the patched RTL by the project's own equivalence run
 level-signoff: gds power_sources floorplan_check floorplan_check_fails checks checks-fails level-handoff check-views \
-    check-views-fails
+    check-views-fails $(if $(filter-out $(BASE),$(BLOCK)),equivalence)
 	signoff run $(SIGNOFF_CONFIG)
 
 signoff-timing:
