@@ -4,7 +4,7 @@ SIGNOFF_CONFIG := signoff/$(BLOCK).toml
 BEAMS_BUILT := $(shell sed -n 's/^`define BTA_BEAMS //p' rtl/bta_pkg.sv)
 VERIFY_BUILD := build/verify/$(BLOCK)
 
-.PHONY: bench bench-sizes signoff-ci ci level-ci signoff level-signoff signoff-timing
+.PHONY: bench bench-sizes signoff-ci ci level-ci signoff level-signoff signoff-timing $(addprefix signoff-,$(LEVELS) $(ECO_LEVELS))
 
 # the testbench at the built beam count, and at the other ends of the accepted range
 bench:
@@ -28,8 +28,14 @@ level-ci: signoff-ci place equivalence early floorplan_check floorplan_check_fai
 
 # each level from the sources to GDS, the feed points, the project's own checks, the hand-off views read back,
 # then the whole sign-off; the ECO levels after their base levels
-signoff:
-	$(foreach level,$(LEVELS) $(ECO_LEVELS),$(MAKE) --no-print-directory BLOCK=$(level) level-signoff &&) true
+signoff: $(addprefix signoff-,$(LEVELS) $(ECO_LEVELS))
+
+# each level as a goal of its own, so that make -j2 signoff takes two levels at a time; an ECO level waits for its
+# base level and for the patched copy, which both ECO levels share
+$(addprefix signoff-,$(LEVELS) $(ECO_LEVELS)): signoff-%:
+	$(MAKE) --no-print-directory BLOCK=$* level-signoff
+
+$(foreach level,$(ECO_LEVELS),$(eval signoff-$(level): signoff-$(patsubst %_eco1,%,$(level)) eco1-sources))
 
 # an ECO level also proves its final netlist equal to the patched RTL by the project's own equivalence run
 level-signoff: gds power_sources floorplan_check floorplan_check_fails checks checks-fails level-handoff check-views \
