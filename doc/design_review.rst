@@ -199,3 +199,41 @@ budgets were computed again at 16 beams.
        um2 after the scan swap, 2,095.68 x 1,496.88 um.
      - the derivation table of ``bta16`` in :doc:`plan`, own targets check (utilization 0.5206 at the frozen
        netlist, aspect 1.4000, die equal to the frozen outline)
+
+Review of ECO 1
+---------------
+
+The clear of ``DROPPED`` and ``QUEUE_FULL`` (:doc:`interface`, section "Loss counter clear (ECO 1)"; :doc:`plan`,
+section "ECO 1: clearing the loss counters") was worked through operation, both resets and the sign-off's checks,
+against the released interface specification and the RTL of the configuration synchronizer and the APB registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The ``clk_core`` chains of ``bta`` hold 497 or 498 flops, and the own scan shift and floorplan checks hold
+       them within one flop of each other. The configuration synchronizer lies in the north-east corner, nearest
+       chains 13 and 14 (498 each), so stitching the clear's new ``clk_core`` flops into the nearest chain would
+       give 501 against 497 (593 or 594 against 590 in ``bta16``).
+     - medium
+     - Each new ``clk_core`` flop joins a different chain shorter than the longest (chains 0, 5 and 10 in ``bta``,
+       which then hold 498 like the others), after that chain's flop nearest to it, never at a chain's end. New
+       ``pclk`` flops join the ``pclk`` chain.
+     - own scan shift check and floorplan check on both ECO levels, with the new flops' chains and the lengths
+       before and after; the floorplan check's spoiled inputs with two new flops in one chain and with one at a
+       chain's end; ``runs/r30_eco1.rst``
+   * - E2
+     - With the counter-select bits in an APB register reset by ``presetn``, a ``presetn`` that falls just before
+       the core's clearing edge changes the select in the counters' setup window. Some bits clear and others keep
+       the count (0xFF00 from a saturated ``DROPPED``), which counts neither from the clear nor from the reset.
+     - low
+     - ``clear_select`` is held data qualified by the request and has no reset, like the holding register. Its
+       reason is written beside it.
+     - testbench run ``test=clear_resets``: ``presetn`` at 22 points around the clearing edge in mid-traffic, each
+       checked to give either the full count or a count from the clear, with both outcomes seen

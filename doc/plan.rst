@@ -701,6 +701,112 @@ Timing budgets
    * - IR drop
      - 3% of 1.2 V on each rail
 
+ECO 1: clearing the loss counters
+---------------------------------
+
+``DROPPED`` and ``QUEUE_FULL`` saturate at 65,535 and, in the released builds, count from the last core reset, so a
+saturated counter tells software nothing until ``rst_core_n`` is pulsed, which stops every beam. ECO 1 adds the
+``CLEAR`` register and ``STATUS[3]`` CLEARING of :doc:`interface` to both builds as a functional change on their routed
+databases. The RTL and the scripts of release 1.2 stay as they are, so that make still rebuilds ``bta`` and ``bta16``
+byte for byte. The levels ``bta_eco1`` and ``bta16_eco1`` start from the final databases of ``bta`` and ``bta16``.
+
+Design
+~~~~~~
+
+The clear has its own four-phase handshake beside the configuration and status handshakes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Design
+   * - Write
+     - A write of ``CLEAR`` with bit 0 or 1 set, while CLEARING is 0, loads the two select bits and raises
+       ``clear_request``. With CLEARING at 1 the same write ends with ``pslverr`` and changes nothing
+   * - Select bits
+     - ``clear_select`` is held data qualified by the request. Like the holding register it has no reset, so a
+       ``presetn`` while the core may be applying the clear cannot change the select in the counters' setup window
+       and clear part of a counter
+   * - Request
+     - Reset by ``presetn``, lowered when the synchronized acknowledge is seen high
+   * - Core
+     - The request enters a two-flop synchronizer (``u_clear_sync``). The clearing edge is the edge at which the
+       synchronized request is high and ``clear_acknowledge`` low. ``clear_acknowledge`` follows the synchronized
+       request one edge later
+   * - Clearing edge
+     - At that edge the cleared counter's adder or incrementer reads 0 in place of the register, so the counter
+       restarts from the losses held at that edge. The snapshot still reads the register
+   * - Acknowledge on the APB side
+     - A two-flop synchronizer (``u_clear_acknowledge_sync``) whose reset is held off, so that CLEARING shows the
+       core's handshake from the first ``pclk`` cycle after ``presetn`` ends
+   * - CLEARING
+     - ``clear_request``, the synchronized acknowledge, or ``clear_wait`` above 0. ``clear_wait`` is loaded with 2
+       when the request falls and counts down at each status copy. The first copy after the acknowledge can have been
+       taken before the clearing edge; the second cannot, because the core takes its next snapshot only after the APB
+       side has acknowledged the first
+
+The change adds ten flops: three on ``clk_core`` (the two stages of ``u_clear_sync`` and ``clear_acknowledge``) and
+seven on ``pclk`` (``clear_request``, ``clear_select[1:0]``, the two acknowledge stages and ``clear_wait[1:0]``).
+Reset of either domain alone follows the rule of the other handshakes: a reset drives its own side low, which the
+other side reads as the end of a handshake. A core reset during a clear leaves the request high, so the core applies
+it again after the release, to counters that are already 0.
+
+Crossing
+~~~~~~~~
+
+``clear_request`` and ``clear_acknowledge`` each enter a two-flop synchronizer. ``clear_select`` crosses as held
+data: it is loaded only at an accepted write, which needs the handshake at rest, and the core reads it only at the
+clearing edge, at least two ``clk_core`` edges after the request rose. The bound of one ``clk_core`` period on paths
+from ``pclk`` into the configuration synchronizer covers the select's path into the counters.
+
+Gate-level change
+~~~~~~~~~~~~~~~~~
+
+The patched RTL is synthesized by the released script, and that netlist is what the layout is proved equal to. The
+layout itself is changed by ``flow/eco.tcl`` on the base level's final database, with the same logic built from the
+registers of the start:
+
+* the address decode of 0x008 and 0x028 from ``address_held``, the response from ``select_held``, ``enable_held`` and
+  ``access_before``, the accepted and the refused write
+* a multiplexer ahead of ``pslverr`` (CLEAR refuses only while clearing) and an OR ahead of ``prdata[3]`` (CLEARING
+  on a read of STATUS)
+* the request, select, synchronizer and wait registers with their next-state logic
+* one gate on each of the 32 counter bits between the register and its adder or incrementer, driven by the clearing
+  edge and the counter's select, in two copies of eight loads each
+
+The adders themselves are the released ones. Synthesis of the patched RTL builds the loss adder of ``DROPPED`` with
+another structure, which the sign-off's equivalence check cannot relate to the released one within its effort, so
+that check leaves those register bits undecided. The project's own equivalence run proves each ECO layout's final
+netlist equal to the patched RTL, and the sign-off's RTL check passes on it. Copying the patched netlist's adder into
+the layout would have needed the released one removed, against the target that no start cell is removed.
+
+Every new register is a scan flop. The ``clk_core`` chains must stay within one flop of each other, so each new
+``clk_core`` flop joins a different chain that is shorter than the longest, after that chain's flop nearest to it,
+never at a chain's end, and reaches the next flop through a delay cell, since the nearest flop of such a chain can
+lie far away on another clock leaf. ``bta`` has exactly three such chains (0, 5 and 10 hold 497 flops, the others
+498), so all chains end at 498. The ``pclk`` flops join the ``pclk`` chain after their nearest flop. Each new flop
+takes the nearest clock leaf, reset net and scan-enable net with room under the fanout limit of 8. Where every leaf of
+a clock is full, a new leaf buffer of the same kind joins the nearest leaf's parent net.
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Plan
+   * - Start cells
+     - none moved or removed, fill cells under the new cells aside
+   * - Cells added
+     - about 10 flops and 70 gates, ties and delay cells, at most 100 in all
+   * - Ports, pins, pin order and outline
+     - unchanged
+   * - Nets
+     - only the nets whose pins change are rerouted
+   * - Limits
+     - those of the base level, in ``signoff/bta_eco1.limits.toml`` and ``signoff/bta16_eco1.limits.toml``
+
 Verification
 ------------
 
