@@ -31,9 +31,10 @@ level-ci: signoff-ci place equivalence early floorplan_check floorplan_check_fai
 signoff: $(addprefix signoff-,$(LEVELS) $(ECO_LEVELS))
 
 # each level as a goal of its own, so that make -j2 signoff takes two levels at a time; an ECO level waits for its
-# base level and for the patched copy, which both ECO levels share
+# base level and for the patched copy, which both ECO levels share. Within a level the steps run one at a time, since
+# a check and its spoiled input share their folders.
 $(addprefix signoff-,$(LEVELS) $(ECO_LEVELS)): signoff-%:
-	$(MAKE) --no-print-directory BLOCK=$* level-signoff
+	$(MAKE) -j1 --no-print-directory BLOCK=$* level-signoff
 
 $(foreach level,$(ECO_LEVELS),$(eval signoff-$(level): signoff-$(patsubst %_eco1,%,$(level)) eco1-sources))
 
