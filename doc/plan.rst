@@ -782,11 +782,17 @@ the layout would have needed the released one removed, against the target that n
 
 Every new register is a scan flop. The ``clk_core`` chains must stay within one flop of each other, so each new
 ``clk_core`` flop joins a different chain that is shorter than the longest, after that chain's flop nearest to it,
-never at a chain's end, and reaches the next flop through a delay cell, since the nearest flop of such a chain can
-lie far away on another clock leaf. ``bta`` has exactly three such chains (0, 5 and 10 hold 497 flops, the others
-498), so all chains end at 498. The ``pclk`` flops join the ``pclk`` chain after their nearest flop. Each new flop
-takes the nearest clock leaf, reset net and scan-enable net with room under the fanout limit of 8. Where every leaf of
-a clock is full, a new leaf buffer of the same kind joins the nearest leaf's parent net.
+and never at a chain's end. ``bta`` has exactly three such chains (0, 5 and 10 hold 497 flops, the others 498), so
+all chains end at 498. The nearest flop of such a chain can lie far away on another clock leaf, so each new
+``clk_core`` flop is joined to both its chain neighbours through delay cells, each beside the register that drives
+it. The ``pclk`` flops join the ``pclk`` chain after their nearest flop.
+
+Each new flop takes the nearest clock leaf of flops alone with room under the fanout limit of 8 within 80 um, and
+otherwise a new leaf buffer of the same kind beside it, on the parent net of the nearest leaf. The macros' leaves hang
+higher in the tree and would clock it early. Reset and scan enable come from the nearest net of the right polarity in
+the tree of a register of the same kind. The request reaches the core's first synchronizer stage through a delay cell,
+for hold in scan shift, where both clocks run at 40 ns. The acknowledge reaches the APB side through a buffer beside
+its register, which keeps the long wire off the register that starts the clearing edge.
 
 Targets
 ~~~~~~~

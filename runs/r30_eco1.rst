@@ -8,6 +8,45 @@ layouts of commit ``a38df51``, rebuilt from a clean checkout in 138 s for both E
 sign-off runs s20 (``signoff run signoff/bta_eco1.toml --record``) and s21 (the same for ``bta16_eco1``) on them.
 The base levels rebuilt in the same checkout give the final DEFs of release 1.2 byte for byte.
 
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - What ran
+     - Verdict
+   * - s20
+     - a38df51
+     - clean checkout, both ECO levels with their bases built in 138 s, ``signoff run signoff/bta_eco1.toml
+       --record``, 30 minutes beside s21
+     - SIGNOFF OPEN: 30 checks passed, equiv open; 18 figures written to ``runs/signoff.csv``
+   * - s21
+     - a38df51
+     - ``signoff run signoff/bta16_eco1.toml --record`` in the same checkout
+     - SIGNOFF OPEN: 30 checks passed, equiv open; 18 figures written
+   * - s23
+     - a38df51
+     - ``signoff run signoff/bta_eco1.toml --release`` on the layout of s20
+     - SIGNOFF FAIL: 31 checks passed, record 18 of 18; equiv fails, since the release bar allows nothing open
+   * - s22
+     - 8367d06
+     - clean checkout, ``make -j2 signoff``: all four levels from the sources to GDS, own checks with their spoiled
+       inputs, hand-off views read back, the own equivalence run on both ECO levels, whole sign-off of each
+     - 58 minutes; final DEFs of ``bta`` and ``bta16`` equal to release 1.2's and those of the ECO levels to s20's
+       and s21's; own checks and views pass on all four; own equivalence EQUIVALENT on both ECO levels; SIGNOFF PASS
+       ``bta`` and ``bta16`` (31 checks), SIGNOFF OPEN ``bta_eco1`` and ``bta16_eco1`` (31 checks, record 20 of 20,
+       equiv open)
+   * - CI
+     - a38df51, 8b562d1
+     - ``.ci/run`` from an empty checkout without ``HOME``
+     - passed in 957 s (beside s20 and s21) and 745 s
+
+The first attempt of s22 failed: ``make -j2`` was passed down to each level, whose checks then ran beside their own
+spoiled inputs in shared folders. Each level's steps now run one at a time (commit ``8367d06``).
+
 Change
 ------
 
