@@ -36,3 +36,7 @@ r28_bta16_signoff_s16,2026-12-22,signoff,1.858,0,0.083,0,0,947295,whole sign-off
 r28_bta16_signoff_s17,2026-12-22,signoff,1.858,0,0.083,0,0,947295,signoff run --release of bta16 on the s16 layout (run s17): SIGNOFF PASS with nothing open
 r29_release_s18,2026-12-23,signoff,1.858,0,0.083,0,0,947295,make signoff from a clean checkout of 872e6b1 (run s18): both builds rebuilt (same DEFs as s11 and s16); own checks and views read back; SIGNOFF PASS for bta (setup 1.766; hold 0.075) and bta16 with the record check
 r29_release_s19,2026-12-23,signoff,1.858,0,0.083,0,0,947295,make signoff from a clean checkout of the release commit 88a40dc (tag v1.2; run s19): same DEFs; SIGNOFF PASS for bta and bta16 with the record check; CI 8 min 2 s on the tag
+r30_eco1_s20,2026-12-23,signoff,1.765,0,0.075,0,0,832862,signoff run --record of bta_eco1 on a clean checkout of a38df51 (run s20): SIGNOFF OPEN with 30 checks passing and equiv open (DROPPED bits undecided against the patched netlist); 91 cells added; 0 moved or removed; 202 nets rerouted
+r30_eco1_s21,2026-12-23,signoff,1.495,0,0.083,0,0,948897,signoff run --record of bta16_eco1 on a clean checkout of a38df51 (run s21): SIGNOFF OPEN with 30 checks passing and equiv open; 91 cells added; 0 moved or removed; 203 nets rerouted
+r30_eco1_s23,2026-12-23,signoff,1.765,0,0.075,0,0,832862,signoff run --release of bta_eco1 on the s20 layout (run s23): SIGNOFF FAIL on equiv alone with 31 checks passing
+r30_eco1_s22,2026-12-23,signoff,1.495,0,0.083,0,0,948897,make -j2 signoff from a clean checkout of 8367d06 (run s22) in 58 min: bta and bta16 SIGNOFF PASS with the DEFs of release 1.2; bta_eco1 and bta16_eco1 SIGNOFF OPEN (equiv) with the DEFs of s20 and s21; own equivalence EQUIVALENT on both ECO levels
