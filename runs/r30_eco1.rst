@@ -39,10 +39,15 @@ Runs
        and s21's; own checks and views pass on all four; own equivalence EQUIVALENT on both ECO levels; SIGNOFF PASS
        ``bta`` and ``bta16`` (31 checks), SIGNOFF OPEN ``bta_eco1`` and ``bta16_eco1`` (31 checks, record 20 of 20,
        equiv open)
+   * - s24
+     - 67860c6 (tag content but for a README caption)
+     - clean checkout, ``make -j2 signoff``, 60 minutes
+     - as s22: the same four final DEFs, own checks and views pass, own equivalence EQUIVALENT on both ECO levels,
+       SIGNOFF PASS ``bta`` and ``bta16``, SIGNOFF OPEN ``bta_eco1`` and ``bta16_eco1`` (equiv open)
    * - CI
-     - a38df51, 8b562d1
+     - a38df51, 8b562d1, 67860c6
      - ``.ci/run`` from an empty checkout without ``HOME``
-     - passed in 957 s (beside s20 and s21) and 745 s
+     - passed in 957 s (beside s20 and s21), 745 s, and 845 s (beside s24)
 
 The first attempt of s22 failed: ``make -j2`` was passed down to each level, whose checks then ran beside their own
 spoiled inputs in shared folders. Each level's steps now run one at a time (commit ``8367d06``).

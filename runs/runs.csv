@@ -40,3 +40,4 @@ r30_eco1_s20,2026-12-23,signoff,1.765,0,0.075,0,0,832862,signoff run --record of
 r30_eco1_s21,2026-12-23,signoff,1.495,0,0.083,0,0,948897,signoff run --record of bta16_eco1 on a clean checkout of a38df51 (run s21): SIGNOFF OPEN with 30 checks passing and equiv open; 91 cells added; 0 moved or removed; 203 nets rerouted
 r30_eco1_s23,2026-12-23,signoff,1.765,0,0.075,0,0,832862,signoff run --release of bta_eco1 on the s20 layout (run s23): SIGNOFF FAIL on equiv alone with 31 checks passing
 r30_eco1_s22,2026-12-23,signoff,1.495,0,0.083,0,0,948897,make -j2 signoff from a clean checkout of 8367d06 (run s22) in 58 min: bta and bta16 SIGNOFF PASS with the DEFs of release 1.2; bta_eco1 and bta16_eco1 SIGNOFF OPEN (equiv) with the DEFs of s20 and s21; own equivalence EQUIVALENT on both ECO levels
+r30_eco1_s24,2026-12-23,signoff,1.495,0,0.083,0,0,948897,make -j2 signoff from a clean checkout of 67860c6 (run s24) in 60 min: same four DEFs and verdicts as s22 (bta and bta16 SIGNOFF PASS; ECO levels SIGNOFF OPEN on equiv); CI 845 s beside it
