@@ -1,9 +1,6 @@
-# the level: bta, the released 12-beam build, or bta16, the 16-beam build; both are made from the same RTL top.
-# bta_eco1 and bta16_eco1 are ECO 1 on their routed databases, with the base level's settings, pins and outline.
+# the level: bta, the released 12-beam build, or bta16, the 16-beam build; both are made from the same RTL top
 LEVELS := bta bta16
-ECO_LEVELS := bta_eco1 bta16_eco1
 BLOCK := bta
-BASE := $(patsubst %_eco1,%,$(BLOCK))
 TOP := bta
 THREADS := 8
 PYTHON := python3
@@ -12,10 +9,9 @@ export PYTHONDONTWRITEBYTECODE := 1
 BUILD := build/flow
 B := $(BUILD)/$(BLOCK)
 
-# the layout that the floorplan, target and scan checks read, and the floorplan it started from: an ECO level has
-# only its final layout, on its base level's floorplan
-PLACED := $(if $(filter $(BASE),$(BLOCK)),$(B)/3_3_detail_place,$(B)/6_final)
-FLOORPLAN := $(BUILD)/$(BASE)/2_2_scan_swap
+# the layout that the floorplan, target and scan checks read, and the floorplan it started from
+PLACED := $(B)/3_3_detail_place
+FLOORPLAN := $(B)/2_2_scan_swap
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist
 MACRO_LEF := $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
@@ -27,8 +23,8 @@ LIBERTY_SLOW := $(KIT_LIB_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C
 # each level's design description, pin orders and settings; a derived level's settings are read over the released
 # ones, so that only what differs stands in its folder
 DESIGN := $(if $(filter bta,$(BLOCK)),design.json,designs/$(BLOCK).json)
-PIN_DIR := $(if $(filter bta,$(BASE)),flow/pins,flow/$(BASE)/pins)
-SETTINGS := flow/bta/setup.tcl flow/bta/floorplan.tcl $(if $(filter-out bta,$(BASE)),flow/$(BASE)/setup.tcl flow/$(BASE)/floorplan.tcl)
+PIN_DIR := $(if $(filter bta,$(BLOCK)),flow/pins,flow/$(BLOCK)/pins)
+SETTINGS := flow/bta/setup.tcl flow/bta/floorplan.tcl $(if $(filter-out bta,$(BLOCK)),flow/$(BLOCK)/setup.tcl flow/$(BLOCK)/floorplan.tcl)
 
 # sources and defines from the design description once it exists; BEAMS overrides them
 RTL_FILES ?= $(shell $(PYTHON) flow/sources.py --design $(DESIGN) files)
@@ -39,12 +35,12 @@ SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 PINS := $(PIN_DIR)/west.txt $(PIN_DIR)/east.txt
 
 # the outline is derived from the synthesized area until a frozen copy is committed beside the settings
-OUTLINE := $(if $(wildcard flow/$(BASE)/outline.tcl),flow/$(BASE)/outline.tcl,$(B)/outline.tcl)
+OUTLINE := $(if $(wildcard flow/$(BLOCK)/outline.tcl),flow/$(BLOCK)/outline.tcl,$(B)/outline.tcl)
 
-# the netlist that equivalence proves: the placed one of a base level, the final one of an ECO level
-LAST_NETLIST := $(if $(filter $(BASE),$(BLOCK)),3_3_detail_place.v,6_final.v)
+# the netlist that equivalence proves
+LAST_NETLIST := 3_3_detail_place.v
 
-STAGE_ENV = BLOCK_DIR=flow/$(BASE) FLOW_DIR=flow OUTLINE=$(OUTLINE) PLATFORM_DIR=$(PLATFORM_DIR) KIT_LIB_DIR=$(KIT_LIB_DIR) \
+STAGE_ENV = BLOCK_DIR=flow/$(BLOCK) FLOW_DIR=flow OUTLINE=$(OUTLINE) PLATFORM_DIR=$(PLATFORM_DIR) KIT_LIB_DIR=$(KIT_LIB_DIR) \
     BUILD_DIR=$(B) PIN_DIR=$(PIN_DIR)
 STAMP = $(PYTHON) flow/stamp.py
 
@@ -87,8 +83,6 @@ $(B)/$(1).odb: $(B)/stamps/$(1)
 	$(STAGE_ENV) $(ROUTER_RUN) $(2) > $(B)/logs/$(1).log 2>&1 || (tail -20 $(B)/logs/$(1).log; exit 1)
 endef
 
-# an ECO level has only synthesis and its own last stage, on the base level's final database
-ifeq ($(BASE),$(BLOCK))
 $(eval $(call stage,2_1_floorplan,flow/floorplan.tcl,$(B)/1_synth.v $(OUTLINE) $(PINS) flow/checks.tcl))
 $(eval $(call stage,2_2_scan_swap,flow/scan_swap.tcl,$(B)/2_1_floorplan.odb $(OUTLINE)))
 $(eval $(call stage,2_3_grid,flow/grid.tcl,$(B)/2_2_scan_swap.odb $(OUTLINE) flow/checks.tcl))
@@ -100,7 +94,6 @@ $(eval $(call stage,4_2_repair,flow/repair.tcl,$(B)/4_1_clock_tree.odb $(OUTLINE
 $(eval $(call stage,5_1_global_route,flow/global_route.tcl,$(B)/4_2_repair.odb $(OUTLINE) $(SDC_FILES)))
 $(eval $(call stage,5_2_detail_route,flow/detail_route.tcl,$(B)/5_1_global_route.odb $(OUTLINE) $(SDC_FILES)))
 $(eval $(call stage,6_final,flow/final.tcl,$(B)/5_2_detail_route.odb $(OUTLINE) $(SDC_FILES)))
-endif
 
 # files that a stage writes beside its database; the test makes make look at their dates again
 $(B)/3_3_detail_place.def $(B)/3_3_detail_place.v: $(B)/3_3_detail_place.odb
@@ -130,7 +123,7 @@ HANDOFF := build/handoff/$(BLOCK)
 HANDOFF_CORNERS := slow fast
 
 handoff:
-	$(foreach level,$(LEVELS) $(ECO_LEVELS),$(MAKE) --no-print-directory BLOCK=$(level) level-handoff &&) true
+	$(foreach level,$(LEVELS),$(MAKE) --no-print-directory BLOCK=$(level) level-handoff &&) true
 
 level-handoff: $(B)/6_final.gds $(B)/6_final.odb flow/handoff.tcl flow/rename_gds.py
 	rm -rf $(HANDOFF)
@@ -149,7 +142,7 @@ $(B)/power_sources.toml: $(B)/6_final.def flow/power_sources.py
 	$(PYTHON) flow/power_sources.py --def $< --pitch 75.6 --offset 13.6 --out $@
 
 power_sources: $(B)/power_sources.toml
-	cmp -s $< signoff/$(BASE).power.toml || cp $< signoff/$(BASE).power.toml
+	cmp -s $< signoff/$(BLOCK).power.toml || cp $< signoff/$(BLOCK).power.toml
 
 # timing, congestion and density of the placed block
 place_reports: $(B)/reports/3_place.rpt
@@ -179,12 +172,11 @@ CHECK_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(MACRO_LEF)
 
 floorplan_check: $(PLACED).def $(FLOORPLAN).def
 	$(PYTHON) checks/floorplan_check.py --def $(PLACED).def --floorplan $(FLOORPLAN).def \
-	    --lef $(CHECK_LEFS) --settings $(SETTINGS) --pins $(PIN_DIR) $(if $(ECO_START_DEF),--start $(ECO_START_DEF))
+	    --lef $(CHECK_LEFS) --settings $(SETTINGS) --pins $(PIN_DIR)
 
 # the check must fail on a layout with one west pin moved to the east edge, on one with the first and last beams
 # swapped on the west edge, and on the layout held to another level's pin orders
-# an ECO level also fails with two new core flops in one chain, or one at the end of its chain
-floorplan_check_fails: $(PLACED).def $(FLOORPLAN).def $(if $(filter-out $(BASE),$(BLOCK)),floorplan_check_eco_fails)
+floorplan_check_fails: $(PLACED).def $(FLOORPLAN).def
 	mkdir -p $(BUILD)/bad/$(BLOCK)
 	awk -v width=$$(awk '/^DIEAREA/ {print $$7; exit}' $(PLACED).def) \
 	    '/^    - beam_valid\[0\] / {moving = 1} moving && /PLACED|FIXED/ {sub(/\( [0-9]+ /, "( " width - 360 " "); moving = 0} {print}' \
@@ -197,7 +189,7 @@ floorplan_check_fails: $(PLACED).def $(FLOORPLAN).def $(if $(filter-out $(BASE),
 	    --lef $(CHECK_LEFS) --settings $(SETTINGS) --pins $(PIN_DIR) > $(BUILD)/bad/$(BLOCK)/swapped_pins.txt
 	grep -E '^(FAIL|floorplan check)' $(BUILD)/bad/$(BLOCK)/swapped_pins.txt
 	grep -qx 'FAIL  west pins in the committed order from north to south' $(BUILD)/bad/$(BLOCK)/swapped_pins.txt
-	$(foreach level,$(filter-out $(BASE),$(LEVELS)),! $(PYTHON) checks/floorplan_check.py \
+	$(foreach level,$(filter-out $(BLOCK),$(LEVELS)),! $(PYTHON) checks/floorplan_check.py \
 	    --def $(PLACED).def --floorplan $(FLOORPLAN).def --lef $(CHECK_LEFS) --settings $(SETTINGS) \
 	    --pins $(if $(filter bta,$(level)),flow/pins,flow/$(level)/pins) > $(BUILD)/bad/$(BLOCK)/pins_of_$(level).txt && \
 	    grep -E '^(FAIL|floorplan check)' $(BUILD)/bad/$(BLOCK)/pins_of_$(level).txt && \
@@ -221,4 +213,3 @@ FORCE:
 include verify.mk
 include checks/checks.mk
 include checks/views.mk
-include eco/eco.mk

@@ -62,7 +62,9 @@
       "+test=bist",
       "+test=strobes",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=clear",
+      "+test=clear_resets"
     ],
     "timescale": "1ns/1ps"
   },

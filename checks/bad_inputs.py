@@ -111,72 +111,6 @@ def ungate_clocks(args):
     print(f"{count} clock gates replaced by {args.buffer} in {args.out}")
 
 
-def move_connection(text, instance, pin, source, target):
-    """Moves one connection from a net to another in the NETS section of a DEF text."""
-    start = text.index("\nNETS ")
-    connection = f"( {instance} {pin} )"
-    for net, add in ((source, False), (target, True)):
-        head = re.compile(rf"^    - {re.escape(net)} ", re.M).search(text, start)
-        if not head:
-            sys.exit(f"no net {net}")
-        if add:
-            text = text[:head.end()] + connection + " " + text[head.end():]
-            continue
-        end = re.compile(r"\s\+ |\s;").search(text, head.end()).start()
-        at = text.find(connection, head.end(), end)
-        if at < 0:
-            sys.exit(f"{connection} is not on net {net}")
-        text = text[:at] + text[at + len(connection) + 1:]
-    return text
-
-
-def eco_scan(args):
-    """Moves an ECO's new clk_core scan flops in a copy of its DEF: the first to the end of its chain, or the second
-    into the chain of the first, right after it."""
-    settings = read_settings(*args.settings)
-    masters = settings["scan_twins"][1::2]
-    layout = Def(args.def_file)
-    layout.connect()
-    start = Def(args.start)
-    flops = {name for name, part in layout.components.items() if part["master"] in masters}
-    added = sorted(flops - {name for name, part in start.components.items() if part["master"] in masters})
-    chains = [members for members, _ in layout.scan_chains(flops, int(settings["scan_chains"]))]
-    place = {flop: (chain, index) for chain, members in enumerate(chains) for index, flop in enumerate(members)}
-    core = [flop for flop in added if layout.clock_port(flop) == "clk_core" and flop in place]
-    if len(core) < (1 if args.spoil == "last" else 2):
-        sys.exit(f"{args.def_file}: {len(core)} new clk_core scan flops in a chain")
-
-    def following(flop):
-        chain, index = place[flop]
-        if index + 1 == len(chains[chain]):
-            sys.exit(f"{flop} is already last in chain {chain}")
-        return chains[chain][index + 1]
-
-    first = core[0]
-    first_in = layout.pin_net[(first, "SCD")]
-    first_out = layout.pin_net[(following(first), "SCD")]
-    chain = place[first][0]
-    if args.spoil == "last":
-        port = f"scan_out[{chain}]"
-        moves = [(following(first), "SCD", first_out, first_in),
-                 (first, "SCD", first_in, layout.pin_net[(chains[chain][-1], "Q")]),
-                 ("PIN", port, layout.port_net[port], first_out)]
-        change = f"{first} moved to the end of chain {chain}"
-    else:
-        second = core[1]
-        second_in = layout.pin_net[(second, "SCD")]
-        second_out = layout.pin_net[(following(second), "SCD")]
-        moves = [(following(second), "SCD", second_out, second_in),
-                 (second, "SCD", second_in, first_out),
-                 (following(first), "SCD", first_out, second_out)]
-        change = f"{second} moved from chain {place[second][0]} into chain {chain} after {first}"
-    text = pathlib.Path(args.def_file).read_text()
-    for move in moves:
-        text = move_connection(text, *move)
-    pathlib.Path(args.out).write_text(text)
-    print(f"{change} in {args.out}")
-
-
 def main():
     parser = argparse.ArgumentParser(description="Writes deliberately broken copies of design inputs.")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -214,14 +148,6 @@ def main():
     gates.add_argument("--buffer", default="sg13g2_buf_1")
     gates.add_argument("--match", default="", help="pattern of the gate names to replace; every gate by default")
     gates.set_defaults(run=ungate_clocks)
-
-    eco = commands.add_parser("eco-scan")
-    eco.add_argument("--def", dest="def_file", required=True, help="the ECO's layout")
-    eco.add_argument("--start", required=True, help="the layout that the ECO started from")
-    eco.add_argument("--settings", nargs="+", required=True)
-    eco.add_argument("--spoil", choices=["last", "same-chain"], required=True)
-    eco.add_argument("--out", required=True)
-    eco.set_defaults(run=eco_scan)
 
     args = parser.parse_args()
     args.run(args)

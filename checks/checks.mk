@@ -1,7 +1,6 @@
 PYTHON ?= python3
 BUILD ?= build/flow
 B ?= $(BUILD)/bta
-BASE ?= $(BLOCK)
 PLACED ?= $(B)/3_3_detail_place
 FLOORPLAN ?= $(B)/2_2_scan_swap
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -24,13 +23,12 @@ CHECK_LAST_BEAM := $(shell expr $(CHECK_BEAMS) - 1)
 check_setting = $(lastword $(shell sed -n 's/^set $(1) //p' $(SETTINGS)))
 
 .PHONY: checks checks-fails check-scan check-scan-fails check-four-state check-four-state-fails check-latency \
-    check-latency-fails check-targets check-targets-fails check-clock-gating check-clock-gating-fails \
-    floorplan_check_eco_fails
+    check-latency-fails check-targets check-targets-fails check-clock-gating check-clock-gating-fails
 
 checks: check-scan check-four-state check-latency check-targets check-clock-gating
 checks-fails: check-scan-fails check-four-state-fails check-latency-fails check-targets-fails check-clock-gating-fails
 
-# scan shift through every chain of the placed netlist, or of an ECO's final one
+# scan shift through every chain of the placed netlist
 SCAN_CHAINS := $(call check_setting,scan_chains)
 SCAN_APB_CHAIN := $(call check_setting,scan_apb_chain)
 
@@ -75,7 +73,7 @@ check-four-state: $(B)/1_synth.v
 	$(call four_state,$(CHECK_PACKAGE) $<,$(CHECKS)/four_state/synth.log)
 	grep -qx 'XCHECK PASS' $(CHECKS)/four_state/synth.log
 
-# a memory-test output register without its reset must show unknown; an ECO level spoils its patched copy
+# a memory-test output register without its reset must show unknown
 CHECK_RTL_DIR := $(patsubst %/,%,$(dir $(firstword $(RTL_FILES))))
 
 check-four-state-fails: $(RTL_FILES)
@@ -118,8 +116,8 @@ TARGETS_ARGS := --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef
     --utilization-tolerance 0.005 --settings $(SETTINGS) --beams $(CHECK_BEAMS)
 FROZEN_CELL_AREA := $(shell sed -n 's/^set cell_area //p' $(OUTLINE))
 
-# frozen outlines of the other levels; an ECO level has its base level's
-OTHER_OUTLINES := $(wildcard $(foreach level,$(filter-out $(BASE),$(LEVELS)),flow/$(level)/outline.tcl))
+# frozen outlines of the other levels
+OTHER_OUTLINES := $(wildcard $(foreach level,$(filter-out $(BLOCK),$(LEVELS)),flow/$(level)/outline.tcl))
 
 check-targets: $(PLACED).def $(FLOORPLAN).def
 	$(PYTHON) checks/targets.py --def $(PLACED).def --floorplan $(FLOORPLAN).def $(TARGETS_ARGS) \
@@ -153,7 +151,7 @@ check-targets-fails: $(PLACED).def $(FLOORPLAN).def
 	    grep -q '^FAIL  die .* um, frozen outline' $(CHECKS)/bad/targets_outline.txt &&) true
 
 # flops behind a clock gate, per unit and per clock; the final netlist where the goal builds it, else the placed
-# one, which has the gates but no tree yet, or an ECO's final one
+# one, which has the gates but no tree yet
 CLOCK_GATING_NETLIST ?= $(if $(filter signoff level-signoff gds final handoff level-handoff,$(MAKECMDGOALS)),$(B)/6_final.v,$(PLACED).v)
 CLOCK_GATING_ARGS := --liberty $(KIT_MODELS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $(KIT_MODELS)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib --clocks clk_core pclk \
@@ -174,23 +172,3 @@ check-clock-gating-fails: $(CLOCK_GATING_NETLIST)
 	    > $(CHECKS)/bad/egress_ungated.txt
 	grep -E '^(FAIL|CLOCK GATING)' $(CHECKS)/bad/egress_ungated.txt
 	grep -qx 'FAIL egress has none of its [0-9]* flops behind a clock gate' $(CHECKS)/bad/egress_ungated.txt
-
-# an ECO level's floorplan check also reads the layout it started from, to place the new scan flops in the chains
-ECO_START_DEF := $(if $(filter-out $(BASE),$(BLOCK)),$(BUILD)/$(BASE)/6_final.def)
-ECO_FLOORPLAN_CHECK = $(PYTHON) checks/floorplan_check.py --floorplan $(FLOORPLAN).def --lef $(CHECK_LEFS) \
-    --settings $(SETTINGS) --pins $(PIN_DIR) --start $(ECO_START_DEF)
-
-# a new clk_core flop moved to the end of its chain must fail, and so must one moved into the chain of another
-floorplan_check_eco_fails: $(PLACED).def $(FLOORPLAN).def $(ECO_START_DEF)
-	test -n "$(ECO_START_DEF)" || (echo "$(BLOCK) is not an ECO level"; exit 1)
-	mkdir -p $(BUILD)/bad/$(BLOCK)
-	$(PYTHON) checks/bad_inputs.py eco-scan --spoil last --def $(PLACED).def --start $(ECO_START_DEF) \
-	    --settings $(SETTINGS) --out $(BUILD)/bad/$(BLOCK)/eco_last.def
-	! $(ECO_FLOORPLAN_CHECK) --def $(BUILD)/bad/$(BLOCK)/eco_last.def > $(BUILD)/bad/$(BLOCK)/eco_last.txt
-	grep -E '^(FAIL|floorplan check)' $(BUILD)/bad/$(BLOCK)/eco_last.txt
-	grep -q '^FAIL  no new clk_core flop last in its chain: ' $(BUILD)/bad/$(BLOCK)/eco_last.txt
-	$(PYTHON) checks/bad_inputs.py eco-scan --spoil same-chain --def $(PLACED).def --start $(ECO_START_DEF) \
-	    --settings $(SETTINGS) --out $(BUILD)/bad/$(BLOCK)/eco_same_chain.def
-	! $(ECO_FLOORPLAN_CHECK) --def $(BUILD)/bad/$(BLOCK)/eco_same_chain.def > $(BUILD)/bad/$(BLOCK)/eco_same_chain.txt
-	grep -E '^(FAIL|floorplan check)' $(BUILD)/bad/$(BLOCK)/eco_same_chain.txt
-	grep -q '^FAIL  new clk_core flops each in a different clk_core chain' $(BUILD)/bad/$(BLOCK)/eco_same_chain.txt

@@ -116,28 +116,6 @@ class Def:
             chains.append((members, reaches))
         return chains
 
-    def clock_port(self, instance):
-        """The port that clocks an instance, up through buffers, inverters, delay cells and clock gates."""
-        net = self.pin_net.get((instance, "CLK"))
-        seen = set()
-        while net is not None and net not in seen:
-            seen.add(net)
-            ports = [pin for current, pin in self.nets.get(net, []) if current == "PIN"]
-            if ports:
-                return ports[0]
-            drivers = [(current, pin) for current, pin in self.nets.get(net, [])
-                       if current != "PIN" and pin in ("X", "Y", "GCLK")]
-            if len(drivers) != 1:
-                return None
-            driver, pin = drivers[0]
-            if pin == "GCLK":
-                net = self.pin_net.get((driver, "CLK"))
-            elif REPEATER.match(self.components[driver]["master"]):
-                net = self.pin_net.get((driver, "A"))
-            else:
-                return None
-        return None
-
 
 def lef_sizes(paths):
     sizes = {}
@@ -158,7 +136,6 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--settings", nargs="+", required=True)
     parser.add_argument("--pins", type=pathlib.Path, required=True)
-    parser.add_argument("--start", help="an ECO's starting layout, whose chains the new scan flops joined")
     args = parser.parse_args()
 
     settings = read_settings(*args.settings)
@@ -278,36 +255,6 @@ def main():
     check(sum(lengths) == len(flops), f"{sum(lengths)} of {len(flops)} scan flops in a chain")
     core_lengths = [length for chain, length in enumerate(lengths) if chain != apb_chain]
     check(core_lengths and max(core_lengths) - min(core_lengths) <= 1, f"clk_core chains of {min(core_lengths or [0])} to {max(core_lengths or [0])} flops")
-
-    # an ECO's new scan flops: each clk_core one in a chain of its own and never last, the pclk ones in the pclk chain
-    if args.start:
-        start = Def(args.start)
-        start.connect()
-        start_flops = {name for name, part in start.components.items() if part["master"] in scan_masters}
-        before = [len(members) for members, _ in start.scan_chains(start_flops, chains)]
-        print(f"      chain lengths before: {' '.join(str(length) for length in before)}")
-        print(f"      chain lengths after:  {' '.join(str(length) for length in lengths)}")
-        added = sorted(flops - start_flops)
-        check(bool(added), f"{len(added)} scan flops that the start does not have")
-        place = {flop: (chain, index, len(members)) for chain, (members, _) in enumerate(traced)
-                 for index, flop in enumerate(members)}
-        clocks = {flop: placed.clock_port(flop) for flop in added}
-        core = [flop for flop in added if clocks[flop] == "clk_core"]
-        apb = [flop for flop in added if clocks[flop] == "pclk"]
-        for flop in core:
-            chain, index, length = place.get(flop, (None, None, None))
-            print(f"      new clk_core flop {flop}: " +
-                  (f"chain {chain}, flop {index + 1} of {length}" if chain is not None else "in no chain"))
-        other = [flop for flop in added if flop not in core and flop not in apb]
-        check(not other, f"{len(core)} new flops on clk_core and {len(apb)} on pclk"
-              f"{': not ' + ' '.join(f'{flop} ({clocks[flop]})' for flop in other) if other else ''}")
-        taken = [place[flop][0] for flop in core if flop in place]
-        check(len(taken) == len(core) and apb_chain not in taken and len(set(taken)) == len(taken),
-              f"new clk_core flops each in a different clk_core chain: chains {' '.join(map(str, taken)) or 'none'}")
-        last = [flop for flop in core if flop in place and place[flop][1] == place[flop][2] - 1]
-        check(not last, f"no new clk_core flop last in its chain{': ' + ' '.join(last) if last else ''}")
-        astray = [flop for flop in apb if place.get(flop, (None,))[0] != apb_chain]
-        check(not astray, f"new pclk flops in chain {apb_chain}{': not ' + ' '.join(astray) if astray else ''}")
 
     # scan enable reaches every flop through buffers and hold delay cells, at most eight loads a net
     tree = set(placed.through_buffers(placed.port_net.get("scan_en")))

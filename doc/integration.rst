@@ -602,7 +602,7 @@ balance against the arrival of the table above at both corners.
 ECO 1 builds
 ------------
 
-ECO 1 adds the ``CLEAR`` register and ``STATUS[3]`` CLEARING (:doc:`interface`, section "Loss counter clear (ECO 1)")
+ECO 1 adds the ``CLEAR`` register and ``STATUS[3]`` CLEARING (:doc:`interface`, section "Loss counter clear")
 to both builds as a change on their routed databases. ``bta_eco1`` is ``bta`` with ECO 1, and ``bta16_eco1`` is
 ``bta16`` with ECO 1. Ports, pins, pin order, outline, supply stripes and feed points are those of the base build, and
 every cell of the base build keeps its place. For the chip the change is:

@@ -298,7 +298,7 @@ of 32-bit registers.
      - read
      - 0
      - [0] BUSY: a transfer to the core is in flight. [1] HELD: a committed set is held. [2] STAGED: the core holds
-       a set that waits for a strobe
+       a set that waits for a strobe. [3] CLEARING: a loss counter clear is in flight (see below)
    * - 0x00C
      - ``ENABLE``
      - read, write
@@ -334,6 +334,12 @@ of 32-bit registers.
      - read
      - 0
      - [15:0] cycles in which some write queue was full, saturating at 65,535
+   * - 0x028
+     - ``CLEAR``
+     - write
+     - 
+     - [0] write 1 to clear ``DROPPED``, [1] write 1 to clear ``QUEUE_FULL``. Reads give 0. Writing 0 does
+       nothing. See the loss counter clear below
    * - 0x100 + 4b
      - ``OFFSET_b``
      - read, write
@@ -423,32 +429,14 @@ Outcomes where requests meet
    * - Memory-test read and write at once (``bist_wen`` and ``bist_ren``)
      - Write-through: the word is written under the mask and the read returns the new word.
 
-Loss counter clear (ECO 1)
---------------------------
+Loss counter clear
+------------------
 
-The builds ``bta_eco1`` and ``bta16_eco1`` carry ECO 1, which lets software clear ``DROPPED`` and ``QUEUE_FULL``
-while traffic runs. The builds ``bta`` and ``bta16`` of release 1.2 do not have it: there 0x028 is not in the register
-table and ``STATUS[3]`` reads 0. A write of 0 to 0x028 tells them apart, since only ECO 1 answers it without
-``pslverr``. Everything else in this document holds for all four builds.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Address
-     - Name
-     - Access
-     - Reset
-     - Fields
-   * - 0x008
-     - ``STATUS``
-     - read
-     - 0
-     - [3] CLEARING: a clear is in flight. Bits 2 to 0 as above
-   * - 0x028
-     - ``CLEAR``
-     - write
-     -
-     - [0] write 1 to clear ``DROPPED``, [1] write 1 to clear ``QUEUE_FULL``. Reads give 0. Writing 0 does nothing
+Software can clear ``DROPPED`` and ``QUEUE_FULL`` while traffic runs. The ``CLEAR`` register and ``STATUS[3]`` are part
+of the design from revision B on, in both builds ``bta`` and ``bta16``. Release 1.3 had them only in its ECO builds
+``bta_eco1`` and ``bta16_eco1``, with the same behaviour. The builds of release 1.2 do not have them: there 0x028 is
+not in the register table and ``STATUS[3]`` reads 0. A write of 0 to 0x028 tells them apart, since only a build with
+the clear answers it without ``pslverr``.
 
 A write of ``CLEAR`` with bit 0 or bit 1 set is accepted while CLEARING is 0. It sets CLEARING and sends the request to
 the core, which applies it at one ``clk_core`` edge, the clearing edge. Both counters are cleared at the same edge when

@@ -710,6 +710,10 @@ saturated counter tells software nothing until ``rst_core_n`` is pulsed, which s
 databases. The RTL and the scripts of release 1.2 stay as they are, so that make still rebuilds ``bta`` and ``bta16``
 byte for byte. The levels ``bta_eco1`` and ``bta16_eco1`` start from the final databases of ``bta`` and ``bta16``.
 
+Release 1.3 built ECO 1 this way. Revision B takes its patches into ``rtl/``, ``model/`` and ``tb/`` and drops the ECO
+levels, so the gate-level change, scan and targets below describe release 1.3 (commit ``4dfd76e``), while the
+handshake, the held select and the clearing edge describe the RTL of both builds.
+
 Design
 ~~~~~~
 

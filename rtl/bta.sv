@@ -107,6 +107,9 @@ module bta
   logic status_request;
   logic status_acknowledge;
   status_t snapshot;
+  logic clear_request;
+  logic [1:0] clear_select;
+  logic clear_acknowledge;
 
   // chains are stitched after placement
   assign scan_out = '0;
@@ -327,7 +330,10 @@ module bta
     .resend(config_resend),
     .status_request(status_request),
     .snapshot(snapshot),
-    .status_acknowledge(status_acknowledge)
+    .status_acknowledge(status_acknowledge),
+    .clear_request(clear_request),
+    .clear_select(clear_select),
+    .clear_acknowledge(clear_acknowledge)
   );
 
   bta_config_sync u_config_sync (
@@ -347,7 +353,10 @@ module bta
     .queue_full(queue_full),
     .status_request(status_request),
     .snapshot(snapshot),
-    .status_acknowledge(status_acknowledge)
+    .status_acknowledge(status_acknowledge),
+    .clear_request(clear_request),
+    .clear_select(clear_select),
+    .clear_acknowledge(clear_acknowledge)
   );
 
 endmodule

@@ -25,7 +25,12 @@ module bta_config_sync
   // status handshake, acknowledge from the APB side
   output logic status_request,
   output status_t snapshot,
-  input  logic status_acknowledge
+  input  logic status_acknowledge,
+
+  // clear handshake, request from the APB side
+  input  logic clear_request,
+  input  logic [1:0] clear_select,
+  output logic clear_acknowledge
 );
 
   localparam int SUM_BITS = 8;
@@ -40,6 +45,12 @@ module bta_config_sync
   logic [BEAMS-1:0] issue_lost_held;
   logic [BEAMS-1:0] word_lost_held;
   logic full_held;
+  logic clear_request_seen;
+  logic clear_take;
+  logic clear_dropped;
+  logic clear_queue_full;
+  logic [COUNT_BITS-1:0] dropped_base;
+  logic [COUNT_BITS-1:0] queue_full_base;
   logic [SUM_BITS-1:0] lost_sum;
   logic [COUNT_BITS:0] dropped_sum;
   logic [COUNT_BITS-1:0] dropped;
@@ -57,6 +68,13 @@ module bta_config_sync
     .reset_n(reset_n),
     .data_in(status_acknowledge),
     .data_out(status_acknowledge_seen)
+  );
+
+  bta_sync u_clear_sync (
+    .clk(clk),
+    .reset_n(reset_n),
+    .data_in(clear_request),
+    .data_out(clear_request_seen)
   );
 
   // take the holding register once per request
@@ -93,6 +111,19 @@ module bta_config_sync
     staged <= holding;
   end
 
+  // clear once per request, select held stable by the APB side while the request is seen
+  assign clear_take = clear_request_seen & ~clear_acknowledge;
+  assign clear_dropped = clear_take & clear_select[0];
+  assign clear_queue_full = clear_take & clear_select[1];
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      clear_acknowledge <= 1'b0;
+    end else begin
+      clear_acknowledge <= clear_request_seen;
+    end
+  end
+
   // loss counters, saturating
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -115,7 +146,10 @@ module bta_config_sync
     end
   end
 
-  assign dropped_sum = {1'b0, dropped} + (COUNT_BITS + 1)'(lost_sum);
+  // losses held at the clearing edge are counted after the clear
+  assign dropped_base = clear_dropped ? '0 : dropped;
+  assign queue_full_base = clear_queue_full ? '0 : queue_full_cycles;
+  assign dropped_sum = {1'b0, dropped_base} + (COUNT_BITS + 1)'(lost_sum);
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -123,8 +157,10 @@ module bta_config_sync
       queue_full_cycles <= '0;
     end else begin
       dropped <= dropped_sum[COUNT_BITS] ? {COUNT_BITS{1'b1}} : dropped_sum[COUNT_BITS-1:0];
-      if (full_held && queue_full_cycles != {COUNT_BITS{1'b1}}) begin
-        queue_full_cycles <= queue_full_cycles + 1'b1;
+      if (full_held && queue_full_base != {COUNT_BITS{1'b1}}) begin
+        queue_full_cycles <= queue_full_base + 1'b1;
+      end else begin
+        queue_full_cycles <= queue_full_base;
       end
     end
   end
