@@ -59,3 +59,39 @@ eqcheck: $(B)/$(LAST_NETLIST)
 	    "report_json: 'report.json'" \
 	    "log_file: 'eqcheck.log'" > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && $(EQUIV) --config job.yaml
+
+# equivalence of the synthesized netlist with the RTL of an earlier commit, clock gates taken as enables; the
+# reference commit's RTL is read from git, so the rule needs a clone with history
+REFERENCE ?= c5edf9f
+REFERENCE_DIR = $$(realpath $(BUILD))/reference/$(BLOCK)
+
+.PHONY: reference-equivalence
+
+reference-equivalence: $(B)/1_synth.v
+	rm -rf $(REFERENCE_DIR)
+	mkdir -p $(REFERENCE_DIR)/in $(REFERENCE_DIR)/source
+	git archive $(REFERENCE) rtl | tar -x -C $(REFERENCE_DIR)/source
+	$(SYNTH) ref --top $(TOP) --lib $(LIBERTY_SLOW) $(foreach lib,$(MACRO_LIBERTIES),--lib $(lib)) \
+	    --ignore-assertions $(foreach define,$(DEFINES),-D$(define)) --findings $(REFERENCE_DIR)/in/findings.txt \
+	    -o $(REFERENCE_DIR)/in/reference.v $(addprefix $(REFERENCE_DIR)/source/,$(RTL_FILES))
+	cp $< $(REFERENCE_DIR)/in/netlist.v
+	cp -r $(B)/1_synth_stages $(REFERENCE_DIR)/in/stages
+	printf '%s\n' \
+	    "input_paths:" \
+	    "  - ['in/reference.v', 'in/reference.v.boxes']" \
+	    "  - ['in/netlist.v', 'in/reference.v.boxes']" \
+	    "verilog_design1_top: '$(TOP)'" \
+	    "verilog_design2_top: '$(TOP)'" \
+	    "liberty_files: ['$(LIBERTY_SLOW)'$(foreach lib,$(MACRO_LIBERTIES),, '$(lib)')]" \
+	    "mode: replace" \
+	    "golden_x: free" \
+	    "coarse_cells: true" \
+	    "clock_gates: as_enables" \
+	    "clock: [clk_core, pclk]" \
+	    "control_rule: off" \
+	    "constants: {scan_en: 0}" \
+	    "hints: ['in/stages']" \
+	    "budget_wall_s: $(EQUIV_BUDGET)" \
+	    "report_json: 'report.json'" \
+	    "log_file: 'eqcheck.log'" > $(REFERENCE_DIR)/job.yaml
+	cd $(REFERENCE_DIR) && $(EQUIV) --config job.yaml
