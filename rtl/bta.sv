@@ -225,6 +225,7 @@ module bta
       .clk(clk_core),
       .reset_n(core_reset_n),
       .test_mode(test_mode),
+      .scan_en(scan_en),
       .read_valid(read_valid[k]),
       .read_address(read_address[k]),
       .write_valid(candidate_valid[k]),
@@ -250,6 +251,7 @@ module bta
   bta_crossbar u_crossbar (
     .clk(clk_core),
     .reset_n(core_reset_n),
+    .scan_en(scan_en),
     .issue_valid(issue_valid),
     .issue_bank(issue_bank),
     .issue_half(issue_half),

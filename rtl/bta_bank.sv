@@ -6,6 +6,7 @@ module bta_bank
   input  logic clk,
   input  logic reset_n,
   input  logic test_mode,
+  input  logic scan_en,
 
   // read issued by the scheduler
   input  logic read_valid,
@@ -47,6 +48,8 @@ module bta_bank
   logic [CANDIDATES-1:0] last_grant;
   logic test_hit;
   logic mask_hit;
+  logic bus_load;
+  logic bus_clk;
   logic functional_enable;
   logic test_enable;
   logic write_enable;
@@ -54,8 +57,10 @@ module bta_bank
   logic [BANK_ADDR_BITS-1:0] address;
   logic [WORD_BITS-1:0] macro_data;
   logic read_taken;
+  logic read_clk;
   logic functional_read;
   logic mouth_load;
+  logic mouth_clk;
 
   // arbiter: reads first, then the write queues in turn
   for (genvar i = 0; i < CANDIDATES; i++) begin : g_request
@@ -124,11 +129,24 @@ module bta_bank
     end else if (write_load) begin
       address <= write_address;
     end
+  end
+
+  // write data bus
+  assign bus_load = test_hit | mask_hit | write_load;
+
+  bta_clock_gate u_bus_gate (
+    .clk(clk),
+    .enable(bus_load),
+    .scan_en(scan_en),
+    .gated_clk(bus_clk)
+  );
+
+  always_ff @(posedge bus_clk) begin
     if (test_hit) begin
       bus_data <= test_data;
     end else if (mask_hit) begin
       bus_data <= test_mask;
-    end else if (write_load) begin
+    end else begin
       bus_data <= write_word_data;
     end
   end
@@ -160,13 +178,26 @@ module bta_bank
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_taken) begin
-      read_data <= macro_data;
-    end
-    if (mouth_load) begin
-      mouth_data <= read_data;
-    end
+  bta_clock_gate u_read_gate (
+    .clk(clk),
+    .enable(read_taken),
+    .scan_en(scan_en),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_data <= macro_data;
+  end
+
+  bta_clock_gate u_mouth_gate (
+    .clk(clk),
+    .enable(mouth_load),
+    .scan_en(scan_en),
+    .gated_clk(mouth_clk)
+  );
+
+  always_ff @(posedge mouth_clk) begin
+    mouth_data <= read_data;
   end
 
   always_ff @(posedge clk) begin

@@ -3,6 +3,7 @@ module bta_crossbar
 (
   input  logic clk,
   input  logic reset_n,
+  input  logic scan_en,
 
   // issue register
   input  logic [PORTS-1:0] issue_valid,
@@ -54,6 +55,7 @@ module bta_crossbar
     localparam int LAST = port_last_bank(p);
 
     logic [WORD_BITS-1:0] selected;
+    logic word_clk;
 
     always_comb begin
       selected = '0;
@@ -77,9 +79,17 @@ module bta_crossbar
       word_beam[p] <= beam_stage[2][p];
       word_symbol[p] <= symbol_stage[2][p];
       word_start[p] <= start_stage[2][p];
-      if (valid_stage[2][p]) begin
-        word_data[p] <= selected;
-      end
+    end
+
+    bta_clock_gate u_word_gate (
+      .clk(clk),
+      .enable(valid_stage[2][p]),
+      .scan_en(scan_en),
+      .gated_clk(word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      word_data[p] <= selected;
     end
   end
 

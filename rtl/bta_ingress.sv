@@ -41,19 +41,29 @@ module bta_ingress
   localparam logic [RING_BITS-1:0] RING_LAST = RING_BITS'(WINDOW - 1);
 
   logic [SAMPLE_BITS-1:0] sample_data;
+  logic sample_clk;
   logic accept;
   logic stop;
   logic write_enable;
   logic write_clk;
   logic [SAMPLE_BITS-1:0] pair_data;
+  logic pair_load;
+  logic pair_clk;
   logic word_valid;
   logic [SAMPLE_BITS-1:0] word_odd;
   logic [ADDR_BITS-1:0] word_address;
+  logic odd_load;
+  logic odd_clk;
   logic [1:0] queue_count;
   logic push;
   logic push_accepted;
+  logic head_from_tail;
+  logic head_load;
+  logic head_clk;
   logic [WORD_BITS-1:0] tail_data;
   logic [ADDR_BITS-1:0] tail_word;
+  logic tail_load;
+  logic tail_clk;
 
   // input register at the pin
   always_ff @(posedge clk or negedge reset_n) begin
@@ -64,10 +74,15 @@ module bta_ingress
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (beam_valid) begin
-      sample_data <= beam_data;
-    end
+  bta_clock_gate u_sample_gate (
+    .clk(clk),
+    .enable(beam_valid),
+    .scan_en(scan_en),
+    .gated_clk(sample_clk)
+  );
+
+  always_ff @(posedge sample_clk) begin
+    sample_data <= beam_data;
   end
 
   // write side decision, the same rule as the scheduler's count
@@ -101,14 +116,31 @@ module bta_ingress
     end
   end
 
-  always_ff @(posedge write_clk) begin
-    if (accept && !ring[0]) begin
-      pair_data <= sample_data;
-    end
-    if (accept && ring[0]) begin
-      word_odd <= sample_data;
-      word_address <= BASE + ADDR_BITS'(ring[RING_BITS-1:1]);
-    end
+  // the packing and queue groups load only while write_enable is high, so their gates take clk directly
+  assign pair_load = accept & ~ring[0];
+  assign odd_load = accept & ring[0];
+
+  bta_clock_gate u_pair_gate (
+    .clk(clk),
+    .enable(pair_load),
+    .scan_en(scan_en),
+    .gated_clk(pair_clk)
+  );
+
+  always_ff @(posedge pair_clk) begin
+    pair_data <= sample_data;
+  end
+
+  bta_clock_gate u_odd_gate (
+    .clk(clk),
+    .enable(odd_load),
+    .scan_en(scan_en),
+    .gated_clk(odd_clk)
+  );
+
+  always_ff @(posedge odd_clk) begin
+    word_odd <= sample_data;
+    word_address <= BASE + ADDR_BITS'(ring[RING_BITS-1:1]);
   end
 
   // write queue of two words, head first. A word that finds it full is lost, even when the head leaves.
@@ -128,18 +160,38 @@ module bta_ingress
     end
   end
 
-  always_ff @(posedge write_clk) begin
-    if (head_pop && queue_count == 2'd2) begin
+  // head takes the tail when two wait, else the new word
+  assign head_from_tail = head_pop & (queue_count == 2'd2);
+  assign head_load = head_from_tail | (push_accepted & ((queue_count == 2'd0) | head_pop));
+  assign tail_load = push_accepted & (queue_count == 2'd1) & ~head_pop;
+
+  bta_clock_gate u_head_gate (
+    .clk(clk),
+    .enable(head_load),
+    .scan_en(scan_en),
+    .gated_clk(head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    if (head_from_tail) begin
       head_data <= tail_data;
       head_word <= tail_word;
-    end else if (push_accepted && (queue_count == 2'd0 || head_pop)) begin
+    end else begin
       head_data <= {word_odd, pair_data};
       head_word <= word_address;
     end
-    if (push_accepted && queue_count == 2'd1 && !head_pop) begin
-      tail_data <= {word_odd, pair_data};
-      tail_word <= word_address;
-    end
+  end
+
+  bta_clock_gate u_tail_gate (
+    .clk(clk),
+    .enable(tail_load),
+    .scan_en(scan_en),
+    .gated_clk(tail_clk)
+  );
+
+  always_ff @(posedge tail_clk) begin
+    tail_data <= {word_odd, pair_data};
+    tail_word <= word_address;
   end
 
   // input spacing, for the read check only. Samples closer than 7 cycles can leave a due word

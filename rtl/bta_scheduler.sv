@@ -166,6 +166,8 @@ module bta_scheduler
     logic [SYMBOL_BITS-1:0] symbol;
     logic [POSITION_BITS-1:0] position;
     logic past_end;
+    logic position_load;
+    logic position_clk;
     plan_t plan;
     logic long_symbol;
     logic [CP_BITS-1:0] prefix_length;
@@ -181,6 +183,11 @@ module bta_scheduler
     due_t head;
     due_t tail;
     logic [1:0] due_count;
+    logic head_from_tail;
+    logic head_load;
+    logic head_clk;
+    logic tail_load;
+    logic tail_clk;
 
     assign state_enable = strobe | sample_valid[b] | arrival[b] | (due_count != 2'd0);
 
@@ -251,7 +258,17 @@ module bta_scheduler
     assign symbol_end = position >= symbol_last;
     assign counted = arrival[b] & read_enabled;
 
-    always_ff @(posedge beam_clk or negedge reset_n) begin
+    // the position and due queue groups load only while state_enable is high, so their gates take clk directly
+    assign position_load = switchover | counted;
+
+    bta_clock_gate u_position_gate (
+      .clk(clk),
+      .enable(position_load),
+      .scan_en(scan_en),
+      .gated_clk(position_clk)
+    );
+
+    always_ff @(posedge position_clk or negedge reset_n) begin
       if (!reset_n) begin
         symbol <= '0;
         position <= '0;
@@ -260,7 +277,7 @@ module bta_scheduler
         symbol <= '0;
         position <= '0;
         past_end <= 1'b0;
-      end else if (counted && !beyond) begin
+      end else if (!beyond) begin
         if (symbol_end) begin
           symbol <= symbol + 1'b1;
           position <= '0;
@@ -268,7 +285,7 @@ module bta_scheduler
         end else begin
           position <= position + 1'b1;
         end
-      end else if (counted) begin
+      end else begin
         past_end <= 1'b1;
       end
     end
@@ -302,15 +319,35 @@ module bta_scheduler
       end
     end
 
-    always_ff @(posedge beam_clk) begin
-      if (issue[b] && due_count == 2'd2) begin
+    // head takes the tail when two wait, else the new entry
+    assign head_from_tail = issue[b] & (due_count == 2'd2);
+    assign head_load = head_from_tail | (push_accepted & ((due_count == 2'd0) | issue[b]));
+    assign tail_load = push_accepted & (due_count == 2'd1) & ~issue[b];
+
+    bta_clock_gate u_head_gate (
+      .clk(clk),
+      .enable(head_load),
+      .scan_en(scan_en),
+      .gated_clk(head_clk)
+    );
+
+    always_ff @(posedge head_clk) begin
+      if (head_from_tail) begin
         head <= tail;
-      end else if (push_accepted && (due_count == 2'd0 || issue[b])) begin
+      end else begin
         head <= due_new;
       end
-      if (push_accepted && due_count == 2'd1 && !issue[b]) begin
-        tail <= due_new;
-      end
+    end
+
+    bta_clock_gate u_tail_gate (
+      .clk(clk),
+      .enable(tail_load),
+      .scan_en(scan_en),
+      .gated_clk(tail_clk)
+    );
+
+    always_ff @(posedge tail_clk) begin
+      tail <= due_new;
     end
 
     always_ff @(posedge clk) begin
