@@ -213,3 +213,5 @@ FORCE:
 include verify.mk
 include checks/checks.mk
 include checks/views.mk
+include checks/load_rates.mk
+include tests/clear_bench.mk

@@ -507,10 +507,10 @@ synthesized netlist at 12 beams.
      - 64
      - a memory-test read returning
 
-At 12 beams the 38 gates clock 5,124 of the 7,933 flops (65%). Every other group of 32 flops or more can load in
-consecutive cycles (sample registers, bank and crossbar data), so it keeps its hold multiplexer. The own clock-gating
-check counts the gated flops of each unit in the final netlist, and fails when a unit of the table has none or when
-fewer than 60% of all flops are gated.
+At 12 beams the 38 gates of release 1.x clocked 5,124 of the 7,933 flops (65%). Revision B adds a gate to every
+group of 16 flops or more that loads in at most half of the workload's cycles (see `Revision B`_), which gives 162
+gates at 12 beams and 202 at 16. The own clock-gating check counts the gated flops of each unit in the final netlist,
+and fails when a unit of the table has none or when fewer than 60% of all flops are gated.
 
 Floorplan
 ---------
@@ -816,6 +816,250 @@ Targets
      - only the nets whose pins change are rerouted
    * - Limits
      - those of the base level, in ``signoff/bta_eco1.limits.toml`` and ``signoff/bta16_eco1.limits.toml``
+
+Revision B
+----------
+
+Revision B is a new implementation of ``bta`` and ``bta16`` from one RTL that carries the loss counter clear. Its
+aim is workload power. Release 1.2's ``bta16`` took 66.23 mW in the workload at the typical corner, and most of it
+went to flops that are clocked in every cycle and load in few of them: the ingress write side, whose gate stays
+enabled while the beam runs, and the bank and crossbar data registers, which kept hold multiplexers. The target is
+at most 46 mW for ``bta16``, with every other target of release 1.2 held. Ports, registers, outlines, die areas,
+macro places, pins and pin orders do not change.
+
+Gating rule
+~~~~~~~~~~~
+
+Every register group of 16 flops or more whose load condition is false in at least half of the workload's cycles is
+clocked through its own ``bta_clock_gate``, enabled by exactly that load condition, in place of its hold
+multiplexer. The group's next state is then the released one in every state, not only in reachable ones, so the
+equivalence tool proves the new RTL against the RTL of commit ``c5edf9f`` with clock gates taken as enables. Where
+a group sat behind the ingress or scheduler gate, its load condition implies that gate's enable, and the new gate
+takes ``clk`` directly. Enables come from registers of the same clock or from the same cycle's decode. The slowest is
+the scheduler's due-queue enable, with 3.27 ns of setup slack in the synthesized netlist at the slow corner with
+ideal clocks.
+
+A group whose value is seen at a port or read while its load condition is false keeps its reset and its released
+enable. That is the egress: its output registers load in 0.79 of the cycles and are cleared with ``rst_core_n``, so
+it stays as released. Groups that load in every cycle (the crossbar's tag stages, the loss counters, the APB's input
+and output registers) have no load condition to gate by.
+
+Load rates
+~~~~~~~~~~
+
+The load rates are measured, not estimated. ``make load_rates`` binds a counter to each group's load condition and
+runs the workload of the locked testbench. The table gives the rates of the RTL of commit ``c5edf9f`` at 16 beams
+over the 45,147 cycles after reset, and the flops' power in release 1.2's workload (sign-off power check of
+``bta16``). At 12 beams the rates are within 0.01 of these, except the bank data (0.095 and 0.167) and the crossbar
+word data (0.333).
+
+.. list-table:: Register groups of bta16 by load rate
+   :header-rows: 1
+
+   * - Unit
+     - Group
+     - Flops
+     - mW
+     - Load rate
+     - Revision B
+   * - ingress, each beam
+     - sample register
+     - 32
+     - 2.35
+     - 0.128
+     - gated by ``beam_valid``
+   * - 
+     - pair register
+     - 32
+     - 2.13
+     - 0.063
+     - gated
+   * - 
+     - odd word and word address
+     - 43
+     - 2.91
+     - 0.063
+     - gated
+   * - 
+     - write queue head (data and word)
+     - 75
+     - 5.08
+     - 0.063
+     - gated, source selection kept
+   * - 
+     - write queue tail
+     - 75
+     - 6.16
+     - 0
+     - gated
+   * - 
+     - ring index
+     - 8
+     - 0.55
+     - 0.127
+     - kept, fewer than 16 flops
+   * - scheduler, each beam
+     - plan position (symbol, position, past end)
+     - 17
+     - 0.67
+     - 0.121
+     - gated by the union of its conditions
+   * - 
+     - due queue head
+     - 17
+     - 0.68
+     - 0.113
+     - gated
+   * - 
+     - due queue tail
+     - 17
+     - 0.77
+     - 0
+     - gated
+   * - 
+     - read pointer
+     - 8
+     - 0.31
+     - 0.121
+     - kept, fewer than 16 flops
+   * - bank, each of 8
+     - write bus (data, or the facing bank's mask in memory test)
+     - 64
+     - 2.45
+     - 0.126
+     - gated
+   * - 
+     - read data at the macro pins
+     - 64
+     - 2.94
+     - 0.225
+     - gated
+   * - 
+     - mouth data
+     - 64
+     - 2.56
+     - 0.225
+     - gated
+   * - 
+     - address
+     - 8
+     - 0.33
+     - 0.352
+     - kept, fewer than 16 flops
+   * - crossbar, each of 4 ports
+     - word data
+     - 64
+     - 1.61
+     - 0.451
+     - gated
+   * - crossbar
+     - tag stages and word tags
+     - 212
+     - 1.34
+     - 1
+     - kept, loads in every cycle
+   * - egress, each of 4 ports
+     - unpack and output registers
+     - 86
+     - 2.14
+     - 0.789
+     - kept as released, seen at the east pins
+   * - scheduler, APB, configuration, memory test
+     - groups behind the gates of release 1.x
+     - 
+     - 
+     - below 0.21
+     - as released
+
+The crossbar's word data load in 0.451 of the cycles, below the 0.51 of a first estimate, because the prefix
+samples of a symbol are never read. The write queue tails never load in the workload, since every bank takes its
+writes before a second word waits. The mW column counts only the flops: the hold multiplexers carry synthesis names
+and are counted with their unit's other cells, at most 0.6 mW a unit.
+
+The rule gives 5 gates a beam in the ingress, 3 a beam in the scheduler, 3 a bank and 1 a crossbar port: 156 new
+gates in ``bta16`` (46 to 202) and 124 in ``bta`` (38 to 162). They clock 6,720 flops at 16 beams, whose flops took
+30.30 mW in release 1.2.
+
+Cells and utilization
+~~~~~~~~~~~~~~~~~~~~~
+
+The library has no enable flop, so every flop of a gated group had its own hold multiplexer, and those leave with the
+gating. Synthesis of the revision B RTL gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``bta`` c5edf9f
+     - ``bta`` revision B
+     - ``bta16`` c5edf9f
+     - ``bta16`` revision B
+   * - cells
+     - 35,919
+     - 25,495
+     - 39,143
+     - 28,027
+   * - registers
+     - 7,943
+     - 7,943
+     - 9,376
+     - 9,376
+   * - cell area after the scan swap
+     - 751,112.7 um2
+     - 665,737.0 um2
+     - 859,826.2 um2
+     - 767,422.7 um2
+   * - utilization of the kept core at the floorplan
+     - 0.5139
+     - 0.4845
+     - 0.5208
+     - 0.4908
+
+The outline stays as derived at the first freeze (see `RTL freeze and outline`_ and `The 16-beam level`_), since
+the chip's floorplan holds each instance's footprint. In that outline the revision B netlist fills 48.5% of the core
+of ``bta`` and 49.1% of that of ``bta16`` at the floorplan, against the 52% of the derivation. The floorplan check
+holds each level to its revision B utilization within one point, and the targets check still holds every netlist
+to at most the frozen area.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is rebuilt for the new gates. Each gate is placed by the placer among the flops that it clocks and drives
+their subtree, so a gated branch carries the clock only in the cycles in which its group loads. The tree's power,
+skew and insertion delay before and after are in the run record.
+
+Spare cells and decap
+~~~~~~~~~~~~~~~~~~~~~
+
+Spare cells are the block's provision for later metal-only changes. They are counted apart from the logic cells and
+named ``spare_*``. Clusters of spare gates (NAND, NOR, inverter, multiplexer, AND-OR, buffer) and scan flops stand on
+a regular grid over the standard-cell fields, not in the macro channels, so that any point of a field is within
+about 200 um of a cluster, about 0.5% of the cell area in all. Gate inputs are tied through tie cells and outputs
+are left open. Spare flops keep full scan: they sit on the chains behind a cluster gate whose functional enable is
+tied low, with their data input tied. The clusters are placed before the other cells and fixed. A kind that a
+sign-off check cannot accept is left out, with its reason in the run record.
+
+Decap cells go into the gaps that the fill would otherwise take, before detailed routing, so that the router sees
+them. Placed after routing as fill, the kit's decap cells break rule M1.b.
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Plan
+   * - workload power of ``bta16``, typical corner
+     - at most 46 mW (goal ``power_mw`` of ``signoff/bta16.toml``), ``bta`` reported
+   * - function
+     - the locked testbench passes at 12, 16 and 20 beams with the workload figures of release 1.3, and the RTL is
+       proved equal to that of commit ``c5edf9f``
+   * - every target of release 1.2
+     - held: setup in both modes at the slow corner, hold at the fast corner, port budgets and skew, crossings, IR
+       drop, DRC and LVS without waiver, latencies, workload figures, die areas and pin orders
+   * - global route
+     - no overflow at the flow's seed, and the overflow at three other placement seeds recorded
 
 Verification
 ------------
