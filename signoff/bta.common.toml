@@ -17,6 +17,12 @@ name = ["bist_addr*", "bist_din*", "bist_bm*"]
 modes = ["shift"]
 input_pct = [0, 50]
 
+# the loss counter clear with clk_core stopped or held across each reset, which the locked testbench does not reach
+[[extra_bench]]
+top = "bta_clear_tb"
+files = ["tb/bta_tb_if.sv", "tests/bta_clear_tb.sv"]
+plusargs = ["+test=clear_stale", "+test=clear_first_access", "+test=clear_meet"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
