@@ -161,8 +161,10 @@ def main():
     used = sum(sizes[part["master"]][0] * sizes[part["master"]][1]
                for part in floorplan.components.values() if part["master"] in sizes)
     utilization = used / core_area
-    target = float(settings["core_utilization"])
-    check(abs(utilization - target) <= 0.01, f"utilization at the floorplan {utilization:.2%}, planned {target:.0%}")
+    target = float(settings["kept_outline_utilization"])
+    derived = float(settings["core_utilization"])
+    check(abs(utilization - target) <= 0.01 and utilization <= derived,
+          f"utilization at the floorplan {utilization:.2%}, planned {target:.2%} in the outline derived at {derived:.0%}")
 
     # macro column
     master = settings["macro_master"]

@@ -5,7 +5,7 @@ set ::clock_tree_built 1
 read_modes
 set block [ord::get_db_block]
 
-# fill cells alone: the kit's decap cells break rule M1.b
+# the gaps that the decap cells left take fill cells alone: placed after routing, the kit's decap cells break rule M1.b
 filler_placement $fill_cells
 global_connect
 check_placement -verbose

@@ -2,6 +2,10 @@ set stage_input $::env(BUILD_DIR)/2_3_grid.odb
 source $::env(FLOW_DIR)/open.tcl
 read_sdc $sdc
 set_routing_layers -signal $routing_layer_bottom-$routing_layer_top
+source $::env(FLOW_DIR)/regions.tcl
+
+# spare cells, fixed on their grid before the other cells are placed
+source $::env(FLOW_DIR)/spares.tcl
 
 # a buffer at every port
 # scan_en and test_mode are held by the functional constraints, which would leave them without one, so their
@@ -62,7 +66,6 @@ foreach macro [$block getInsts] {
 puts "read-data registers at their pins: $held"
 
 # cells of a region stay in its boxes, and buffers join the region of their loads
-source $::env(FLOW_DIR)/regions.tcl
 join_by_loads [ord::get_db_block] 1
 global_placement -timing_driven -density $place_density
 

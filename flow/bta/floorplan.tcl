@@ -1,5 +1,7 @@
 # outline
 set core_utilization 0.52
+# revision B in the outline that the first freeze derived at 52%
+set kept_outline_utilization 0.4845
 set die_aspect 1.4
 set core_margin_x 7.68
 set core_margin_y 7.56

@@ -31,9 +31,31 @@ set fanout_buffer sg13g2_buf_2
 set route_hold_margin 0.05
 set macro_input_slew 0.357
 
+# spare cells for metal-only changes, in clusters on a grid over the standard-cell fields
+# The reach is measured straight from a cluster's place. The flops shift on clk_core behind their own clock gate
+# and join the scan chains. The gate's enable is tied high: tied low, it leaves the flops unclocked in the
+# functional mode, where scan_en is held at 0, and the constraint check refuses unclocked registers.
+set spare_reach 210.0
+set spare_gates {nand2 sg13g2_nand2_1 nor2 sg13g2_nor2_1 inverter sg13g2_inv_1 mux sg13g2_mux2_1 and_or sg13g2_a21o_1 buffer sg13g2_buf_1}
+set spare_flop sg13g2_sdfrbpq_1
+set spare_flops 1
+set spare_clock_gate sg13g2_slgcp_1
+set spare_clock_enable high
+set spare_clock_port clk_core
+set spare_scan_enable scan_en
+set spare_tie_low sg13g2_tielo
+set spare_tie_high sg13g2_tiehi
+set spare_keep_out_regions {channel_* west_mouth_* east_mouth_* read_mux crossing}
+set spare_grid_clearance 0.96
+
 # placement
 set place_density 0.55
 set place_final_overflow 0.03
+
+# decap before detailed routing, as much as the gaps hold; each cell's capacitance in pF is that of the kit's
+# typical model at 1.2 V
+set decap_cells {sg13g2_decap_8 0.0355 sg13g2_decap_4 0.0179}
+set decap_target 10000.0
 
 # antennas and fill
 set antenna_diode sg13g2_antennanp
