@@ -175,7 +175,8 @@ floorplan_check: $(PLACED).def $(FLOORPLAN).def
 	    --lef $(CHECK_LEFS) --settings $(SETTINGS) --pins $(PIN_DIR)
 
 # the check must fail on a layout with one west pin moved to the east edge, on one with the first and last beams
-# swapped on the west edge, and on the layout held to another level's pin orders
+# swapped on the west edge, on the layout held to the derivation's utilization in place of revision B's, and on the
+# layout held to another level's pin orders
 floorplan_check_fails: $(PLACED).def $(FLOORPLAN).def
 	mkdir -p $(BUILD)/bad/$(BLOCK)
 	awk -v width=$$(awk '/^DIEAREA/ {print $$7; exit}' $(PLACED).def) \
@@ -189,6 +190,12 @@ floorplan_check_fails: $(PLACED).def $(FLOORPLAN).def
 	    --lef $(CHECK_LEFS) --settings $(SETTINGS) --pins $(PIN_DIR) > $(BUILD)/bad/$(BLOCK)/swapped_pins.txt
 	grep -E '^(FAIL|floorplan check)' $(BUILD)/bad/$(BLOCK)/swapped_pins.txt
 	grep -qx 'FAIL  west pins in the committed order from north to south' $(BUILD)/bad/$(BLOCK)/swapped_pins.txt
+	cat $(SETTINGS) > $(BUILD)/bad/$(BLOCK)/derived_utilization.tcl
+	echo 'set kept_outline_utilization 0.52' >> $(BUILD)/bad/$(BLOCK)/derived_utilization.tcl
+	! $(PYTHON) checks/floorplan_check.py --def $(PLACED).def --floorplan $(FLOORPLAN).def --lef $(CHECK_LEFS) \
+	    --settings $(BUILD)/bad/$(BLOCK)/derived_utilization.tcl --pins $(PIN_DIR) > $(BUILD)/bad/$(BLOCK)/utilization.txt
+	grep -E '^(FAIL|floorplan check)' $(BUILD)/bad/$(BLOCK)/utilization.txt
+	grep -q '^FAIL  utilization at the floorplan' $(BUILD)/bad/$(BLOCK)/utilization.txt
 	$(foreach level,$(filter-out $(BLOCK),$(LEVELS)),! $(PYTHON) checks/floorplan_check.py \
 	    --def $(PLACED).def --floorplan $(FLOORPLAN).def --lef $(CHECK_LEFS) --settings $(SETTINGS) \
 	    --pins $(if $(filter bta,$(level)),flow/pins,flow/$(level)/pins) > $(BUILD)/bad/$(BLOCK)/pins_of_$(level).txt && \

@@ -33,6 +33,9 @@ level-ci: signoff-ci place equivalence early floorplan_check floorplan_check_fai
 # then the whole sign-off
 signoff: $(addprefix signoff-,$(LEVELS))
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run's figures
+SIGNOFF_FLAGS ?=
+
 # each level as a goal of its own, so that make -j2 signoff takes both levels at once. Within a level the steps run
 # one at a time, since a check and its spoiled input share their folders.
 $(addprefix signoff-,$(LEVELS)): signoff-%:
@@ -40,7 +43,7 @@ $(addprefix signoff-,$(LEVELS)): signoff-%:
 
 level-signoff: gds power_sources floorplan_check floorplan_check_fails checks checks-fails level-handoff check-views \
     check-views-fails
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 
 signoff-timing:
 	signoff run $(SIGNOFF_CONFIG) --only timing,electrical --out $(VERIFY_BUILD)/timing

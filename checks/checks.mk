@@ -155,12 +155,12 @@ check-targets-fails: $(PLACED).def $(FLOORPLAN).def
 CLOCK_GATING_NETLIST ?= $(if $(filter signoff level-signoff gds final handoff level-handoff,$(MAKECMDGOALS)),$(B)/6_final.v,$(PLACED).v)
 CLOCK_GATING_ARGS := --liberty $(KIT_MODELS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $(KIT_MODELS)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib --clocks clk_core pclk \
-    --gated ingress scheduler egress apb config_sync bist --min-share 0.6
+    --gated ingress banks scheduler crossbar egress apb config_sync bist --min-share 0.9
 
 check-clock-gating: $(CLOCK_GATING_NETLIST)
 	$(PYTHON) checks/clock_gating.py --netlist $< $(CLOCK_GATING_ARGS)
 
-# the netlist without its gates must fail, and so must one without the egress gates alone
+# the netlist without its gates must fail, and so must one without the egress gates alone or the bank gates alone
 check-clock-gating-fails: $(CLOCK_GATING_NETLIST)
 	mkdir -p $(CHECKS)/bad
 	$(PYTHON) checks/bad_inputs.py ungate-clocks --netlist $< --out $(CHECKS)/bad/ungated.v
@@ -172,3 +172,8 @@ check-clock-gating-fails: $(CLOCK_GATING_NETLIST)
 	    > $(CHECKS)/bad/egress_ungated.txt
 	grep -E '^(FAIL|CLOCK GATING)' $(CHECKS)/bad/egress_ungated.txt
 	grep -qx 'FAIL egress has none of its [0-9]* flops behind a clock gate' $(CHECKS)/bad/egress_ungated.txt
+	$(PYTHON) checks/bad_inputs.py ungate-clocks --netlist $< --out $(CHECKS)/bad/banks_ungated.v --match '^\\g_bank'
+	! $(PYTHON) checks/clock_gating.py --netlist $(CHECKS)/bad/banks_ungated.v $(CLOCK_GATING_ARGS) \
+	    > $(CHECKS)/bad/banks_ungated.txt
+	grep -E '^(FAIL|CLOCK GATING)' $(CHECKS)/bad/banks_ungated.txt
+	grep -qx 'FAIL banks has none of its [0-9]* flops behind a clock gate' $(CHECKS)/bad/banks_ungated.txt

@@ -2,7 +2,8 @@ Design review
 =============
 
 Readings of the plan against the requirements found the cases below, the first before design work, the second during
-the first implementation, the third on the signed-off layout and the last on the 16-beam level. Each row gives the
+the first implementation, the third on the signed-off layout, the fourth on the 16-beam level, then on ECO 1 and
+on revision B. Each row gives the
 failing case that was shown, its severity, the change to the specification, and the testbench run (``+test=NAME``)
 or flow run that covers it. The runs are described in :doc:`plan` and their results in ``runs/``.
 
@@ -203,7 +204,7 @@ budgets were computed again at 16 beams.
 Review of ECO 1
 ---------------
 
-The clear of ``DROPPED`` and ``QUEUE_FULL`` (:doc:`interface`, section "Loss counter clear (ECO 1)"; :doc:`plan`,
+The clear of ``DROPPED`` and ``QUEUE_FULL`` (:doc:`interface`, section "Loss counter clear"; :doc:`plan`,
 section "ECO 1: clearing the loss counters") was worked through operation, both resets and the sign-off's checks,
 against the released interface specification and the RTL of the configuration synchronizer and the APB registers.
 
@@ -237,3 +238,63 @@ against the released interface specification and the RTL of the configuration sy
        reason is written beside it.
      - testbench run ``test=clear_resets``: ``presetn`` at 22 points around the clearing edge in mid-traffic, each
        checked to give either the full count or a count from the clear, with both outcomes seen
+
+Revision B
+----------
+
+The revision B plan (:doc:`plan`, section "Revision B") was worked through the workload, both resets, scan, the kept
+outline and the budgets, against the requirements and the plan alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - With the east output data and tags behind a gate enabled only by valid samples, a ``rst_core_n`` that falls
+       while port 0 shows a sample clears the valid flops, and the gate gets no further edge. ``demod_data`` then
+       keeps the old sample with ``demod_valid`` low until the next sample, against "0 when ``demod_valid`` is low".
+       A proof against release 1.3 would also fail, since the registers then agree only in reachable states.
+     - medium
+     - The egress stays as released, with its reset and its valid-pipeline gate. A group whose value is seen at a
+       port or read while its load condition is false keeps its reset and released enable, and every gate is
+       enabled by exactly its group's released load condition, so the next state is the released one in every
+       state.
+     - the locked testbench, which compares every east output bit with the model in every cycle and checks the
+       outputs at 0 with ``rst_core_n`` (``test=resets``); ``make reference-equivalence`` against commit ``c5edf9f``
+       on both levels
+   * - V2
+     - The library has no enable flop, so every flop of a gated group carries its own hold logic. Gating about
+       6,300 flops in ``bta16`` removes several thousand cells and about 0.1 mm2, so the utilization in the kept
+       outline falls from 52% to under 50%, not by a few hundred cells.
+     - medium
+     - The outline, die area, macro places and pins govern. The plan gives the cell change of synthesis (39,143 to
+       28,027 cells in ``bta16``) and states the revision B utilization in the kept outline beside the first
+       freeze's derivation. The targets check keeps its upper bound on the frozen area.
+     - own floorplan check (revision B utilization within one point) and targets check on both levels; the cell
+       and area table of ``runs/r31_revision_b.rst``
+   * - V3
+     - Each issue reads a whole word for one sample, so the first estimate put the crossbar at 0.51 loads per port
+       and cycle, and the egress at 0.73, which fails the gating rule. The load conditions need at least four gates
+       a beam, three a bank and one a port, about 90 a build, against the 100 to 150 over both builds first expected.
+     - low
+     - The gating rule is applied to load rates measured from the workload (``make load_rates``). Measured, the
+       crossbar loads in 0.451 of the cycles, since prefix samples are never read, and is gated; the egress loads in
+       0.789 and stays. The ingress needs five gates a beam and the scheduler three, 156 new gates in ``bta16`` and
+       124 in ``bta``.
+     - the measured table in :doc:`plan`; the own clock-gating check on both levels
+   * - V4
+     - Spare gates with open outputs serve no function of the netlist, spare flops outside the chains break full
+       scan, and a 150 um reach would put clusters in the macro channels, which hold the read-data registers and
+       hold padding.
+     - low
+     - Spare cells are the provision for metal-only changes, named ``spare_*`` and counted apart from the logic.
+       Spare flops sit on the chains behind a cluster gate whose functional enable is tied low. Clusters stand on
+       a grid over the standard-cell fields only, within about 200 um of any field point, about 0.5% of the cell
+       area. A kind that a sign-off check cannot accept is left out with its reason.
+     - own scan shift check (every flop, spare flops included, on a chain); sign-off's structure and equivalence
+       checks; the spare-cell table of ``runs/r31_revision_b.rst``

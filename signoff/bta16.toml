@@ -14,3 +14,8 @@ gds = "$layout/6_final.gds"
 committed = "signoff/bta16.power.toml"
 built = "$layout/power_sources.toml"
 
+
+# revision B: workload power at the typical corner, 30% below release 1.2's 66.19 mW
+[[goal]]
+figure = "power_mw"
+max = 46
