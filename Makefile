@@ -46,7 +46,7 @@ STAMP = $(PYTHON) flow/stamp.py
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan grid place clock_tree repair global_route route final gds handoff level-handoff power_sources place_reports picture floorplan_check floorplan_check_fails pins early \
+.PHONY: spare_list all synth floorplan grid place clock_tree repair global_route route final gds handoff level-handoff power_sources place_reports picture floorplan_check floorplan_check_fails pins early \
     clean FORCE
 .DELETE_ON_ERROR:
 
@@ -76,7 +76,7 @@ $(B)/outline.tcl: $(B)/stamps/outline
 # stage name, script, inputs beyond the script, the settings and the shared opening
 define stage
 $(B)/stamps/$(1): $(2) flow/open.tcl $(SETTINGS) $(3) FORCE
-	$$(STAMP) $$@ $$(filter-out FORCE,$$^) --value "$(THREADS) $(KIT_LIB_DIR)"
+	$$(STAMP) $$@ $$(filter-out FORCE,$$^) --value "$(THREADS) $(KIT_LIB_DIR)$(if $(PLACE_SEED), seed $(PLACE_SEED))"
 
 $(B)/$(1).odb: $(B)/stamps/$(1)
 	mkdir -p $(B)/logs $(B)/reports
@@ -202,6 +202,13 @@ floorplan_check_fails: $(PLACED).def $(FLOORPLAN).def
 	    grep -E '^(FAIL|floorplan check)' $(BUILD)/bad/$(BLOCK)/pins_of_$(level).txt && \
 	    grep -q '^FAIL  every \(port has a planned edge\|planned pin is a port\)' \
 	    $(BUILD)/bad/$(BLOCK)/pins_of_$(level).txt &&) true
+
+# the spare clusters of the final layout by place, for the integration notes; SPARE_SOURCE names the run
+SPARE_SOURCE ?= this checkout
+
+spare_list: $(B)/6_final.def flow/spare_list.py
+	mkdir -p doc/spares
+	$(PYTHON) flow/spare_list.py --def $< --level $(BLOCK) --source "$(SPARE_SOURCE)" --out doc/spares/$(BLOCK).rst
 
 # pin orders from the beam count of the synthesized netlist
 pins: $(B)/1_synth.v

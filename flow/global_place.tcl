@@ -65,15 +65,21 @@ foreach macro [$block getInsts] {
 }
 puts "read-data registers at their pins: $held"
 
+# the placer's seed from PLACE_SEED, else the placer's own
+set seed_option {}
+if {[info exists ::env(PLACE_SEED)] && $::env(PLACE_SEED) ne ""} {
+    set seed_option [list -random_seed $::env(PLACE_SEED)]
+}
+
 # cells of a region stay in its boxes, and buffers join the region of their loads
 join_by_loads [ord::get_db_block] 1
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -density $place_density {*}$seed_option
 
 # The timing repair leaves its buffers where it made them, some over the macros, so they join their regions and
 # all are spread again. The spreading goes on to a low overflow, because the cells that stay over a macro or in
 # another unit's region are moved far by the legalizer.
 join_by_loads [ord::get_db_block] 1
-global_placement -incremental -density $place_density -overflow $place_final_overflow
+global_placement -incremental -density $place_density -overflow $place_final_overflow {*}$seed_option
 
 # the cells that the repair added take their supplies
 global_connect
