@@ -599,204 +599,37 @@ instantiates ``bta16``, and fails on any view that names another cell.
 As for ``bta``, the least hold margin lies at the east outputs at the fast corner (0.073 ns), and the chip's tree must
 balance against the arrival of the table above at both corners.
 
-ECO 1 builds
-------------
+Revision B
+----------
 
-ECO 1 adds the ``CLEAR`` register and ``STATUS[3]`` CLEARING (:doc:`interface`, section "Loss counter clear")
-to both builds as a change on their routed databases. ``bta_eco1`` is ``bta`` with ECO 1, and ``bta16_eco1`` is
-``bta16`` with ECO 1. Ports, pins, pin order, outline, supply stripes and feed points are those of the base build, and
-every cell of the base build keeps its place. For the chip the change is:
+Revision B is a new implementation of both builds from one RTL that holds the loss counter clear. For the chip it
+replaces the ECO views of release 1.3 (``bta_eco1``, ``bta16_eco1``) and the views of release 1.2:
 
-* Registers. 0x028 is ``CLEAR`` and answers a write without ``pslverr`` unless a clear is in flight, and
-  ``STATUS[3]`` shows CLEARING. Software that drives both kinds of build can tell them apart at run time by writing 0
-  to 0x028: release 1.2 answers with ``pslverr``, ECO 1 does not.
-* Crossing. The clear adds a request from ``pclk`` to ``clk_core`` and its acknowledge back, each through a two-flop
-  synchronizer, and two select bits that cross as held data. They lie inside the block, within the constraints of
-  the configuration crossing, and add nothing to the chip's own crossings.
-* Scan. Chains 0 to 14 still hold balanced lengths and chain 15 gains the seven new ``pclk`` flops (see below).
-* Views. ``make handoff`` writes ``build/handoff/bta_eco1/`` and ``build/handoff/bta16_eco1/``. Every view names
-  its cell after the ECO level (GDS top cell, LEF macro, Liberty library and cell, netlist module, SPEF design and
-  the SDC's ``current_design``), so a chip takes ECO 1 by instantiating ``bta_eco1`` or ``bta16_eco1`` and cannot
-  mix its views with those of release 1.2, whose cells are ``bta`` and ``bta16``. The pin orders of a base build hold
-  for its ECO build unchanged.
+* Registers. Both builds have ``CLEAR`` at 0x028 and ``STATUS[3]`` CLEARING (:doc:`interface`, section "Loss
+  counter clear"), with the behaviour of release 1.3's ECO builds. Software can still tell release 1.2 apart by
+  writing 0 to 0x028, which only release 1.2 answers with ``pslverr``.
+* Footprint. Outlines, die areas, macro places, pins, pin orders, supply stripes and feed points are those of
+  release 1.2. The cells are again named ``bta`` and ``bta16``, so a chip that took ECO 1 by instantiating
+  ``bta_eco1`` or ``bta16_eco1`` goes back to ``bta`` or ``bta16``.
+* Timing models and power. The views are new: the clock tree was rebuilt for 156 new clock gates in ``bta16`` and
+  124 in ``bta``, so the clock arrival, the port slacks and the models' arcs change (see the tables of each build
+  above, which are those of revision B). The workload power falls from 66.2 to about 33 mW in ``bta16``.
+* Scan. The chains keep their ports and their balance within one flop. They also hold the spare flops, one in each
+  spare cluster, so each build's ``clk_core`` chains are 28 flops longer in all than in release 1.3.
 
-The clock arrival and the port slacks below differ from those of release 1.2 by 10 ps at most, from the added clock
-leaves and the rerouted nets, so a chip balanced for release 1.2 needs no change to its clock tree for ECO 1. The
-hand-off views, the supply and the outline are otherwise as described for the base builds.
+Spare cells
+~~~~~~~~~~~
 
-Clocks of bta_eco1
-~~~~~~~~~~~~~~~~~~
+Both builds carry clusters of spare cells for later metal-only changes. A cluster holds one each of NAND2, NOR2,
+inverter, 2:1 mux, AND-OR (``a21o``) and buffer, a scan flop behind a clock gate of its own, and a high and a low
+tie cell. The gate inputs are tied, and the outputs are open. The flop's data input is tied low and its reset high;
+it shifts on its chain in scan and holds 0 in functional operation, since its gate's enable is tied high. A change
+can use a cluster's cells by cutting their ties and routing to them in metal. The clusters stand on a grid over the
+standard-cell fields, not in the macro channels, within about 210 um of any point of a field.
 
-``clk_core`` clocks 7,470 flops and the eight macros, and ``pclk`` 473 flops. The port budgets are measured from
-the mean register arrival, as for the base build.
+.. include:: spares/bta16.rst
 
-.. list-table:: Clock arrival at the registers, functional mode (sign-off run s20, clocks check)
-   :header-rows: 1
-
-   * - Clock
-     - Corner
-     - Mean arrival
-     - Port registers, largest distance from the mean
-   * - ``clk_core``
-     - slow (1.08 V, 125 C)
-     - 1.703 ns
-     - 0.077 ns
-   * - ``clk_core``
-     - typical (1.2 V, 25 C)
-     - 1.078 ns
-     - 0.043 ns
-   * - ``clk_core``
-     - fast (1.32 V, -40 C)
-     - 0.724 ns
-     - 0.025 ns
-   * - ``pclk``
-     - slow
-     - 1.784 ns
-     - 0.041 ns
-   * - ``pclk``
-     - typical
-     - 1.096 ns
-     - 0.024 ns
-   * - ``pclk``
-     - fast
-     - 0.709 ns
-     - 0.020 ns
-
-In shift mode the mean arrival of ``clk_core`` is 1.708 ns at the slow corner and 0.723 ns at the fast one. The same
-run measured a clock skew of 0.314 ns over all registers and a clock transition of at most 70 ps at the typical
-corner.
-
-Scan of bta_eco1
-~~~~~~~~~~~~~~~~
-
-Chains 0 to 14 on ``clk_core`` hold 498 flops each, 7,470 in all: the three new ``clk_core`` flops joined chains 0,
-5 and 10, which held 497. Chain 15 on ``pclk`` holds 473 flops.
-
-Hand-off views of bta_eco1
-~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The own views check reads the views of ``bta_eco1`` back for a top that instantiates ``bta_eco1``, as for the base
-build, with the budgets taken from the arrival table above. The table gives its slacks beside those of the same
-check on ``bta`` of release 1.2.
-
-.. list-table:: Slack of each port group read back from the hand-off views of bta_eco1, against ``bta`` of release 1.2
-   :header-rows: 1
-
-   * - Group
-     - Setup, slow / fast
-     - Hold, slow / fast
-     - ``bta``: setup / hold, slow and fast
-   * - west (``beam_valid``, ``beam_data``)
-     - 1.778 / 3.550 ns
-     - 0.885 / 0.366 ns
-     - 1.779 / 3.550, 0.884 / 0.366 ns
-   * - ``slot_strobe``
-     - 3.491 / 3.952 ns
-     - 0.450 / 0.195 ns
-     - 3.492 / 3.952, 0.449 / 0.195 ns
-   * - east (``demod_*``)
-     - 2.841 / 3.523 ns
-     - 0.373 / 0.074 ns
-     - 2.840 / 3.523, 0.374 / 0.074 ns
-   * - APB
-     - 13.429 / 14.217 ns
-     - 0.368 / 0.125 ns
-     - 13.430 / 14.218, 0.369 / 0.130 ns
-   * - memory test
-     - 2.069 / 3.157 ns
-     - 0.573 / 0.132 ns
-     - 2.070 / 3.157, 0.574 / 0.132 ns
-   * - scan, shift mode
-     - 16.765 / 18.773 ns
-     - 0.427 / 0.139 ns
-     - 16.764 / 18.773, 0.428 / 0.138 ns
-
-Clocks of bta16_eco1
-~~~~~~~~~~~~~~~~~~~~
-
-``clk_core`` clocks 8,855 flops and the eight macros, and ``pclk`` 521 flops. The port budgets are measured from
-the mean register arrival, as for the base build.
-
-.. list-table:: Clock arrival at the registers, functional mode (sign-off run s21, clocks check)
-   :header-rows: 1
-
-   * - Clock
-     - Corner
-     - Mean arrival
-     - Port registers, largest distance from the mean
-   * - ``clk_core``
-     - slow (1.08 V, 125 C)
-     - 1.709 ns
-     - 0.085 ns
-   * - ``clk_core``
-     - typical (1.2 V, 25 C)
-     - 1.080 ns
-     - 0.048 ns
-   * - ``clk_core``
-     - fast (1.32 V, -40 C)
-     - 0.725 ns
-     - 0.024 ns
-   * - ``pclk``
-     - slow
-     - 1.699 ns
-     - 0.036 ns
-   * - ``pclk``
-     - typical
-     - 1.052 ns
-     - 0.018 ns
-   * - ``pclk``
-     - fast
-     - 0.688 ns
-     - 0.016 ns
-
-In shift mode the mean arrival of ``clk_core`` is 1.709 ns at the slow corner and 0.723 ns at the fast one. The same
-run measured a clock skew of 0.293 ns over all registers and a clock transition of at most 73 ps at the typical
-corner.
-
-Scan of bta16_eco1
-~~~~~~~~~~~~~~~~~~
-
-Chains 0 to 14 on ``clk_core`` hold 590 or 591 flops, 8,855 in all: the three new ``clk_core`` flops joined chains
-11, 12 and 13, which held 590. Chain 15 on ``pclk`` holds 521 flops.
-
-Hand-off views of bta16_eco1
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The own views check reads the views of ``bta16_eco1`` back for a top that instantiates ``bta16_eco1``, as for the base
-build, with the budgets taken from the arrival table above. The table gives its slacks beside those of the same
-check on ``bta16`` of release 1.2.
-
-.. list-table:: Slack of each port group read back from the hand-off views of bta16_eco1, against ``bta16`` of release 1.2
-   :header-rows: 1
-
-   * - Group
-     - Setup, slow / fast
-     - Hold, slow / fast
-     - ``bta16``: setup / hold, slow and fast
-   * - west (``beam_valid``, ``beam_data``)
-     - 1.838 / 3.579 ns
-     - 0.487 / 0.196 ns
-     - 1.838 / 3.579, 0.487 / 0.196 ns
-   * - ``slot_strobe``
-     - 3.215 / 3.838 ns
-     - 0.672 / 0.287 ns
-     - 3.215 / 3.838, 0.672 / 0.287 ns
-   * - east (``demod_*``)
-     - 2.945 / 3.556 ns
-     - 0.355 / 0.073 ns
-     - 2.945 / 3.556, 0.355 / 0.073 ns
-   * - APB
-     - 13.407 / 14.212 ns
-     - 0.383 / 0.128 ns
-     - 13.426 / 14.218, 0.392 / 0.132 ns
-   * - memory test
-     - 2.180 / 3.238 ns
-     - 0.431 / 0.113 ns
-     - 2.180 / 3.238, 0.431 / 0.113 ns
-   * - scan, shift mode
-     - 16.381 / 18.656 ns
-     - 0.438 / 0.146 ns
-     - 16.380 / 18.656, 0.445 / 0.146 ns
+.. include:: spares/bta.rst
 
 Open items
 ----------
