@@ -90,8 +90,8 @@ $(eval $(call stage,3_1_global_place,flow/global_place.tcl,$(B)/2_3_grid.odb $(O
 $(eval $(call stage,3_2_scan_stitch,flow/scan_stitch.tcl,$(B)/3_1_global_place.odb $(OUTLINE) $(SDC_FILES) flow/checks.tcl))
 $(eval $(call stage,3_3_detail_place,flow/detail_place.tcl,$(B)/3_2_scan_stitch.odb $(OUTLINE) $(SDC_FILES) flow/regions.tcl flow/checks.tcl))
 $(eval $(call stage,4_1_clock_tree,flow/clock_tree.tcl,$(B)/3_3_detail_place.odb $(OUTLINE) $(SDC_FILES)))
-$(eval $(call stage,4_2_repair,flow/repair.tcl,$(B)/4_1_clock_tree.odb $(OUTLINE) $(SDC_FILES) flow/regions.tcl))
-$(eval $(call stage,5_1_global_route,flow/global_route.tcl,$(B)/4_2_repair.odb $(OUTLINE) $(SDC_FILES)))
+$(eval $(call stage,4_2_repair,flow/repair.tcl,$(B)/4_1_clock_tree.odb $(OUTLINE) $(SDC_FILES) flow/regions.tcl flow/fanout.tcl))
+$(eval $(call stage,5_1_global_route,flow/global_route.tcl,$(B)/4_2_repair.odb $(OUTLINE) $(SDC_FILES) flow/fanout.tcl))
 $(eval $(call stage,5_2_detail_route,flow/detail_route.tcl,$(B)/5_1_global_route.odb $(OUTLINE) $(SDC_FILES) flow/checks.tcl))
 $(eval $(call stage,6_final,flow/final.tcl,$(B)/5_2_detail_route.odb $(OUTLINE) $(SDC_FILES)))
 

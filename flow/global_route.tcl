@@ -22,6 +22,11 @@ estimate_parasitics -global_routing
 report_worst_slack -min -digits 3
 repair_timing -hold -hold_margin $route_hold_margin
 
+# The hold repair can hang its buffers on a split scan-enable net, which then drove ten loads in shift mode at 12
+# beams, so the fanout is split again.
+source $::env(FLOW_DIR)/fanout.tcl
+split_fanout $fanout_limit $fanout_buffer
+
 # drivers of the macros' inputs
 # The repair after the tree leaves a few long nets to the macros' inputs on a small driver, over the pins' slew
 # limit on the global routes. Such a driver takes the next size of its kind until the pin's slew is under the

@@ -41,6 +41,17 @@ from = ["u_apb.request", "u_apb.status_acknowledge", "u_config_sync.acknowledge"
 reason = "request, acknowledge and resend levels of the four-phase handshakes, each into a two-flop synchronizer"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.clear_request", "u_config_sync.clear_acknowledge"]
+reason = "request and acknowledge levels of the loss counter clear, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.clear_select"]
+to = ["u_config_sync.dropped", "u_config_sync.queue_full_cycles"]
+reason = "the counter select is held from the accepted write until the handshake is at rest again, and the core applies it only in the cycle after its synchronized request rises"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_apb.holding"]
 to = ["u_config_sync.staged"]
