@@ -41,3 +41,11 @@ r30_eco1_s21,2026-12-23,signoff,1.495,0,0.083,0,0,948897,signoff run --record of
 r30_eco1_s23,2026-12-23,signoff,1.765,0,0.075,0,0,832862,signoff run --release of bta_eco1 on the s20 layout (run s23): SIGNOFF FAIL on equiv alone with 31 checks passing
 r30_eco1_s22,2026-12-23,signoff,1.495,0,0.083,0,0,948897,make -j2 signoff from a clean checkout of 8367d06 (run s22) in 58 min: bta and bta16 SIGNOFF PASS with the DEFs of release 1.2; bta_eco1 and bta16_eco1 SIGNOFF OPEN (equiv) with the DEFs of s20 and s21; own equivalence EQUIVALENT on both ECO levels
 r30_eco1_s24,2026-12-23,signoff,1.495,0,0.083,0,0,948897,make -j2 signoff from a clean checkout of 67860c6 (run s24) in 60 min: same four DEFs and verdicts as s22 (bta and bta16 SIGNOFF PASS; ECO levels SIGNOFF OPEN on equiv); CI 845 s beside it
+r31_revb_rb0_bta16,2026-12-23,final,1.745,0,0.099,0,0,,gated RTL of dd21c31 on the released flow (4 threads); power check 33.18 mW; slack check setup/hold shown
+r31_revb_rb0_bta,2026-12-23,final,1.175,0,0.112,0,0,,gated RTL of dd21c31 on the released flow (4 threads); power check 24.91 mW
+r31_revb_rb2_bta16,2026-12-23,global_route,1.217,0,0.066,0,0,,spare clusters and decap (76fc56a); own checks and spoiled inputs pass; 111565 decap cells
+r31_revb_rb2_bta,2026-12-23,global_route,1.666,0,0.046,0,0,,spare clusters and decap (76fc56a); own checks and spoiled inputs pass; 106895 decap cells
+r31_revb_seeds_bta,2026-12-23,global_route,1.084,0,0.083,1,,,placement seeds 2/3/4 of 76fc56a: overflow 1 (Metal1)/0/0; setup 1.084/1.629/1.383; hold 0.083/0.065/0.070
+r31_revb_seeds_bta16,2026-12-23,global_route,1.202,0,0.071,0,,,placement seeds 2/3/4 of 76fc56a: overflow 0/0/0; setup 1.462/1.618/1.202; hold 0.079/0.082/0.071
+r31_revb_s25_bta16,2026-12-23,signoff,1.619,0,0.102,0,0,862023,make -j2 signoff SIGNOFF_FLAGS=--record on a clean checkout of 43c772a (run s25): SIGNOFF FAIL on crossings (clear handshake unlisted); 29 checks pass; power 33.75 mW
+r31_revb_s25_bta,2026-12-23,signoff,1.741,0,0.095,0,0,750356,run s25: SIGNOFF FAIL on crossings and electrical (fanout 10 on two scan-enable nets in shift); 28 checks pass; power 25.76 mW
