@@ -293,7 +293,8 @@ outline and the budgets, against the requirements and the plan alone.
        hold padding.
      - low
      - Spare cells are the provision for metal-only changes, named ``spare_*`` and counted apart from the logic.
-       Spare flops sit on the chains behind a cluster gate whose functional enable is tied low. Clusters stand on
+       Spare flops sit on the chains behind a cluster gate of their own, whose enable is tied high, since tied
+       low it leaves them unclocked in the functional mode, which the constraint checks refuse. Clusters stand on
        a grid over the standard-cell fields only, within about 200 um of any field point, about 0.5% of the cell
        area. A kind that a sign-off check cannot accept is left out with its reason.
      - own scan shift check (every flop, spare flops included, on a chain); sign-off's structure and equivalence

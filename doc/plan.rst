@@ -1035,9 +1035,12 @@ Spare cells are the block's provision for later metal-only changes. They are cou
 named ``spare_*``. Clusters of spare gates (NAND, NOR, inverter, multiplexer, AND-OR, buffer) and scan flops stand on
 a regular grid over the standard-cell fields, not in the macro channels, so that any point of a field is within
 about 200 um of a cluster, about 0.5% of the cell area in all. Gate inputs are tied through tie cells and outputs
-are left open. Spare flops keep full scan: they sit on the chains behind a cluster gate whose functional enable is
-tied low, with their data input tied. The clusters are placed before the other cells and fixed. A kind that a
-sign-off check cannot accept is left out, with its reason in the run record.
+are left open. Spare flops keep full scan: they sit on the chains behind a cluster gate of their own, with their data
+input tied low and their reset tied high. The gate's functional enable is tied high, not low. Tied low, the spare
+flops are unclocked in the functional mode, where ``scan_en`` is held at 0, and the constraint checks of the flow
+and of sign-off refuse unclocked registers. The flops therefore take their tied data in every cycle. The clusters
+are placed before the other cells and fixed. A kind that a sign-off check cannot accept is left out, with its
+reason in the run record.
 
 Decap cells go into the gaps that the fill would otherwise take, before detailed routing, so that the router sees
 them. Placed after routing as fill, the kit's decap cells break rule M1.b.
