@@ -8,12 +8,14 @@ sections up to `The 16-beam build bta16`_ describe ``bta``, and that section giv
 outline, the west pins, the clock arrival and insertion delay, the supply and the hand-off views. Ports, port
 budgets, resets, memory test and the checks at the top are the same for both.
 
-The figures of ``bta`` below come from three sources, each named where it is used:
+The figures of ``bta`` below come from four sources, each named where it is used:
 
-* the layout of commit ``933a447`` (outline, pins, scan chains)
-* sign-off run s11 of commit ``933a447``, a whole sign-off run of that layout (clock arrival, skew, slack, IR drop)
-* the hand-off views that ``make handoff`` writes from that layout (timing models and abstract), and the own views
-  check that reads them back
+* the layout of commit ``933a447`` (outline, pins), whose footprint revision B keeps
+* sign-off run s26 of commit ``f2a550c``, which rebuilt revision B from a clean checkout (flops per clock, scan
+  chains)
+* sign-off run s26r (``signoff run --record`` on the layouts of run s26, commit ``f2a550c``), for the clock arrival,
+  skew and transition, the IR drop and the power
+* the hand-off views of run s26 (timing models and abstract), and the own views check that reads them back
 
 Outline and layers
 ------------------
@@ -98,11 +100,11 @@ Clocks
    * - ``clk_core``
      - 8.333 ns (120 MHz)
      - north, middle
-     - 7,467 flops and the eight macros' ``A_CLK``
+     - 7,498 flops (28 of them spare) and the eight macros' ``A_CLK``
    * - ``pclk``
      - 25 ns (40 MHz), asynchronous to ``clk_core``
      - north, east part
-     - 466 flops of the APB registers and the APB side of the configuration crossing
+     - 473 flops of the APB registers and the APB side of the configuration crossing
 
 In scan shift the tester drives both pins from one 25 MHz clock (40 ns). The only paths between the two clocks in
 functional mode are the synchronized handshakes of the configuration crossing described in :doc:`plan`, so the chip
@@ -111,7 +113,7 @@ needs no phase relation between them.
 Each clock has a tree inside the block, and the port budgets below are measured from the mean arrival of the clock
 at the block's registers, not from the clock pin. The chip must allow for that latency (see `Checks at the top`_).
 
-.. list-table:: Clock arrival at the registers, functional mode (sign-off run s11 of commit 933a447, clocks check)
+.. list-table:: Clock arrival at the registers, functional mode (sign-off run s26r of commit f2a550c, clocks check)
    :header-rows: 1
 
    * - Clock
@@ -120,50 +122,49 @@ at the block's registers, not from the clock pin. The chip must allow for that l
      - Port registers, largest distance from the mean
    * - ``clk_core``
      - slow (1.08 V, 125 C)
-     - 1.702 ns
-     - 0.077 ns (earliest 1.626 ns)
+     - 1.716 ns
+     - 0.128 ns (earliest 1.588 ns)
    * - ``clk_core``
      - typical (1.2 V, 25 C)
-     - 1.078 ns
-     - 0.043 ns
+     - 1.080 ns
+     - 0.071 ns
    * - ``clk_core``
      - fast (1.32 V, -40 C)
-     - 0.724 ns
-     - 0.025 ns
+     - 0.718 ns
+     - 0.049 ns
    * - ``pclk``
      - slow
-     - 1.780 ns
-     - 0.026 ns
+     - 1.776 ns
+     - 0.047 ns
    * - ``pclk``
      - typical
-     - 1.094 ns
-     - 0.012 ns
+     - 1.093 ns
+     - 0.037 ns
    * - ``pclk``
      - fast
-     - 0.708 ns
-     - 0.010 ns
+     - 0.706 ns
+     - 0.026 ns
 
-In shift mode the mean arrival of ``clk_core`` is 1.707 ns at the slow corner and 0.723 ns at the fast one. The same
-run measured a clock skew of 0.313 ns over all registers, most of it between gated and free branches, and a clock
-transition of at most 70 ps at the typical corner. The macros take their clock from the upper levels of the tree,
-earlier than the flops.
+In shift mode the mean arrival of ``clk_core`` is 1.720 ns at the slow corner and 0.717 ns at the fast one. The same
+run measured a clock skew of 0.351 ns over all registers and a clock transition of at most 70 ps at the typical
+corner. The macros take their clock from the upper levels of the tree, earlier than the flops.
 
 The timing models carry the insertion delay of each clock as its clock tree paths, which the chip's tree must balance
 against. The table reads them at a transition of 0.097 ns at the clock pin (rising edge). The earliest path of
 ``clk_core`` ends at the macros.
 
-.. list-table:: Clock insertion delay in the timing models (hand-off views of the layout of commit 933a447)
+.. list-table:: Clock insertion delay in the timing models (hand-off views of run s26)
    :header-rows: 1
 
    * - Clock
      - Slow, earliest / latest
      - Fast, earliest / latest
    * - ``clk_core``
-     - 0.348 / 1.877 ns
-     - 0.154 / 0.743 ns
+     - 0.347 / 1.918 ns
+     - 0.150 / 0.764 ns
    * - ``pclk``
-     - 1.797 / 1.877 ns
-     - 0.722 / 0.770 ns
+     - 1.815 / 1.925 ns
+     - 0.720 / 0.779 ns
 
 Port budgets
 ------------
@@ -263,8 +264,8 @@ directly. Each reset may be asserted alone, in mid-traffic. :doc:`interface` giv
 Scan and memory test
 --------------------
 
-All flops are scan flops. The chains were stitched by location after the first global placement (layout of
-commit 933a447):
+All flops are scan flops. The chains were stitched by location after the first global placement (sign-off run s26
+of commit f2a550c):
 
 .. list-table::
    :header-rows: 1
@@ -274,10 +275,10 @@ commit 933a447):
      - Flops
    * - 0 to 14 (``scan_in[14:0]`` to ``scan_out[14:0]``)
      - ``clk_core``
-     - 497 or 498 each, 7,467 in all
+     - 499 or 500 each, 7,498 in all
    * - 15 (``scan_in[15]`` to ``scan_out[15]``)
      - ``pclk``
-     - 466
+     - 473
 
 ``scan_en`` high shifts all chains. ``test_mode`` is held high for the whole of scan test. It keeps the macros
 idle (``A_MEN`` low) and bypasses the reset synchronizers. ``scan_out`` is undefined outside shift.
@@ -320,12 +321,12 @@ The chip feeds the block where its TopMetal2 stripes cross these pins. The feed 
 (``signoff/bta.power.toml``) are written by ``make power_sources`` from the final DEF, for east-west TopMetal2
 stripes at a pitch of 75.6 um per net, ``VDD`` at y = 13.6 um + k x 75.6 um and ``VSS`` 37.8 um above each ``VDD``
 stripe. That gives 19 crossings on each stripe and 513 feed points per net. With ideal supplies at those points,
-sign-off run s11 of commit 933a447 found a static IR drop of 3.20 mV (0.266%) on ``VDD`` and 2.99 mV (0.249%) on
-``VSS``, against the specification's 3% of 1.2 V (36 mV) per rail. The same run gives 52.3 mW for the sustained
-workload of the testbench. The drops of the block and of the chip's grid add, so the chip's grid from its supply to
-the feed points on the block's TopMetal1 stripes may drop at most 32.8 mV (2.73%) on ``VDD`` and 33.0 mV (2.75%) on
-``VSS``, with the feed points and the TopMetal2 pitch above. Each stripe is joined to the Metal1 rails of its net by
-one cut on each via layer. A chip grid at another pitch or offset needs new feed points
+sign-off run s26r of commit f2a550c found a static IR drop of 2.79 mV (0.233%) on ``VDD`` and 1.91 mV (0.159%) on
+``VSS``, against the specification's 3% of 1.2 V (36 mV) per rail. The same run gives 25.8 mW for the sustained
+workload of the testbench at the typical corner. The drops of the block and of the chip's grid add, so the chip's
+grid from its supply to the feed points on the block's TopMetal1 stripes may drop at most 33.2 mV (2.77%) on ``VDD``
+and 34.1 mV (2.84%) on ``VSS``, with the feed points and the TopMetal2 pitch above. Each stripe is joined to the
+Metal1 rails of its net by one cut on each via layer. A chip grid at another pitch or offset needs new feed points
 (``make power_sources`` with its figures) and a new IR drop check.
 
 Hand-off views
@@ -371,30 +372,30 @@ the table above. The budgets of ``constraints/`` apply, with the drivers, loads,
 sign-off. The check fails on a port of the final netlist that is missing from a view, on an abstract whose size or
 pins differ from the layout, and on any negative slack.
 
-.. list-table:: Slack of each port group read back from the hand-off views of the layout of commit 933a447
+.. list-table:: Slack of each port group read back from the hand-off views of run s26
    :header-rows: 1
 
    * - Group
      - Setup, slow / fast
      - Hold, slow / fast
    * - west (``beam_valid``, ``beam_data``)
-     - 1.779 / 3.550 ns
-     - 0.884 / 0.366 ns
+     - 3.392 / 4.178 ns
+     - 0.449 / 0.180 ns
    * - ``slot_strobe``
-     - 3.492 / 3.952 ns
-     - 0.449 / 0.195 ns
+     - 3.228 / 3.839 ns
+     - 0.666 / 0.289 ns
    * - east (``demod_*``)
-     - 2.840 / 3.523 ns
-     - 0.374 / 0.074 ns
+     - 2.781 / 3.517 ns
+     - 0.373 / 0.070 ns
    * - APB
-     - 13.430 / 14.218 ns
-     - 0.369 / 0.130 ns
+     - 13.423 / 14.226 ns
+     - 0.401 / 0.148 ns
    * - memory test
-     - 2.070 / 3.157 ns
-     - 0.574 / 0.132 ns
+     - 1.887 / 3.154 ns
+     - 0.533 / 0.139 ns
    * - scan, shift mode
-     - 16.764 / 18.773 ns
-     - 0.428 / 0.138 ns
+     - 16.879 / 18.785 ns
+     - 0.438 / 0.101 ns
 
 The model writer derates the setup and hold arcs of the models but not their clock-to-output arcs, so the chip must
 derate the block's instance by 5%, like its own cells. With ideal clocks at the top, the timer takes the models'
@@ -408,12 +409,12 @@ Checks at the top
 Chip integration must check the following with the hand-off views:
 
 * Clock latency balance. The budgets hold only if the chip's registers that talk to the block are clocked at the
-  block's mean register arrival, 1.702 ns after the ``clk_core`` pin at the slow corner and 0.724 ns at the fast one
-  (1.780 ns and 0.708 ns for ``pclk``). The chip's tree must reach the block's clock pins earlier by that latency at
+  block's mean register arrival, 1.716 ns after the ``clk_core`` pin at the slow corner and 0.718 ns at the fast one
+  (1.776 ns and 0.706 ns for ``pclk``). The chip's tree must reach the block's clock pins earlier by that latency at
   both corners, or the difference must be taken out of the budgets. The latency scales with the corner, so a
   balance made at one corner must be checked at the other.
 * Hold at the block's ports from the fast model, with propagated clocks and the 5% derate on the block's instance.
-  The read-back leaves 0.074 ns of hold at the east outputs and at least 0.130 ns at the other ports, so a chip
+  The read-back leaves 0.070 ns of hold at the east outputs and at least 0.101 ns at the other ports, so a chip
   whose registers run earlier than the mean arrival loses that margin first.
 * Setup at the ports from the slow model, against the budgets above.
 * The chip's TopMetal2 supply stripes at the pitch and offset of the feed points, or new feed points and a new IR
@@ -424,8 +425,10 @@ The 16-beam build ``bta16``
 ---------------------------
 
 ``bta16`` has the ports of ``bta`` with 16 beams on the west edge, ``beam_valid[15:0]`` and ``beam_data[511:0]``,
-and everything else as described above. Its figures come from the layout of commit ``d843986``, from whole sign-off
-run s16 of that layout, and from the hand-off views that ``make handoff`` writes from it.
+and everything else as described above. Its outline and pins come from the layout of commit ``d843986``, which
+revision B keeps. Its flops per clock and scan chains come from sign-off run s26 of commit ``f2a550c``, and its timing
+models and port slacks from the hand-off views of run s26. Its clock arrival, skew, IR drop and power come from
+sign-off run s26r (``signoff run --record`` on the layouts of run s26, commit ``f2a550c``).
 
 .. list-table:: Outline of bta16 (layout of commit d843986)
    :header-rows: 1
@@ -486,10 +489,10 @@ Every beam's pins therefore face its own channel, which the own targets check co
 Clocks of bta16
 ~~~~~~~~~~~~~~~
 
-``clk_core`` clocks 8,852 flops and the eight macros, and ``pclk`` 514 flops. The port budgets are measured from the
-mean register arrival, as for ``bta``.
+``clk_core`` clocks 8,883 flops (28 of them spare) and the eight macros, and ``pclk`` 521 flops. The port budgets are
+measured from the mean register arrival, as for ``bta``.
 
-.. list-table:: Clock arrival at the registers, functional mode (sign-off run s16 of commit d843986, clocks check)
+.. list-table:: Clock arrival at the registers, functional mode (sign-off run s26r of commit f2a550c, clocks check)
    :header-rows: 1
 
    * - Clock
@@ -498,45 +501,45 @@ mean register arrival, as for ``bta``.
      - Port registers, largest distance from the mean
    * - ``clk_core``
      - slow (1.08 V, 125 C)
-     - 1.709 ns
-     - 0.085 ns (earliest 1.624 ns)
+     - 1.824 ns
+     - 0.113 ns (earliest 1.711 ns)
    * - ``clk_core``
      - typical (1.2 V, 25 C)
-     - 1.080 ns
-     - 0.048 ns
+     - 1.133 ns
+     - 0.064 ns
    * - ``clk_core``
      - fast (1.32 V, -40 C)
-     - 0.725 ns
-     - 0.024 ns
+     - 0.742 ns
+     - 0.037 ns
    * - ``pclk``
      - slow
-     - 1.689 ns
-     - 0.010 ns
+     - 1.779 ns
+     - 0.007 ns
    * - ``pclk``
      - typical
-     - 1.046 ns
-     - 0.006 ns
+     - 1.104 ns
+     - 0.005 ns
    * - ``pclk``
      - fast
-     - 0.684 ns
-     - 0.010 ns
+     - 0.719 ns
+     - 0.009 ns
 
-In shift mode the mean arrival of ``clk_core`` is 1.708 ns at the slow corner and 0.723 ns at the fast one. The same
-run measured a clock skew of 0.293 ns over all registers and a clock transition of at most 73 ps at the typical
+In shift mode the mean arrival of ``clk_core`` is 1.822 ns at the slow corner and 0.741 ns at the fast one. The same
+run measured a clock skew of 0.312 ns over all registers and a clock transition of at most 65 ps at the typical
 corner.
 
-.. list-table:: Clock insertion delay in the timing models of bta16 (hand-off views of the layout of commit d843986)
+.. list-table:: Clock insertion delay in the timing models of bta16 (hand-off views of run s26)
    :header-rows: 1
 
    * - Clock
      - Slow, earliest / latest
      - Fast, earliest / latest
    * - ``clk_core``
-     - 0.358 / 1.861 ns
-     - 0.156 / 0.742 ns
+     - 0.357 / 2.017 ns
+     - 0.156 / 0.782 ns
    * - ``pclk``
-     - 1.732 / 1.813 ns
-     - 0.705 / 0.753 ns
+     - 1.806 / 1.876 ns
+     - 0.732 / 0.777 ns
 
 The table reads the models' clock tree paths at a transition of 0.097 ns at the clock pin (rising edge). The
 earliest path of ``clk_core`` ends at the macros.
@@ -544,8 +547,8 @@ earliest path of ``clk_core`` ends at the macros.
 Scan of bta16
 ~~~~~~~~~~~~~
 
-Chains 0 to 14 on ``clk_core`` hold 590 or 591 flops each, 8,852 in all, and chain 15 on ``pclk`` holds 514, with
-the ports of ``bta``.
+Chains 0 to 14 on ``clk_core`` hold 592 or 593 flops each, 8,883 in all, and chain 15 on ``pclk`` holds 521, with
+the ports of ``bta`` (sign-off run s26 of commit f2a550c).
 
 Supply of bta16
 ~~~~~~~~~~~~~~~
@@ -553,10 +556,10 @@ Supply of bta16
 The supply pins are 27 ``VDD`` and 28 ``VSS`` TopMetal1 stripes, 2.2 um wide, at the centre lines of ``bta``
 (x = 59.08 um + k x 75.6 um and 21.28 um + k x 75.6 um), from y = 7.34 um to 1,489.54 um (``VDD``) and 6.93 um to
 1,489.95 um (``VSS``). The feed points of sign-off (``signoff/bta16.power.toml``) follow the same TopMetal2 stripes as
-those of ``bta``, 20 crossings on each stripe, 540 for ``VDD`` and 560 for ``VSS``. Sign-off run s16 found a static
-IR drop of 3.25 mV (0.271%) on ``VDD`` and 2.71 mV (0.226%) on ``VSS``, with 66.2 mW in the sustained workload at 16
-beams. The chip's grid from its supply to the feed points may therefore drop at most 32.7 mV (2.73%) on ``VDD`` and
-33.3 mV (2.77%) on ``VSS``.
+those of ``bta``, 20 crossings on each stripe, 540 for ``VDD`` and 560 for ``VSS``. Sign-off run s26r found a static
+IR drop of 2.70 mV (0.225%) on ``VDD`` and 1.92 mV (0.160%) on ``VSS``, with 33.8 mW in the sustained workload at 16
+beams at the typical corner. The chip's grid from its supply to the feed points may therefore drop at most 33.3 mV
+(2.78%) on ``VDD`` and 34.1 mV (2.84%) on ``VSS``.
 
 Hand-off views of bta16
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -571,32 +574,32 @@ keep the RTL's top name ``bta``, and only the views are renamed. The files are `
 and ``bta16_shift.sdc``, made as described for ``bta``. The own views check reads them back for a top that
 instantiates ``bta16``, and fails on any view that names another cell.
 
-.. list-table:: Slack of each port group read back from the hand-off views of bta16 (layout of commit d843986)
+.. list-table:: Slack of each port group of bta16 read back from the hand-off views of run s26
    :header-rows: 1
 
    * - Group
      - Setup, slow / fast
      - Hold, slow / fast
    * - west (``beam_valid``, ``beam_data``)
-     - 1.838 / 3.579 ns
-     - 0.487 / 0.196 ns
+     - 3.528 / 4.251 ns
+     - 0.374 / 0.159 ns
    * - ``slot_strobe``
-     - 3.215 / 3.838 ns
-     - 0.672 / 0.287 ns
+     - 3.082 / 3.794 ns
+     - 0.803 / 0.332 ns
    * - east (``demod_*``)
-     - 2.945 / 3.556 ns
-     - 0.355 / 0.073 ns
+     - 2.961 / 3.550 ns
+     - 0.348 / 0.074 ns
    * - APB
-     - 13.426 / 14.218 ns
-     - 0.392 / 0.132 ns
+     - 13.427 / 14.222 ns
+     - 0.461 / 0.165 ns
    * - memory test
-     - 2.180 / 3.238 ns
-     - 0.431 / 0.113 ns
+     - 1.668 / 3.088 ns
+     - 0.436 / 0.115 ns
    * - scan, shift mode
-     - 16.380 / 18.656 ns
-     - 0.445 / 0.146 ns
+     - 16.834 / 18.724 ns
+     - 0.562 / 0.163 ns
 
-As for ``bta``, the least hold margin lies at the east outputs at the fast corner (0.073 ns), and the chip's tree must
+As for ``bta``, the least hold margin lies at the east outputs at the fast corner (0.074 ns), and the chip's tree must
 balance against the arrival of the table above at both corners.
 
 Revision B
@@ -613,7 +616,8 @@ replaces the ECO views of release 1.3 (``bta_eco1``, ``bta16_eco1``) and the vie
   ``bta_eco1`` or ``bta16_eco1`` goes back to ``bta`` or ``bta16``.
 * Timing models and power. The views are new: the clock tree was rebuilt for 156 new clock gates in ``bta16`` and
   124 in ``bta``, so the clock arrival, the port slacks and the models' arcs change (see the tables of each build
-  above, which are those of revision B). The workload power falls from 66.2 to about 33 mW in ``bta16``.
+  above). The workload power at the typical corner falls from 66.2 to 33.8 mW in ``bta16`` and from 52.3 to 25.8 mW
+  in ``bta``.
 * Scan. The chains keep their ports and their balance within one flop. They also hold the spare flops, one in each
   spare cluster, so each build's ``clk_core`` chains are 28 flops longer in all than in release 1.3.
 
@@ -634,14 +638,14 @@ standard-cell fields, not in the macro channels, within about 210 um of any poin
 Open items
 ----------
 
-Both builds are signed off. Sign-off run s11 of commit 933a447 ended with ``SIGNOFF PASS`` for ``bta``, and run s16
-of commit d843986 for ``bta16``. The following stays open for chip integration:
+Revision B of both builds is signed off. Sign-off run s26r (``signoff run --record`` on the layouts of run s26, commit
+``f2a550c``) ended with ``SIGNOFF PASS`` for ``bta`` and for ``bta16``, with 30 checks passed at each level. The
+following stays open for chip integration:
 
 * Metal density was not checked by the runs, and neither build has metal fill. The chip's fill must cover the
   block's area, and the chip's density check must include it.
 * DRC and LVS treat the eight SRAM macros as black boxes and do not check inside them.
 * The equivalence check compares the netlist with the RTL with ``scan_en`` held low.
-* The final global route of ``bta`` has no overflow, but a few places run at the capacity that its router holds
-  back: the 40 um between the east mouth boxes and the memory-test read multiplexer strip, and the ends of the
-  channels. A metal change there has little room (``runs/r25_global_route.rst``). ``bta16`` routed without overflow
-  at four placement seeds (``runs/r27_bta16_layout.rst``).
+* The final global routes of both builds have no overflow at the flow's placement seed. At three other seeds
+  ``bta16`` has none and ``bta`` has 1 track on Metal1 at one of them. The tightest global-route areas lie in the east
+  field near the scheduler, so a metal change there has little room (``runs/r31_revision_b.rst``).
