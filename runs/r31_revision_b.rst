@@ -31,6 +31,10 @@ Steps and runs
   compare figures with the record; write it in a run of your own").
 * Run s26r, ``signoff run --record`` of each level on s26's layouts, ended with SIGNOFF PASS on both (30 checks
   passed, the record not applicable in a run that writes it). Its figures are committed in ``runs/signoff.csv``.
+* Run s27, ``make -j2 signoff SIGNOFF_FLAGS=--release`` in the clone of s26 at commit ``91c5290``, which holds the
+  record, reused s26's layouts through make's content stamps, ran the own checks, their spoiled inputs, the hand-off
+  views and their read-back again, and ended in 28 minutes with SIGNOFF PASS for both levels under the release bars
+  (31 checks each, record 20 of 20). CI passed in 696 s on ``f2a550c``.
 
 What failed on the way
 ----------------------
