@@ -50,5 +50,5 @@ r31_revb_seeds_bta16,2026-12-23,global_route,1.202,0,0.071,0,,,placement seeds 2
 r31_revb_s25_bta16,2026-12-23,signoff,1.619,0,0.102,0,0,862023,make -j2 signoff SIGNOFF_FLAGS=--record on a clean checkout of 43c772a (run s25): SIGNOFF FAIL on crossings (clear handshake unlisted); 29 checks pass; power 33.75 mW
 r31_revb_s25_bta,2026-12-23,signoff,1.741,0,0.095,0,0,750356,run s25: SIGNOFF FAIL on crossings and electrical (fanout 10 on two scan-enable nets in shift); 28 checks pass; power 25.76 mW
 r31_revb_s26r_bta16,2026-12-23,signoff,1.619,0,0.102,0,0,862023,signoff run --record on the layout of run s26 (make -j2 signoff on a clean checkout of f2a550c): SIGNOFF PASS with 30 checks; 33.75 mW (clock 7.40); IR 0.225%
-r31_revb_s26r_bta,2026-12-23,signoff,1.705,0,0.093,0,0,750374,signoff run --record on the layout of run s26: SIGNOFF PASS with 30 checks; 25.76 mW (clock 6.08); IR 0.233%
+r31_revb_s26r_bta,2026-12-23,signoff,1.705,0,0.093,0,0,750374,signoff run --record on the layout of run s26: SIGNOFF PASS with 30 checks; 25.79 mW (clock 6.09); IR 0.233%
 r31_revb_s27,2026-12-23,signoff,1.619,0,0.093,0,0,,make -j2 signoff SIGNOFF_FLAGS=--release in the s26 clone at 91c5290 (28 min): SIGNOFF PASS bta and bta16 under the release bars with 31 checks each (record 20 of 20); CI 696 s on f2a550c
