@@ -67,7 +67,7 @@ Ports
      - 1
      - ``clk_core``
      - north
-     - common slot boundary, one cycle high
+     - common slot boundary, one cycle high (any width in the ECO 2 builds, see `Slot strobe`_)
    * - ``paddr``
      - in
      - 12
@@ -208,9 +208,25 @@ may already be overwritten.
 Slot strobe
 -----------
 
-``slot_strobe`` high at edge s is a strobe at s. The samples of each beam are numbered from the strobe: a sample taken
-at edge s is number 0. Strobes normally come every slot (1 ms, or 120,000 cycles). Any spacing is accepted, and an
-early, late or missing strobe has the outcome given below.
+The samples of each beam are numbered from the strobe: a sample taken at strobe edge s is number 0. Strobes normally
+come every slot (1 ms, or 120,000 cycles). Any spacing is accepted, and an early, late or missing strobe has the
+outcome given below. Which edges are strobes depends on the build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Builds
+     - Strobe at edge s
+   * - ``bta``, ``bta16`` (release 2.0)
+     - ``slot_strobe`` is high at s. The pin must be high for exactly one cycle, since every edge at which it is high
+       restarts the counts and the slot rotation.
+   * - ``bta_eco2``, ``bta16_eco2`` (release 2.1, ECO 2)
+     - ``slot_strobe`` is high at s and was low at the edge before s.
+
+In the ECO 2 builds the value of ``slot_strobe`` at the edge before is sampled at every edge, also while
+``rst_core_n`` is low and at the two edges after its release, when the strobe itself is ignored. A strobe that stays
+high for any number of cycles then acts exactly as a one-cycle strobe at its first edge, and a one-cycle strobe acts at
+the same edge in every build. All other rules of this document hold for every build.
 
 Delivery rule
 -------------
@@ -254,7 +270,8 @@ beam 5 is taken at edge 2970. Sample 40, the first prefix sample of symbol 0, be
 ``demod_start`` high six edges after the first slot-1 edge at or after three edges past that arrival.
 
 Reset of the core. While ``rst_core_n`` is low and at the first two edges after it rises, the beam, strobe and
-memory-test inputs are ignored. The reset stops every write and read side, empties every due queue and every write
+memory-test inputs are ignored. In the ECO 2 builds the strobe pin is still sampled as the edge before (see
+`Slot strobe`_). The reset stops every write and read side, empties every due queue and every write
 queue, and clears the staged and applied configuration to the defaults (every beam disabled). Inputs are taken from
 the third edge at which ``rst_core_n`` is high.
 
@@ -404,6 +421,23 @@ Outcomes where requests meet
        sample D. The APB registers are unchanged.
    * - A second strobe before a beam's switchover
      - The beam's count restarts, and the switchover waits for sample D of the later strobe.
+   * - ``slot_strobe`` high for 2, 3 or 8 cycles, or for most of a slot
+     - ECO 2 builds: one strobe at the first edge. Every output, count and loss is that of a one-cycle strobe at that
+       edge. Release 2.0 builds: a strobe at every edge at which the pin is high. A beam whose sample is taken at the
+       first of those edges numbers its next sample 0 again, so its delay through the block grows by one sample
+       period.
+   * - Two strobes one low cycle apart (high, low, high)
+     - Two strobes in every build, at the first and the third edge. The second restarts the counts as any strobe
+       does.
+   * - ``slot_strobe`` rises while ``rst_core_n`` is low or at one of the two edges after its release, and is still
+       high at the first edge at which inputs are taken
+     - ECO 2 builds: no strobe at that edge nor at any later edge while the pin stays high. The next rising edge is
+       the first strobe. Release 2.0 builds: a strobe at that edge and at every later edge at which the pin is high.
+   * - ``slot_strobe`` rises at the first edge at which inputs are taken (low at the edge before)
+     - A strobe at that edge in every build.
+   * - Strobe while ``bist_en`` is high
+     - The strobe acts as at any other edge by the rule of the build. Counts and slot rotation restart and a staged
+       set is applied. Reads and writes stay blocked as given for memory test below, and the losses are counted.
    * - Strobe in mid-symbol (early strobe)
      - At each beam's switchover the symbol in progress is cut, and the new slot starts with symbol 0. The
        demodulator sees the next start flag early.

@@ -1064,6 +1064,103 @@ Targets
    * - global route
      - no overflow at the flow's seed, and the overflow at three other placement seeds recorded
 
+ECO 2: the slot strobe on its rising edge
+-----------------------------------------
+
+Release 2.0 takes every edge at which ``slot_strobe`` is high as a strobe. A strobe held high for two or more cycles
+therefore restarts every beam's count and the slot rotation again at its later edges, and a beam whose sample arrived
+at the first of those edges numbers its next sample 0 too. Its delay through the block then grows by one sample
+period (about 65 ns), while the ground's timing advance assumes a constant delay. ECO 2 makes the block take the strobe
+on its rising edge (section Slot strobe of :doc:`interface`), as a metal-only change of the routed databases of revision B.
+Spare cells that release 2.0 placed are wired in, and no cell is added, removed, moved or resized. The RTL and the
+scripts of release 2.0 stay as they are, so that make rebuilds ``bta`` and ``bta16`` byte for byte. The levels
+``bta_eco2`` and ``bta16_eco2`` start from their final databases.
+
+Logic
+~~~~~
+
+The change sits on the input side of the strobe's pin register (``u_scheduler.strobe``). A second register on the pin
+holds ``slot_strobe`` as sampled at the edge before, and the pin register loads ``slot_strobe`` AND NOT that register.
+The pin register keeps its name, its reset, its output net and buffer tree, and its scan successor, so every user of
+the strobe (slot rotation, counts, configuration apply, write start, switchover) sees exactly what it saw in release
+2.0 for a one-cycle strobe.
+
+The second register has no reset. While it would hold a reset value the pin register is in reset too, so such a reset
+could never be seen at an output. Without it the register follows the pin also while ``rst_core_n`` is low and at the
+two edges after its release, so a strobe that is already high at the first edge at which inputs are taken is no
+strobe, as the specification states.
+
+A gate on the pin register's output would have broken a scan chain. That net also carries the register's scan
+successor, which would then receive the gated strobe in scan shift while the spare flop shifts chain data.
+
+Cells, nets and masks
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Plan
+   * - Cells
+     - in each build, from the spare cluster nearest to the pin register (``spare_25`` in both): its scan flop as the
+       second register and its 2:1 multiplexer as the AND with the inverted input, with the select on the flop's
+       output, the first data input on the pin's input buffer net and the second on the cluster's low tie. The flop's
+       reset stays on its high tie, its clock on the cluster's clock gate and its scan pins as stitched, so every
+       chain keeps its length
+   * - Nets changed
+     - the pin's input buffer net (gains the flop's data input and the multiplexer's first data input, loses the pin
+       register), the spare flop's output (gains the select), the cluster's high and low tie nets (lose the inputs that
+       move) and a new net from the multiplexer's output to the pin register's data input
+   * - Masks
+     - every cell of the release 2.0 layout in its place, fill and decap included. The changed nets lie on Metal1 to
+       Metal4 in both layouts and are rerouted on those layers alone. Every other net keeps its wires. Via4, Metal5,
+       TopVia1 and TopMetal1, which carry the grid and the buses over the macros, keep their shapes
+   * - Ports
+     - ports, pins, pin order and outline unchanged
+
+In the release 2.0 layouts the spare flop of ``spare_25`` lies 70 um from the pin register in ``bta`` and 99 um in
+``bta16`` (origin to origin).
+
+Timing
+~~~~~~
+
+The multiplexer and its wires lie on the strobe's input path, which starts 3.75 ns into the cycle and had over 2 ns
+of setup slack at the slow corner in release 2.0. The strobe's paths from the pin register to every beam do not change.
+The input buffer is a delay cell placed for hold, so the second register's data path from it needs no further hold
+repair, which the fast corner must show. A hold repair, if one were needed, would use a spare buffer and wire only.
+The second register is clocked through the cluster's own clock gate, whose arrival is close to that of the pin
+register's leaf.
+
+Proof and tests
+~~~~~~~~~~~~~~~
+
+The patched RTL is synthesized by the released script, and each ECO layout's netlist is proved equal to that netlist
+and to the patched RTL. The spare cells that stay unused keep their tied inputs and reach no output. The testbench and
+the model get the rule as patches: strobes of 2, 3 and 8 cycles and one held high for most of a slot, each also
+against a one-cycle strobe at its first edge, two strobes one low cycle apart, strobes that rise during the core reset
+or at the two edges after it, one that rises at the first edge at which inputs are taken, and a strobe during memory
+test. Every released run passes unchanged on the patched RTL, and the wide-strobe run fails on the RTL of release 2.0.
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Plan
+   * - Cells
+     - none added, removed, moved or resized (goals of ``signoff/bta_eco2.toml`` and ``signoff/bta16_eco2.toml``)
+   * - Frozen layout
+     - ports, clock tree, placement, base layers, pins, pin order and outline of the start kept, with Via4, Metal5,
+       TopVia1 and TopMetal1 as kept layers
+   * - Wires
+     - only the nets whose pins change are rerouted, on Metal1 to Metal4
+   * - Every target of the base level
+     - held, the power goal of ``bta16`` (46 mW) included
+   * - Limits
+     - those of the base level, in ``signoff/bta_eco2.limits.toml`` and ``signoff/bta16_eco2.limits.toml``
+
 Verification
 ------------
 
