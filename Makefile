@@ -50,7 +50,7 @@ STAMP = $(PYTHON) flow/stamp.py
 
 include tools/tools.mk
 
-.PHONY: spare_list all synth floorplan grid place clock_tree repair global_route route final gds handoff level-handoff power_sources place_reports picture floorplan_check floorplan_check_fails pins early \
+.PHONY: spare_list spare_list_fails all synth floorplan grid place clock_tree repair global_route route final gds handoff level-handoff power_sources place_reports picture floorplan_check floorplan_check_fails pins early \
     clean FORCE
 .DELETE_ON_ERROR:
 
@@ -213,9 +213,22 @@ floorplan_check_fails: $(PLACED).def $(FLOORPLAN).def
 # the spare clusters of the final layout by place, for the integration notes; SPARE_SOURCE names the run
 SPARE_SOURCE ?= this checkout
 
+# an ECO level's list marks the spare cells that are wired otherwise than in its start
+SPARE_START := $(if $(filter-out $(BASE),$(BLOCK)),$(BUILD)/$(BASE)/6_final.def)
+
 spare_list: $(B)/6_final.def flow/spare_list.py
 	mkdir -p doc/spares
-	$(PYTHON) flow/spare_list.py --def $< --level $(BLOCK) --source "$(SPARE_SOURCE)" --out doc/spares/$(BLOCK).rst
+	$(PYTHON) flow/spare_list.py --def $< --level $(BLOCK) --source "$(SPARE_SOURCE)" --out doc/spares/$(BLOCK).rst \
+	    $(if $(SPARE_START),--start $(SPARE_START))
+
+# an ECO level's start read as its own final layout uses no spare cell, which the list must refuse
+spare_list_fails: $(B)/6_final.def flow/spare_list.py
+	test -n "$(SPARE_START)" || (echo "$(BLOCK) is not an ECO level"; exit 1)
+	mkdir -p $(BUILD)/bad/$(BLOCK)
+	! $(PYTHON) flow/spare_list.py --def $(SPARE_START) --start $(SPARE_START) --level $(BLOCK) --source spoiled \
+	    --out $(BUILD)/bad/$(BLOCK)/spares.rst > $(BUILD)/bad/$(BLOCK)/spares.txt 2>&1
+	cat $(BUILD)/bad/$(BLOCK)/spares.txt
+	grep -q '^spare_list: no spare cell of .* is wired otherwise than in ' $(BUILD)/bad/$(BLOCK)/spares.txt
 
 # pin orders from the beam count of the synthesized netlist
 pins: $(B)/1_synth.v

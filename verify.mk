@@ -4,7 +4,7 @@ SIGNOFF_CONFIG := signoff/$(BLOCK).toml
 BEAMS_BUILT := $(shell sed -n 's/^`define BTA_BEAMS //p' rtl/bta_pkg.sv)
 VERIFY_BUILD := build/verify/$(BLOCK)
 
-.PHONY: bench bench-sizes signoff-ci ci level-ci signoff level-signoff signoff-timing $(addprefix signoff-,$(LEVELS) $(ECO_LEVELS))
+.PHONY: bench bench-sizes signoff-ci ci level-ci signoff level-signoff signoff-timing base-identity base-identity-fails $(addprefix signoff-,$(LEVELS) $(ECO_LEVELS))
 
 # the testbench at the built beam count, and at the other ends of the accepted range
 bench:
@@ -41,10 +41,25 @@ $(addprefix signoff-,$(LEVELS) $(ECO_LEVELS)): signoff-%:
 
 $(foreach level,$(ECO_LEVELS),$(eval signoff-$(level): signoff-$(patsubst %_eco2,%,$(level)) eco2-sources))
 
-# an ECO level also proves its final netlist equal to the patched RTL by the project's own equivalence run
+# an ECO level also proves its final netlist equal to the patched RTL by the project's own equivalence run, and
+# shows its spare list failing on a spoiled input
 level-signoff: gds power_sources floorplan_check floorplan_check_fails checks checks-fails level-handoff check-views \
-    check-views-fails $(if $(filter-out $(BASE),$(BLOCK)),equivalence)
+    check-views-fails $(if $(filter-out $(BASE),$(BLOCK)),equivalence spare_list_fails,base-identity base-identity-fails)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 
 signoff-timing:
 	signoff run $(SIGNOFF_CONFIG) --only timing,electrical --out $(VERIFY_BUILD)/timing
+
+# A base level's final layout must be that of release 2.0 byte for byte, since the ECO levels are made on it. The
+# digests were written by sha256sum from a build of commit 46c1a7d.
+RELEASE_DEFS := runs/release_2.0_defs.sha256
+
+base-identity: $(B)/6_final.def
+	grep ' $(B)/6_final.def$$' $(RELEASE_DEFS) | sha256sum -c -
+
+# the same layout with one space added must fail
+base-identity-fails: $(B)/6_final.def
+	mkdir -p $(BUILD)/bad/$(BLOCK)
+	sed '$$s/$$/ /' $(B)/6_final.def > $(BUILD)/bad/$(BLOCK)/changed.def
+	! (grep ' $(B)/6_final.def$$' $(RELEASE_DEFS) | sed 's| $(B)/6_final.def$$| $(BUILD)/bad/$(BLOCK)/changed.def|' | \
+	    sha256sum -c -)

@@ -68,11 +68,16 @@ define four_state
 	grep -E '^(unknown|edges|XCHECK)' $(2)
 endef
 
-check-four-state: $(B)/1_synth.v
+# an ECO level also runs its final netlist, which carries the change on spare cells
+FOUR_STATE_FINAL := $(if $(filter-out $(BASE),$(BLOCK)),$(B)/6_final.v)
+
+check-four-state: $(B)/1_synth.v $(FOUR_STATE_FINAL)
 	$(call four_state,$(RTL_FILES),$(CHECKS)/four_state/rtl.log)
 	grep -qx 'XCHECK PASS' $(CHECKS)/four_state/rtl.log
 	$(call four_state,$(CHECK_PACKAGE) $<,$(CHECKS)/four_state/synth.log)
 	grep -qx 'XCHECK PASS' $(CHECKS)/four_state/synth.log
+	$(if $(FOUR_STATE_FINAL),$(call four_state,$(CHECK_PACKAGE) $(FOUR_STATE_FINAL),$(CHECKS)/four_state/final.log))
+	$(if $(FOUR_STATE_FINAL),grep -qx 'XCHECK PASS' $(CHECKS)/four_state/final.log)
 
 # a memory-test output register without its reset must show unknown; an ECO level spoils its patched copy
 CHECK_RTL_DIR := $(patsubst %/,%,$(dir $(firstword $(RTL_FILES))))

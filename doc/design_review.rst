@@ -2,8 +2,8 @@ Design review
 =============
 
 Readings of the plan against the requirements found the cases below, the first before design work, the second during
-the first implementation, the third on the signed-off layout, the fourth on the 16-beam level, then on ECO 1 and
-on revision B. Each row gives the
+the first implementation, the third on the signed-off layout, the fourth on the 16-beam level, then on ECO 1, on
+revision B and on ECO 2. Each row gives the
 failing case that was shown, its severity, the change to the specification, and the testbench run (``+test=NAME``)
 or flow run that covers it. The runs are described in :doc:`plan` and their results in ``runs/``.
 
@@ -299,3 +299,51 @@ outline and the budgets, against the requirements and the plan alone.
        area. A kind that a sign-off check cannot accept is left out with its reason.
      - own scan shift check (every flop, spare flops included, on a chain); sign-off's structure and equivalence
        checks; the spare-cell table of ``runs/r31_revision_b.rst``
+
+Review of ECO 2
+---------------
+
+ECO 2 (:doc:`interface`, section "Slot strobe"; :doc:`plan`, section "ECO 2") was worked through both released
+layouts, scan, the resets and the timing of both builds. The plan first put the gate on the pin register's output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - The output net of ``u_scheduler.strobe`` also carries its scan successor (in ``bta`` through two inverters of
+       its buffer tree, in ``bta16`` directly). Moved to the gate's output, that successor receives the gated strobe
+       in scan shift while the spare flop shifts chain data, so the chain unloads 0s where 1s are expected. Joining
+       the spare flop's data or the gate's input to that net before all its loads move would move them too, and give
+       a loop or two strobes for a 3-cycle strobe.
+     - high
+     - The change moves to the input side of the pin register. Its output net, buffer tree and scan successor are
+       not touched. Only its data input moves, from the pin's input buffer to the gate.
+     - own scan shift check on both ECO layouts; sign-off's frozen check; the ECO script's own check that every
+       net but the changed ones keeps its wires
+   * - W2
+     - With the gate on the output side, whenever the second register holds its reset value the pin register is in
+       reset too, so a lost-reset mutant of that register survives every test. Moving the spare flop's reset from its
+       tie to the core reset is the riskiest wire of the change, since the reset nets near the cluster carry tie-high
+       trees.
+     - medium
+     - The second register samples the pin in every cycle and has no reset. The spare flop's reset stays on its tie.
+       The rule states that the edge before is sampled also in reset and at the two ignored edges after it, so a
+       strobe already high there is no strobe.
+     - the ECO bench's runs of strobes that rise during the core reset or at the two edges after it (no strobe) and
+       at the first edge at which inputs are taken (a strobe); mutants on the patched RTL
+   * - W3
+     - In ``bta`` the pin register's output net runs on Metal5 for about 480 um with three Via4 to a buffer 655 um
+       west, so rerouting it would change the frozen upper layers. ECO 1's script also rerouted about 35 nets that it
+       had not touched.
+     - medium
+     - With W1's fix the changed nets are the pin's input buffer net, the spare flop's output, the cluster's tie nets
+       and the gate's output, which lie on Metal1 to Metal4 in both layouts. They are rerouted on Metal1 to Metal4 in
+       a session in which every other net is held as fixed wiring, and every other net keeps its wires.
+     - sign-off's frozen check with Via4, Metal5, TopVia1 and TopMetal1 kept and its ``nets_rerouted`` figure; the
+       ECO script's check of the held wires; the rerouted nets listed in the run record
