@@ -50,7 +50,7 @@ STAMP = $(PYTHON) flow/stamp.py
 
 include tools/tools.mk
 
-.PHONY: spare_list spare_list_fails all synth floorplan grid place clock_tree repair global_route route final gds handoff level-handoff power_sources place_reports picture floorplan_check floorplan_check_fails pins early \
+.PHONY: spare_list spare_list_fails eco_picture all synth floorplan grid place clock_tree repair global_route route final gds handoff level-handoff power_sources place_reports picture floorplan_check floorplan_check_fails pins early \
     clean FORCE
 .DELETE_ON_ERROR:
 
@@ -175,6 +175,17 @@ $(IMAGES)routed.png: $(B)/6_final.def flow/picture.tcl
 	LAYOUT=$< WIRES=all WIDTH=560 PLATFORM_DIR=$(PLATFORM_DIR) IMAGE=$@ $(PICTURE_RUN) flow/picture.tcl > $(B)/logs/picture_routed.log 2>&1 \
 	    || (tail -20 $(B)/logs/picture_routed.log; exit 1)
 
+# an ECO level's changed nets, their wires before and after and their cells, in the window around them
+eco_picture: doc/images/$(BLOCK)_change.png
+
+doc/images/$(BLOCK)_change.png: $(B)/6_final.def $(BUILD)/$(BASE)/6_final.def flow/eco_picture.py
+	test "$(BASE)" != "$(BLOCK)" || (echo "$(BLOCK) is not an ECO level"; exit 1)
+	mkdir -p doc/images
+	$(KLAYOUT) -zz -rd design=$(B)/6_final.def -rd start=$(BUILD)/$(BASE)/6_final.def -rd width=560 \
+	    -rd lefs="$(STREAM_LEFS)" -rd out=$@ -r flow/eco_picture.py > $(B)/logs/eco_picture.log 2>&1 \
+	    || (tail -20 $(B)/logs/eco_picture.log; exit 1)
+	tail -1 $(B)/logs/eco_picture.log
+
 CHECK_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(MACRO_LEF)
 
 floorplan_check: $(PLACED).def $(FLOORPLAN).def
@@ -250,3 +261,4 @@ include checks/views.mk
 include checks/load_rates.mk
 include tests/clear_bench.mk
 include eco/eco.mk
+include tests/eco2_bench.mk

@@ -19,16 +19,18 @@ signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(VERIFY_BUILD)/function
 
 # every landing, for each level: sources, the flow through placement, equivalence, early sign-off and the floorplan
-# targets; the other beam counts once; the function part of each ECO level on its patched copy
+# targets; the other beam counts once; the function part of each ECO level on its patched copy, and the ECO bench
+# failing on the RTL of release 2.0
 ci: bench-sizes
 	$(foreach level,$(LEVELS),$(MAKE) --no-print-directory BLOCK=$(level) level-ci &&) true
 	$(foreach level,$(ECO_LEVELS),$(MAKE) --no-print-directory BLOCK=$(level) eco2-sources signoff-ci &&) true
+	$(MAKE) --no-print-directory eco2-bench-fails
 
 level-ci: signoff-ci place equivalence early floorplan_check floorplan_check_fails checks checks-fails
 
 # each level from the sources to GDS, the feed points, the project's own checks, the hand-off views read back,
-# then the whole sign-off; the ECO levels after their base levels
-signoff: $(addprefix signoff-,$(LEVELS) $(ECO_LEVELS))
+# then the whole sign-off; the ECO levels after their base levels, and the ECO bench at three beam counts
+signoff: $(addprefix signoff-,$(LEVELS) $(ECO_LEVELS)) eco2-bench
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run's figures
 SIGNOFF_FLAGS ?=
