@@ -4,7 +4,7 @@ SIGNOFF_CONFIG := signoff/$(BLOCK).toml
 BEAMS_BUILT := $(shell sed -n 's/^`define BTA_BEAMS //p' rtl/bta_pkg.sv)
 VERIFY_BUILD := build/verify/$(BLOCK)
 
-.PHONY: bench bench-sizes signoff-ci ci level-ci signoff level-signoff signoff-timing base-identity base-identity-fails $(addprefix signoff-,$(LEVELS) $(ECO_LEVELS))
+.PHONY: bench bench-sizes signoff-ci ci level-ci signoff level-signoff signoff-timing base-identity base-identity-fails $(addprefix signoff-,$(LEVELS) $(ECO_LEVELS)) $(addprefix layout-,$(LEVELS))
 
 # the testbench at the built beam count, and at the other ends of the accepted range
 bench:
@@ -35,13 +35,17 @@ signoff: $(addprefix signoff-,$(LEVELS) $(ECO_LEVELS)) eco2-bench
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run's figures
 SIGNOFF_FLAGS ?=
 
-# each level as a goal of its own, so that make -j2 signoff takes two levels at a time; an ECO level waits for its
-# base level and for the patched copy, which both ECO levels share. Within a level the steps run one at a time, since
-# a check and its spoiled input share their folders.
+# each level as a goal of its own, so that make -j4 signoff takes all four levels at once. An ECO level waits for its
+# base level's GDS, which is built once at this level of make, and for the patched copy, which both ECO levels share.
+# Within a level the steps run one at a time, since a check and its spoiled input share their folders.
 $(addprefix signoff-,$(LEVELS) $(ECO_LEVELS)): signoff-%:
 	$(MAKE) -j1 --no-print-directory BLOCK=$* level-signoff
 
-$(foreach level,$(ECO_LEVELS),$(eval signoff-$(level): signoff-$(patsubst %_eco2,%,$(level)) eco2-sources))
+$(addprefix layout-,$(LEVELS)): layout-%:
+	$(MAKE) -j1 --no-print-directory BLOCK=$* gds
+
+$(foreach level,$(LEVELS),$(eval signoff-$(level): layout-$(level)))
+$(foreach level,$(ECO_LEVELS),$(eval signoff-$(level): layout-$(patsubst %_eco2,%,$(level)) eco2-sources))
 
 # an ECO level also proves its final netlist equal to the patched RTL by the project's own equivalence run, and
 # shows its spare list failing on a spoiled input
