@@ -4,7 +4,8 @@ set build $::env(BUILD_DIR)
 
 # The router moves wires of nets that it does not route, and keeps neither fixed wires nor dont_touch nets. Only
 # special nets stay as they are, so this session makes every net but the touched ones special, with its shapes
-# as special wires. Made from the database rather than from the DEF, this session crashes.
+# as special wires. It reads the DEF, since nets made special in a session opened from the database are reported to
+# crash the router.
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 foreach master $macro_masters {
