@@ -35,3 +35,39 @@ bta16,setup_slack_ns,1.61935
 bta16,synth_cells,28027
 bta16,timed_endpoints,51963
 bta16,wire_length_um,3.83907e+06
+bta16_eco2,bench_beam_rate_per_kcycle,128
+bta16_eco2,bench_cycles,45191
+bta16_eco2,bench_delivered_ratio,1
+bta16_eco2,bench_dropped_samples,0
+bta16_eco2,bench_write_queue_full_cycles,0
+bta16_eco2,cell_area_um2,862023
+bta16_eco2,core_area_um2,3.08253e+06
+bta16_eco2,die_area_um2,3.13698e+06
+bta16_eco2,excepted_endpoints,4834
+bta16_eco2,exceptions,11
+bta16_eco2,hold_slack_ns,0.102331
+bta16_eco2,max_delays_ns,8.333
+bta16_eco2,period_ns,8.333
+bta16_eco2,power_mw,33.7515
+bta16_eco2,setup_slack_ns,1.61935
+bta16_eco2,synth_cells,27871
+bta16_eco2,timed_endpoints,51965
+bta16_eco2,wire_length_um,3.83922e+06
+bta_eco2,bench_beam_rate_per_kcycle,128
+bta_eco2,bench_cycles,45131
+bta_eco2,bench_delivered_ratio,1
+bta_eco2,bench_dropped_samples,0
+bta_eco2,bench_write_queue_full_cycles,0
+bta_eco2,cell_area_um2,750374
+bta_eco2,core_area_um2,2.91239e+06
+bta_eco2,die_area_um2,2.96532e+06
+bta_eco2,excepted_endpoints,4288
+bta_eco2,exceptions,11
+bta_eco2,hold_slack_ns,0.092897
+bta_eco2,max_delays_ns,8.333
+bta_eco2,period_ns,8.333
+bta_eco2,power_mw,25.7919
+bta_eco2,setup_slack_ns,1.70523
+bta_eco2,synth_cells,25886
+bta_eco2,timed_endpoints,44499
+bta_eco2,wire_length_um,3.56918e+06
