@@ -647,7 +647,7 @@ metal-only change of the routed layouts of release 2.0. ``bta_eco2`` is ``bta`` 
   register is unchanged.
 * Strobe pin. The budget of ``slot_strobe`` stays 3.75 ns. Its path now passes a spare 2:1 multiplexer ahead of the
   strobe register, which costs about 0.36 ns of setup slack at the slow corner and adds about 0.11 ns of hold slack
-  at the fast corner inside the block. The pin's port slack in the timing models changes accordingly (tables below).
+  at the fast corner inside the block. The pin's port slack in the timing models changes accordingly (table below).
   Its capacitance is unchanged, since the pin still drives only its input buffer.
 * Masks. Only Metal1 to Metal4 and Via1 to Via3 change, on five nets near the strobe register. Every cell stays in
   its place and every other wire keeps its shape. Via4, Metal5, TopVia1 and TopMetal1 are those of release 2.0.
@@ -660,6 +660,28 @@ metal-only change of the routed layouts of release 2.0. ``bta_eco2`` is ``bta`` 
   apart by a register. A strobe of two cycles tells them apart at the east ports, since release 2.0 restarts the
   counts at the second edge.
 
+The own views check reads the views of each ECO level back for a top that instantiates it, as for the base builds.
+Run s29 read every port group of both ECO levels with the slacks of its base build, ``slot_strobe`` alone aside:
+
+.. list-table:: Slack of ``slot_strobe`` read back from the hand-off views (run s29)
+   :header-rows: 1
+
+   * - Build
+     - Setup, slow / fast
+     - Hold, slow / fast
+   * - ``bta``
+     - 3.228 / 3.839 ns
+     - 0.666 / 0.289 ns
+   * - ``bta_eco2``
+     - 2.871 / 3.706 ns
+     - 0.792 / 0.327 ns
+   * - ``bta16``
+     - 3.082 / 3.794 ns
+     - 0.803 / 0.332 ns
+   * - ``bta16_eco2``
+     - 2.712 / 3.657 ns
+     - 0.829 / 0.337 ns
+
 The spare cells used are the scan flop and the multiplexer of cluster ``spare_25`` in each build (the spare lists
 below mark them). The other 278 spare cells of each build keep their ties.
 
@@ -667,9 +689,9 @@ Clocks of bta_eco2
 ~~~~~~~~~~~~~~~~~~
 
 The clock tree and every clock wire are those of ``bta``, and the second register of the strobe is the spare flop
-that was already on its leaf, so the arrival below equals that of ``bta``.
+that was already on its leaf. The arrival below equals that of ``bta`` to the picosecond.
 
-.. list-table:: Clock arrival at the registers, functional mode (sign-off run s26r of commit f2a550c, clocks check, on the clock tree that bta_eco2 keeps)
+.. list-table:: Clock arrival at the registers, functional mode (sign-off run s29r on the layout of run s29, clocks check)
    :header-rows: 1
 
    * - Clock
@@ -708,9 +730,10 @@ In shift mode the mean arrival of ``clk_core`` is 1.720 ns at the slow corner an
 Clocks of bta16_eco2
 ~~~~~~~~~~~~~~~~~~~~
 
-The clock tree and every clock wire are those of ``bta16``, so the arrival below equals that of ``bta16``.
+The clock tree and every clock wire are those of ``bta16``, and the arrival below equals that of ``bta16`` to the
+picosecond.
 
-.. list-table:: Clock arrival at the registers, functional mode (sign-off run s26r of commit f2a550c, clocks check, on the clock tree that bta16_eco2 keeps)
+.. list-table:: Clock arrival at the registers, functional mode (sign-off run s29r on the layout of run s29, clocks check)
    :header-rows: 1
 
    * - Clock
@@ -750,8 +773,9 @@ Open items
 ----------
 
 Revision B of both builds is signed off. Sign-off run s26r (``signoff run --record`` on the layouts of run s26, commit
-``f2a550c``) ended with ``SIGNOFF PASS`` for ``bta`` and for ``bta16``, with 30 checks passed at each level. The
-following stays open for chip integration:
+``f2a550c``) ended with ``SIGNOFF PASS`` for ``bta`` and for ``bta16``, with 30 checks passed at each level. The ECO 2
+builds ended with ``SIGNOFF PASS`` in run s29r (``signoff run --record`` on the layouts of run s29, commit
+``6caea4a``), 31 checks each. The following stays open for chip integration:
 
 * Metal density was not checked by the runs, and neither build has metal fill. The chip's fill must cover the
   block's area, and the chip's density check must include it.
@@ -760,3 +784,6 @@ following stays open for chip integration:
 * The final global routes of both builds have no overflow at the flow's placement seed. At three other seeds
   ``bta16`` has none and ``bta`` has 1 track on Metal1 at one of them. The tightest global-route areas lie in the east
   field near the scheduler, so a metal change there has little room (``runs/r31_revision_b.rst``).
+* ECO 2 used the flop and the multiplexer of ``spare_25`` in each build, whose gates and buffer stay free. A later
+  metal-only change near the strobe register that needs a flop or a multiplexer must take another cluster, the
+  nearest of which lies about 230 um from the register in ``bta`` and 310 um in ``bta16``.

@@ -1124,8 +1124,8 @@ In the release 2.0 layouts the spare flop of ``spare_25`` lies 70 um from the pi
 Timing
 ~~~~~~
 
-The multiplexer and its wires lie on the strobe's input path, which starts 3.75 ns into the cycle and had over 2 ns
-of setup slack at the slow corner in release 2.0. The strobe's paths from the pin register to every beam do not change.
+The multiplexer and its wires lie on the strobe's input path, which starts 3.75 ns into the cycle and had about 3 ns
+of setup slack at the slow corner in release 2.0 (3.087 ns in ``bta``, 2.976 ns in ``bta16``, run s28). The strobe's paths from the pin register to every beam do not change.
 The input buffer is a delay cell placed for hold, so the second register's data path from it needs no further hold
 repair, which the fast corner must show. A hold repair, if one were needed, would use a spare buffer and wire only.
 The second register is clocked through the cluster's own clock gate, whose arrival is close to that of the pin

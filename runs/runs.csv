@@ -52,3 +52,8 @@ r31_revb_s25_bta,2026-12-23,signoff,1.741,0,0.095,0,0,750356,run s25: SIGNOFF FA
 r31_revb_s26r_bta16,2026-12-23,signoff,1.619,0,0.102,0,0,862023,signoff run --record on the layout of run s26 (make -j2 signoff on a clean checkout of f2a550c): SIGNOFF PASS with 30 checks; 33.75 mW (clock 7.40); IR 0.225%
 r31_revb_s26r_bta,2026-12-23,signoff,1.705,0,0.093,0,0,750374,signoff run --record on the layout of run s26: SIGNOFF PASS with 30 checks; 25.79 mW (clock 6.09); IR 0.233%
 r31_revb_s27,2026-12-23,signoff,1.619,0,0.093,0,0,,make -j2 signoff SIGNOFF_FLAGS=--release in the s26 clone at 91c5290 (28 min): SIGNOFF PASS bta and bta16 under the release bars with 31 checks each (record 20 of 20); CI 696 s on f2a550c
+r32_eco2_s28_bta_eco2,2026-12-24,eco,1.705,0,0.093,0,0,750374,ECO 2 on the final layout of bta (run s28 at 2371160): spare_25 flop and mux wired in; 5 nets rerouted on Metal1-Metal4; held check PASS; frozen 11/11; strobe input setup 3.087 -> 2.730 ns
+r32_eco2_s28_bta16_eco2,2026-12-24,eco,1.619,0,0.102,0,0,862023,ECO 2 on the final layout of bta16 (run s28): spare_25 flop and mux; 5 nets rerouted; held check PASS; frozen 11/11; strobe input setup 2.976 -> 2.606 ns
+r32_eco2_s29,2026-12-24,signoff,,,,,,,make -j4 signoff SIGNOFF_FLAGS=--record on a clean checkout of 6caea4a: all four levels to GDS; own checks; views; ECO bench; base DEFs equal release 2.0; own equivalence EQUIVALENT on both ECO levels; sign-off step killed for memory (four at once)
+r32_eco2_s29r_bta_eco2,2026-12-24,signoff,1.705,0,0.093,0,0,750374,signoff run --record on the layout of s29: SIGNOFF PASS with 31 checks; 25.79 mW; IR 0.233%; cells added/removed/moved/resized 0; nets rerouted 5
+r32_eco2_s29r_bta16_eco2,2026-12-24,signoff,1.619,0,0.102,0,0,862023,signoff run --record on the layout of s29: SIGNOFF PASS with 31 checks; 33.75 mW; IR 0.225%; cells added/removed/moved/resized 0; nets rerouted 5
