@@ -46,7 +46,7 @@ Runs
    * - s30
      - f85852b (the record committed)
      - ``signoff run --release`` on the same layouts, both levels side by side
-     - not ended when this record was written
+     - SIGNOFF PASS ``bta_eco2`` and ``bta16_eco2`` under the release bars, 32 checks each, record 20 of 20, nothing open
    * - CI
      - 77c8549
      - ``.ci/run`` from an empty checkout without ``HOME``, beside s29r

@@ -57,3 +57,4 @@ r32_eco2_s28_bta16_eco2,2026-12-24,eco,1.619,0,0.102,0,0,862023,ECO 2 on the fin
 r32_eco2_s29,2026-12-24,signoff,,,,,,,make -j4 signoff SIGNOFF_FLAGS=--record on a clean checkout of 6caea4a: all four levels to GDS; own checks; views; ECO bench; base DEFs equal release 2.0; own equivalence EQUIVALENT on both ECO levels; sign-off step killed for memory (four at once)
 r32_eco2_s29r_bta_eco2,2026-12-24,signoff,1.705,0,0.093,0,0,750374,signoff run --record on the layout of s29: SIGNOFF PASS with 31 checks; 25.79 mW; IR 0.233%; cells added/removed/moved/resized 0; nets rerouted 5
 r32_eco2_s29r_bta16_eco2,2026-12-24,signoff,1.619,0,0.102,0,0,862023,signoff run --record on the layout of s29: SIGNOFF PASS with 31 checks; 33.75 mW; IR 0.225%; cells added/removed/moved/resized 0; nets rerouted 5
+r32_eco2_s30,2026-12-24,signoff,1.619,0,0.093,0,0,,signoff run --release on the ECO layouts of s29 at f85852b: SIGNOFF PASS bta_eco2 and bta16_eco2 under the release bars with 32 checks each (record 20 of 20)
