@@ -347,3 +347,5 @@ Unchecked or weak
   of the 120,000-cycle slot of the 15 kHz plan, to keep the bench within sign-off's 40 s.
 * ``eco2-bench-fails`` runs at 16 beams only.
 * The flow's ``open.tcl`` takes its thread count from the settings (8), not from ``THREADS``.
+* Run s30's DRC left out the kit's extra rules, as sign-off does under the release bars above 10,000 cells; run
+  s29r ran them on the same layouts and found nothing.
