@@ -35,7 +35,8 @@ signoff: $(addprefix signoff-,$(LEVELS) $(ECO_LEVELS)) eco2-bench
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run's figures
 SIGNOFF_FLAGS ?=
 
-# each level as a goal of its own, so that make -j4 signoff takes all four levels at once. An ECO level waits for its
+# each level as a goal of its own, so that make -j2 signoff takes two levels at a time (four sign-offs at once need
+# more than 47 GB). An ECO level waits for its
 # base level's GDS, which is built once at this level of make, and for the patched copy, which both ECO levels share.
 # Within a level the steps run one at a time, since a check and its spoiled input share their folders.
 $(addprefix signoff-,$(LEVELS) $(ECO_LEVELS)): signoff-%:
