@@ -4,15 +4,16 @@ SIGNOFF_CONFIG := signoff/$(BLOCK).toml
 BEAMS_BUILT := $(shell sed -n 's/^`define BTA_BEAMS //p' rtl/bta_pkg.sv)
 VERIFY_BUILD := build/verify/$(BLOCK)
 
-.PHONY: bench bench-sizes signoff-ci ci level-ci signoff level-signoff signoff-timing base-identity base-identity-fails $(addprefix signoff-,$(LEVELS) $(ECO_LEVELS)) $(addprefix layout-,$(LEVELS))
+.PHONY: bench bench-sizes signoff-ci ci ci-parts level-ci level-flow-ci bench-size16 bench-size20 $(addprefix ci-function-,$(LEVELS) $(ECO_LEVELS)) $(addprefix ci-flow-,$(LEVELS)) signoff level-signoff signoff-timing base-identity base-identity-fails $(addprefix signoff-,$(LEVELS) $(ECO_LEVELS)) $(addprefix layout-,$(LEVELS))
 
 # the testbench at the built beam count, and at the other ends of the accepted range
 bench:
 	tb/run.sh $(or $(BEAMS),$(BEAMS_BUILT))
 
-bench-sizes:
-	BTA_TB_BUILD=$(realpath build)/tb/sizes16 tb/run.sh 16
-	BTA_TB_BUILD=$(realpath build)/tb/sizes20 tb/run.sh 20
+bench-sizes: bench-size16 bench-size20
+
+$(addprefix bench-size,16 20): bench-size%:
+	BTA_TB_BUILD=$(realpath build)/tb/sizes$* tb/run.sh $*
 
 # the part of sign-off that needs only the sources; coverage is held from RTL freeze on
 signoff-ci:
@@ -20,13 +21,28 @@ signoff-ci:
 
 # every landing, for each level: sources, the flow through placement, equivalence, early sign-off and the floorplan
 # targets; the other beam counts once; the function part of each ECO level on its patched copy, and the ECO bench
-# failing on the RTL of release 2.0
-ci: bench-sizes
-	$(foreach level,$(LEVELS),$(MAKE) --no-print-directory BLOCK=$(level) level-ci &&) true
-	$(foreach level,$(ECO_LEVELS),$(MAKE) --no-print-directory BLOCK=$(level) eco2-sources signoff-ci &&) true
-	$(MAKE) --no-print-directory eco2-bench-fails
+# failing on the RTL of release 2.0. The parts run CI_JOBS at a time, each in folders of its own; within a part the
+# steps run one at a time, and the flow keeps its THREADS, so a part gives the same results as when run alone.
+CI_JOBS ?= 4
 
-level-ci: signoff-ci place equivalence early floorplan_check floorplan_check_fails checks checks-fails
+ci:
+	$(MAKE) --no-print-directory --output-sync=target -j$(CI_JOBS) ci-parts
+
+ci-parts: bench-size16 bench-size20 $(addprefix ci-function-,$(LEVELS) $(ECO_LEVELS)) $(addprefix ci-flow-,$(LEVELS)) \
+    eco2-bench-fails
+
+$(addprefix ci-function-,$(LEVELS) $(ECO_LEVELS)): ci-function-%:
+	$(MAKE) -j1 --no-print-directory BLOCK=$* signoff-ci
+
+$(addprefix ci-flow-,$(LEVELS)): ci-flow-%:
+	$(MAKE) -j1 --no-print-directory BLOCK=$* level-flow-ci
+
+# the ECO levels' function part reads the patched copy, which is written once at this level of make
+$(foreach level,$(ECO_LEVELS),$(eval ci-function-$(level): eco2-sources))
+
+level-ci: signoff-ci level-flow-ci
+
+level-flow-ci: place equivalence early floorplan_check floorplan_check_fails checks checks-fails
 
 # each level from the sources to GDS, the feed points, the project's own checks, the hand-off views read back,
 # then the whole sign-off; the ECO levels after their base levels, and the ECO bench at three beam counts

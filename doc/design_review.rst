@@ -49,7 +49,8 @@ First review
      - high
      - Regions of floor(2048/BEAMS) words end to end over all banks, windows of 340, 256 and 204 samples at 12, 16
        and 20 beams. Beams that share a read slot stay 341 words or more apart.
-     - the testbench at 12 and 20 beams (``make bench-sizes``) with offsets at the top of the range
+     - the testbench at 12 beams (sign-off's bench) and at 16 and 20 beams (``make bench-sizes``) with offsets at
+       the top of the range
    * - R5
      - A reset of one domain alone made or missed a transfer by the parity of earlier commits, so one APB reset
        disabled every beam at the next strobe.

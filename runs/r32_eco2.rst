@@ -308,7 +308,7 @@ allows a bench twelve runs, so the design descriptions run the four after the re
 simulation (``+then=``). ``make eco2-bench`` runs all released and new runs at 12, 16 and 20 beams on the patched
 copy, and the workload figures equal those of release 2.0 (45,131, 45,191 and 45,251 cycles, 128 samples per 1,000
 cycles a beam, ratio 1, nothing dropped, no queue full). ``make eco2-bench-fails`` runs the patched bench on the RTL
-of release 2.0, where ``strobe_wide`` fails::
+of release 2.0 at 12, 16 and 20 beams, where ``strobe_wide`` fails at each (at 16 beams)::
 
     BENCH FAIL strobe_wide: too many errors
     ERROR edge 9056: port 2 differs from a one-cycle strobe (strobe +2166): expected v1 s1 beam 10 symbol 0 data
@@ -345,7 +345,6 @@ Unchecked or weak
   two low edges before a strobe is caught by ``strobe_pair`` alone.
 * The strobe held for most of a slot is held for about 15,000 to 16,600 cycles of a 2,192-sample plan, not for most
   of the 120,000-cycle slot of the 15 kHz plan, to keep the bench within sign-off's 40 s.
-* ``eco2-bench-fails`` runs at 16 beams only.
 * The flow's ``open.tcl`` takes its thread count from the settings (8), not from ``THREADS``.
 * Run s30's DRC left out the kit's extra rules, as sign-off does under the release bars above 10,000 cells; run
   s29r ran them on the same layouts and found nothing.

@@ -22,13 +22,19 @@ eco2-bench-beams%: eco2-sources
 	@echo "beams $*: workload figures as in release 2.0"
 
 # The patched testbench and model on the RTL of release 2.0, where every edge of a wide strobe is a strobe, so the
-# wide-strobe run must fail against the one-cycle strobe.
-eco2-bench-fails: eco2-sources
+# wide-strobe run must fail against the one-cycle strobe, at each beam count.
+eco2-bench-fails: $(addprefix eco2-bench-fails,$(ECO2_BENCH_BEAMS))
+
+$(ECO2_RELEASE)/stamp: $(ECO2_DIR)/stamps/sources
 	rm -rf $(ECO2_RELEASE)
 	mkdir -p $(ECO2_RELEASE)
 	cp -r rtl $(ECO2_RELEASE)/rtl
 	cp -r $(ECO2_DIR)/model $(ECO2_DIR)/tb $(ECO2_DIR)/sim $(ECO2_RELEASE)/
-	! (cd $(ECO2_RELEASE) && BTA_TB_BUILD=$(abspath $(ECO2_RELEASE))/beams16 tb/run.sh 16 strobe_wide)
-	grep 'BENCH FAIL strobe_wide: ' $(ECO2_RELEASE)/beams16/test=strobe_wide.log
-	grep -m 1 'differs from a one-cycle strobe' $(ECO2_RELEASE)/beams16/test=strobe_wide.log
-	@echo "the wide-strobe run fails on the release 2.0 RTL as expected"
+	touch $@
+
+$(addprefix eco2-bench-fails,$(ECO2_BENCH_BEAMS)): eco2-bench-fails%: $(ECO2_RELEASE)/stamp
+	rm -rf $(ECO2_RELEASE)/beams$*
+	! (cd $(ECO2_RELEASE) && BTA_TB_BUILD=$(abspath $(ECO2_RELEASE))/beams$* tb/run.sh $* strobe_wide)
+	grep 'BENCH FAIL strobe_wide: ' $(ECO2_RELEASE)/beams$*/test=strobe_wide.log
+	grep -m 1 'differs from a one-cycle strobe' $(ECO2_RELEASE)/beams$*/test=strobe_wide.log
+	@echo "beams $*: the wide-strobe run fails on the release 2.0 RTL as expected"
