@@ -1,12 +1,14 @@
 r32: ECO 2 on both builds of revision B
 =======================================
 
-ECO 2 makes both builds take ``slot_strobe`` on its rising edge, as a metal-only change of the routed layouts of
-release 2.0. The patched RTL (``eco/eco2/rtl.patch``) was synthesized by the released script, and the ECO step
+ECO 2 makes both builds take ``slot_strobe`` on its rising edge, as a metal-only change of the routed layouts of release
+2.0. The patched RTL (``eco/eco2/rtl.patch``) was synthesized by the released script, and the ECO step
 (``flow/eco.tcl``, ``flow/eco_route.tcl``, ``flow/eco_wires.py``, ``flow/eco_final.tcl``) changed each base level's
-final database into ``bta_eco2`` and ``bta16_eco2`` with the spare flop and multiplexer of one spare cluster. The
-layout figures below are from run s28, the ECO layouts built in the work tree at commit ``2371160``, which the clean
-run s29 rebuilt byte for byte; the sign-off figures are from s29.
+final database into ``bta_eco2`` and ``bta16_eco2`` with the spare flop and multiplexer of one spare cluster. The layout
+figures below are from run s28, the ECO layouts built in the work tree at commit ``2371160``, which the clean run s29
+rebuilt byte for byte; the sign-off figures are from s29r, and run s31 (``make -j2 signoff`` under the release bars from
+a clean checkout of ``28e1f6a``, the release commit) gave the same layouts and figures on all four levels, except
+coverage and mutants, which under the release bars count the locked testbench alone.
 
 Runs
 ----
@@ -46,11 +48,48 @@ Runs
    * - s30
      - f85852b (the record committed)
      - ``signoff run --release`` on the same layouts, both levels side by side
-     - SIGNOFF PASS ``bta_eco2`` and ``bta16_eco2`` under the release bars, 32 checks each, record 20 of 20, nothing open
+     - SIGNOFF PASS ``bta_eco2`` and ``bta16_eco2`` under the release bars, 32 checks each, record 20 of 20, nothing
+       open
    * - CI
      - 77c8549
      - ``.ci/run`` from an empty checkout without ``HOME``, beside s29r
      - passed in 2,822 s; the machine was shared with two sign-off runs, so the time alone is not known
+   * - s31
+     - 28e1f6a
+     - clean checkout, ``make -j2 signoff SIGNOFF_FLAGS=--release``: all four levels to GDS, two at a time, the own
+       checks with their spoiled inputs, the views read back, the base layouts against the digests of release 2.0,
+       the own equivalence run on both ECO levels, the ECO bench at 12, 16 and 20 beams, and sign-off of each level
+     - SIGNOFF PASS on all four under the release bars in 132 minutes: ``bta`` and ``bta16`` 31 checks each,
+       ``bta_eco2`` and ``bta16_eco2`` 32 each, record 20 of 20 on each, nothing open; final DEFs of ``bta`` and
+       ``bta16`` equal to release 2.0's and of the ECO levels to s28's; EQUIVALENT on both ECO levels; the timing,
+       power, IR, skew, DRC, LVS and workload figures of the table below as in s29r to the printed digit. Under the
+       release bars the extra clear bench does not count, so coverage and mutants are those of the locked testbench
+       alone on all four levels: lines 100%, branches 99.5% (214 of 215), mutants 96.7% (29 of 30; the survivor, the
+       clear synchronizer's first stage without its reset, is the one that the clear bench catches in s29r), control
+       100%. DRC left out the kit's extra rules (release bars, over 10,000 cells)
+   * - c31
+     - work tree before 01e299a
+     - ``.ci/run`` with the parts of ``make ci`` four at a time, beside s31, before the failing ECO bench run was
+       added at 12 and 20 beams
+     - passed in 978 s
+   * - c32
+     - 01e299a
+     - ``.ci/run`` from a clean clone without ``HOME``, the machine otherwise idle
+     - passed in 854 s (14 minutes); the wide-strobe run failed as required at 12, 16 and 20 beams
+
+The verdicts of run s31 (``make -j2 signoff SIGNOFF_FLAGS=--release``), each level's last line, and the ECO levels'
+frozen, goals and record checks::
+
+    SIGNOFF PASS bta: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS bta16: 31 passed; not applicable: frozen, levels, faults
+    PASS  frozen       11 of 11 items passed, 465 s          (bta_eco2)
+    PASS  frozen       11 of 11 items passed, 569 s          (bta16_eco2)
+    PASS  goals        11 of 11 items passed, 0 s            (bta_eco2)
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS bta_eco2: 32 passed; not applicable: levels, faults
+    PASS  goals        12 of 12 items passed, 0 s            (bta16_eco2, the power goal included)
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS bta16_eco2: 32 passed; not applicable: levels, faults
 
 Change
 ------

@@ -23,13 +23,13 @@ r20_clock_gating,2026-12-22,placement,,,,,,,eight more clock gates (5124 of 7933
 r21_view_readback,2026-12-22,handoff,,,,,,,hand-off views of the s5 layout read back at a top: every port group positive at slow and fast; differences to sign-off explained
 r22_signoff_s6,2026-12-22,signoff,1.531,0,0.072,3,0,829920,whole sign-off run s6 of commit e044a36: sdc fails on the memory-test request inputs in shift
 r22_signoff_s7,2026-12-22,signoff,1.531,0,0.072,3,0,829920,whole sign-off run s7 of commit 324dcfb with --record: SIGNOFF PASS; power 52.36 mW
-r23_handoff,2026-12-22,signoff,1.531,0,0.072,3,0,829920,make signoff from a clean checkout of baf72d4 (run s8): own checks, hand-off views read back, SIGNOFF PASS with the record check
+r23_handoff,2026-12-22,signoff,1.531,0,0.072,3,0,829920,"make signoff from a clean checkout of baf72d4 (run s8): own checks, hand-off views read back, SIGNOFF PASS with the record check"
 r24_release,2026-12-22,signoff,1.531,0,0.072,3,0,829920,signoff run --release on the s8 layout (run s9): SIGNOFF PASS with nothing open
-r24_release_s10,2026-12-22,signoff,1.531,0,0.072,3,0,829920,make signoff from a clean checkout of the release commit 3e56232 (tag v1.0, run s10): SIGNOFF PASS with the record check
+r24_release_s10,2026-12-22,signoff,1.531,0,0.072,3,0,829920,"make signoff from a clean checkout of the release commit 3e56232 (tag v1.0, run s10): SIGNOFF PASS with the record check"
 r25_global_route_s11,2026-12-22,signoff,1.766,0,0.075,0,0,831325,whole sign-off run s11 of commit 933a447 with --record: SIGNOFF PASS; global route without overflow; power 52.26 mW
-r26_release_s12,2026-12-22,signoff,1.766,0,0.075,0,0,831325,make signoff from a clean checkout of 5908ed0 (run s12): own checks, hand-off views read back, SIGNOFF PASS with the record check
+r26_release_s12,2026-12-22,signoff,1.766,0,0.075,0,0,831325,"make signoff from a clean checkout of 5908ed0 (run s12): own checks, hand-off views read back, SIGNOFF PASS with the record check"
 r26_release_s13,2026-12-22,signoff,1.766,0,0.075,0,0,831325,signoff run --release on the s12 layout (run s13): SIGNOFF PASS with nothing open
-r26_release_s14,2026-12-22,signoff,1.766,0,0.075,0,0,831325,make signoff from a clean checkout of the release commit c57f74a (tag v1.1, run s14): SIGNOFF PASS with the record check
+r26_release_s14,2026-12-22,signoff,1.766,0,0.075,0,0,831325,"make signoff from a clean checkout of the release commit c57f74a (tag v1.1, run s14): SIGNOFF PASS with the record check"
 r27_bta16_layout,2026-12-22,global_route,1.646,0,0.083,0,,,bta16 first layout (flow of d843986) on 8 threads: both global routes without overflow; seeds 2/3/4 on 4 threads also 0/0/0; detailed routing 0 violations
 r28_bta16_signoff_s15,2026-12-22,signoff,1.886,0,0.087,0,0,947291,whole sign-off of bta16 on the first layout in the working tree (run s15): SIGNOFF FAIL on mutants (bench reset check) and electrical (fanout 10 in shift) and record
 r28_bta16_signoff_s16,2026-12-22,signoff,1.858,0,0.083,0,0,947295,whole sign-off run s16 of bta16 on a clean checkout of d843986 with --record: SIGNOFF PASS; power 66.19 mW
@@ -58,3 +58,7 @@ r32_eco2_s29,2026-12-24,signoff,,,,,,,make -j4 signoff SIGNOFF_FLAGS=--record on
 r32_eco2_s29r_bta_eco2,2026-12-24,signoff,1.705,0,0.093,0,0,750374,signoff run --record on the layout of s29: SIGNOFF PASS with 31 checks; 25.79 mW; IR 0.233%; cells added/removed/moved/resized 0; nets rerouted 5
 r32_eco2_s29r_bta16_eco2,2026-12-24,signoff,1.619,0,0.102,0,0,862023,signoff run --record on the layout of s29: SIGNOFF PASS with 31 checks; 33.75 mW; IR 0.225%; cells added/removed/moved/resized 0; nets rerouted 5
 r32_eco2_s30,2026-12-24,signoff,1.619,0,0.093,0,0,,signoff run --release on the ECO layouts of s29 at f85852b: SIGNOFF PASS bta_eco2 and bta16_eco2 under the release bars with 32 checks each (record 20 of 20)
+r32_eco2_s31_bta,2026-12-24,signoff,1.705,0,0.093,0,0,750374,make -j2 signoff SIGNOFF_FLAGS=--release on a clean checkout of 28e1f6a: SIGNOFF PASS with 31 checks (release bars); final DEF equal to release 2.0
+r32_eco2_s31_bta16,2026-12-24,signoff,1.619,0,0.102,0,0,862023,same run: SIGNOFF PASS with 31 checks (release bars); final DEF equal to release 2.0; 33.75 mW
+r32_eco2_s31_bta_eco2,2026-12-24,signoff,1.705,0,0.093,0,0,750374,same run: SIGNOFF PASS with 32 checks (release bars; record 20 of 20); final DEF equal to s28; own equivalence EQUIVALENT; cells added/removed/moved/resized 0; nets rerouted 5
+r32_eco2_s31_bta16_eco2,2026-12-24,signoff,1.619,0,0.102,0,0,862023,same run: SIGNOFF PASS with 32 checks (release bars; record 20 of 20); final DEF equal to s28; own equivalence EQUIVALENT; 33.75 mW; IR 0.225%
