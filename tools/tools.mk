@@ -61,8 +61,10 @@ eqcheck: $(B)/$(LAST_NETLIST)
 	cd $(EQUIV_DIR) && $(EQUIV) --config job.yaml
 
 # equivalence of the synthesized netlist with the RTL of an earlier commit, clock gates taken as enables; the
-# reference commit's RTL is read from git, so the rule needs a clone with history
+# reference commit's RTL is read from git, so the rule needs a clone with history. REFERENCE_PATCH names a patch in
+# that commit that is applied to its RTL first, as a release made its ECO levels.
 REFERENCE ?= c5edf9f
+REFERENCE_PATCH ?=
 REFERENCE_DIR = $$(realpath $(BUILD))/reference/$(BLOCK)
 
 .PHONY: reference-equivalence
@@ -71,6 +73,7 @@ reference-equivalence: $(B)/1_synth.v
 	rm -rf $(REFERENCE_DIR)
 	mkdir -p $(REFERENCE_DIR)/in $(REFERENCE_DIR)/source
 	git archive $(REFERENCE) rtl | tar -x -C $(REFERENCE_DIR)/source
+	$(if $(REFERENCE_PATCH),git show $(REFERENCE):$(REFERENCE_PATCH) | patch -p1 -s -d $(REFERENCE_DIR)/source)
 	$(SYNTH) ref --top $(TOP) --lib $(LIBERTY_SLOW) $(foreach lib,$(MACRO_LIBERTIES),--lib $(lib)) \
 	    --ignore-assertions $(foreach define,$(DEFINES),-D$(define)) --findings $(REFERENCE_DIR)/in/findings.txt \
 	    -o $(REFERENCE_DIR)/in/reference.v $(addprefix $(REFERENCE_DIR)/source/,$(RTL_FILES))
