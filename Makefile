@@ -1,9 +1,6 @@
-# the level: bta, the released 12-beam build, or bta16, the 16-beam build; both are made from the same RTL top.
-# bta_eco2 and bta16_eco2 are ECO 2 on their routed databases, with the base level's settings, pins and outline.
+# the level: bta, the released 12-beam build, or bta16, the 16-beam build; both are made from the same RTL top
 LEVELS := bta bta16
-ECO_LEVELS := bta_eco2 bta16_eco2
 BLOCK := bta
-BASE := $(patsubst %_eco2,%,$(BLOCK))
 TOP := bta
 THREADS := 8
 PYTHON := python3
@@ -12,10 +9,9 @@ export PYTHONDONTWRITEBYTECODE := 1
 BUILD := build/flow
 B := $(BUILD)/$(BLOCK)
 
-# the layout that the floorplan, target and scan checks read, and the floorplan it started from: an ECO level has
-# only its final layout, on its base level's floorplan
-PLACED := $(if $(filter $(BASE),$(BLOCK)),$(B)/3_3_detail_place,$(B)/6_final)
-FLOORPLAN := $(BUILD)/$(BASE)/2_2_scan_swap
+# the layout that the floorplan, target and scan checks read, and the floorplan it started from
+PLACED := $(B)/3_3_detail_place
+FLOORPLAN := $(B)/2_2_scan_swap
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist
 MACRO_LEF := $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
@@ -27,8 +23,8 @@ LIBERTY_SLOW := $(KIT_LIB_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C
 # each level's design description, pin orders and settings; a derived level's settings are read over the released
 # ones, so that only what differs stands in its folder
 DESIGN := $(if $(filter bta,$(BLOCK)),design.json,designs/$(BLOCK).json)
-PIN_DIR := $(if $(filter bta,$(BASE)),flow/pins,flow/$(BASE)/pins)
-SETTINGS := flow/bta/setup.tcl flow/bta/floorplan.tcl $(if $(filter-out bta,$(BASE)),flow/$(BASE)/setup.tcl flow/$(BASE)/floorplan.tcl)
+PIN_DIR := $(if $(filter bta,$(BLOCK)),flow/pins,flow/$(BLOCK)/pins)
+SETTINGS := flow/bta/setup.tcl flow/bta/floorplan.tcl $(if $(filter-out bta,$(BLOCK)),flow/$(BLOCK)/setup.tcl flow/$(BLOCK)/floorplan.tcl)
 
 # sources and defines from the design description once it exists; BEAMS overrides them
 RTL_FILES ?= $(shell $(PYTHON) flow/sources.py --design $(DESIGN) files)
@@ -39,18 +35,18 @@ SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 PINS := $(PIN_DIR)/west.txt $(PIN_DIR)/east.txt
 
 # the outline is derived from the synthesized area until a frozen copy is committed beside the settings
-OUTLINE := $(if $(wildcard flow/$(BASE)/outline.tcl),flow/$(BASE)/outline.tcl,$(B)/outline.tcl)
+OUTLINE := $(if $(wildcard flow/$(BLOCK)/outline.tcl),flow/$(BLOCK)/outline.tcl,$(B)/outline.tcl)
 
-# the netlist that equivalence proves: the placed one of a base level, the final one of an ECO level
-LAST_NETLIST := $(if $(filter $(BASE),$(BLOCK)),3_3_detail_place.v,6_final.v)
+# the netlist that equivalence proves
+LAST_NETLIST := 3_3_detail_place.v
 
-STAGE_ENV = BLOCK_DIR=flow/$(BASE) FLOW_DIR=flow OUTLINE=$(OUTLINE) PLATFORM_DIR=$(PLATFORM_DIR) KIT_LIB_DIR=$(KIT_LIB_DIR) \
+STAGE_ENV = BLOCK_DIR=flow/$(BLOCK) FLOW_DIR=flow OUTLINE=$(OUTLINE) PLATFORM_DIR=$(PLATFORM_DIR) KIT_LIB_DIR=$(KIT_LIB_DIR) \
     BUILD_DIR=$(B) PIN_DIR=$(PIN_DIR)
 STAMP = $(PYTHON) flow/stamp.py
 
 include tools/tools.mk
 
-.PHONY: spare_list spare_list_fails eco_picture all synth floorplan grid place clock_tree repair global_route route final gds handoff level-handoff power_sources place_reports picture floorplan_check floorplan_check_fails pins early \
+.PHONY: spare_list all synth floorplan grid place clock_tree repair global_route route final gds handoff level-handoff power_sources place_reports picture floorplan_check floorplan_check_fails pins early \
     clean FORCE
 .DELETE_ON_ERROR:
 
@@ -87,8 +83,6 @@ $(B)/$(1).odb: $(B)/stamps/$(1)
 	$(STAGE_ENV) $(ROUTER_RUN) $(2) > $(B)/logs/$(1).log 2>&1 || (tail -20 $(B)/logs/$(1).log; exit 1)
 endef
 
-# an ECO level has only synthesis and its own last stage, on the base level's final database
-ifeq ($(BASE),$(BLOCK))
 $(eval $(call stage,2_1_floorplan,flow/floorplan.tcl,$(B)/1_synth.v $(OUTLINE) $(PINS) flow/checks.tcl))
 $(eval $(call stage,2_2_scan_swap,flow/scan_swap.tcl,$(B)/2_1_floorplan.odb $(OUTLINE)))
 $(eval $(call stage,2_3_grid,flow/grid.tcl,$(B)/2_2_scan_swap.odb $(OUTLINE) flow/checks.tcl))
@@ -100,7 +94,6 @@ $(eval $(call stage,4_2_repair,flow/repair.tcl,$(B)/4_1_clock_tree.odb $(OUTLINE
 $(eval $(call stage,5_1_global_route,flow/global_route.tcl,$(B)/4_2_repair.odb $(OUTLINE) $(SDC_FILES) flow/fanout.tcl))
 $(eval $(call stage,5_2_detail_route,flow/detail_route.tcl,$(B)/5_1_global_route.odb $(OUTLINE) $(SDC_FILES) flow/checks.tcl))
 $(eval $(call stage,6_final,flow/final.tcl,$(B)/5_2_detail_route.odb $(OUTLINE) $(SDC_FILES)))
-endif
 
 # files that a stage writes beside its database; the test makes make look at their dates again
 $(B)/3_3_detail_place.def $(B)/3_3_detail_place.v: $(B)/3_3_detail_place.odb
@@ -130,7 +123,7 @@ HANDOFF := build/handoff/$(BLOCK)
 HANDOFF_CORNERS := slow fast
 
 handoff:
-	$(foreach level,$(LEVELS) $(ECO_LEVELS),$(MAKE) --no-print-directory BLOCK=$(level) level-handoff &&) true
+	$(foreach level,$(LEVELS),$(MAKE) --no-print-directory BLOCK=$(level) level-handoff &&) true
 
 level-handoff: $(B)/6_final.gds $(B)/6_final.odb flow/handoff.tcl flow/rename_gds.py
 	rm -rf $(HANDOFF)
@@ -149,7 +142,7 @@ $(B)/power_sources.toml: $(B)/6_final.def flow/power_sources.py
 	$(PYTHON) flow/power_sources.py --def $< --pitch 75.6 --offset 13.6 --out $@
 
 power_sources: $(B)/power_sources.toml
-	cmp -s $< signoff/$(BASE).power.toml || cp $< signoff/$(BASE).power.toml
+	cmp -s $< signoff/$(BLOCK).power.toml || cp $< signoff/$(BLOCK).power.toml
 
 # timing, congestion and density of the placed block
 place_reports: $(B)/reports/3_place.rpt
@@ -174,17 +167,6 @@ $(IMAGES)routed.png: $(B)/6_final.def flow/picture.tcl
 	mkdir -p doc/images
 	LAYOUT=$< WIRES=all WIDTH=560 PLATFORM_DIR=$(PLATFORM_DIR) IMAGE=$@ $(PICTURE_RUN) flow/picture.tcl > $(B)/logs/picture_routed.log 2>&1 \
 	    || (tail -20 $(B)/logs/picture_routed.log; exit 1)
-
-# an ECO level's changed nets, their wires before and after and their cells, in the window around them
-eco_picture: doc/images/$(BLOCK)_change.png
-
-doc/images/$(BLOCK)_change.png: $(B)/6_final.def $(BUILD)/$(BASE)/6_final.def flow/eco_picture.py
-	test "$(BASE)" != "$(BLOCK)" || (echo "$(BLOCK) is not an ECO level"; exit 1)
-	mkdir -p doc/images
-	$(KLAYOUT) -zz -rd design=$(B)/6_final.def -rd start=$(BUILD)/$(BASE)/6_final.def -rd width=560 \
-	    -rd lefs="$(STREAM_LEFS)" -rd out=$@ -r flow/eco_picture.py > $(B)/logs/eco_picture.log 2>&1 \
-	    || (tail -20 $(B)/logs/eco_picture.log; exit 1)
-	tail -1 $(B)/logs/eco_picture.log
 
 CHECK_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(MACRO_LEF)
 
@@ -214,7 +196,7 @@ floorplan_check_fails: $(PLACED).def $(FLOORPLAN).def
 	    --settings $(BUILD)/bad/$(BLOCK)/derived_utilization.tcl --pins $(PIN_DIR) > $(BUILD)/bad/$(BLOCK)/utilization.txt
 	grep -E '^(FAIL|floorplan check)' $(BUILD)/bad/$(BLOCK)/utilization.txt
 	grep -q '^FAIL  utilization at the floorplan' $(BUILD)/bad/$(BLOCK)/utilization.txt
-	$(foreach level,$(filter-out $(BASE),$(LEVELS)),! $(PYTHON) checks/floorplan_check.py \
+	$(foreach level,$(filter-out $(BLOCK),$(LEVELS)),! $(PYTHON) checks/floorplan_check.py \
 	    --def $(PLACED).def --floorplan $(FLOORPLAN).def --lef $(CHECK_LEFS) --settings $(SETTINGS) \
 	    --pins $(if $(filter bta,$(level)),flow/pins,flow/$(level)/pins) > $(BUILD)/bad/$(BLOCK)/pins_of_$(level).txt && \
 	    grep -E '^(FAIL|floorplan check)' $(BUILD)/bad/$(BLOCK)/pins_of_$(level).txt && \
@@ -224,22 +206,9 @@ floorplan_check_fails: $(PLACED).def $(FLOORPLAN).def
 # the spare clusters of the final layout by place, for the integration notes; SPARE_SOURCE names the run
 SPARE_SOURCE ?= this checkout
 
-# an ECO level's list marks the spare cells that are wired otherwise than in its start
-SPARE_START := $(if $(filter-out $(BASE),$(BLOCK)),$(BUILD)/$(BASE)/6_final.def)
-
 spare_list: $(B)/6_final.def flow/spare_list.py
 	mkdir -p doc/spares
-	$(PYTHON) flow/spare_list.py --def $< --level $(BLOCK) --source "$(SPARE_SOURCE)" --out doc/spares/$(BLOCK).rst \
-	    $(if $(SPARE_START),--start $(SPARE_START))
-
-# an ECO level's start read as its own final layout uses no spare cell, which the list must refuse
-spare_list_fails: $(B)/6_final.def flow/spare_list.py
-	test -n "$(SPARE_START)" || (echo "$(BLOCK) is not an ECO level"; exit 1)
-	mkdir -p $(BUILD)/bad/$(BLOCK)
-	! $(PYTHON) flow/spare_list.py --def $(SPARE_START) --start $(SPARE_START) --level $(BLOCK) --source spoiled \
-	    --out $(BUILD)/bad/$(BLOCK)/spares.rst > $(BUILD)/bad/$(BLOCK)/spares.txt 2>&1
-	cat $(BUILD)/bad/$(BLOCK)/spares.txt
-	grep -q '^spare_list: no spare cell of .* is wired otherwise than in ' $(BUILD)/bad/$(BLOCK)/spares.txt
+	$(PYTHON) flow/spare_list.py --def $< --level $(BLOCK) --source "$(SPARE_SOURCE)" --out doc/spares/$(BLOCK).rst
 
 # pin orders from the beam count of the synthesized netlist
 pins: $(B)/1_synth.v
@@ -260,5 +229,3 @@ include checks/checks.mk
 include checks/views.mk
 include checks/load_rates.mk
 include tests/clear_bench.mk
-include eco/eco.mk
-include tests/eco2_bench.mk

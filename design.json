@@ -60,7 +60,7 @@
       "+test=resets",
       "+test=apb",
       "+test=bist",
-      "+test=strobes",
+      "+test=strobes +then=strobe_wide,strobe_pair,strobe_reset,strobe_bist",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=clear",

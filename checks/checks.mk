@@ -1,7 +1,6 @@
 PYTHON ?= python3
 BUILD ?= build/flow
 B ?= $(BUILD)/bta
-BASE ?= $(BLOCK)
 PLACED ?= $(B)/3_3_detail_place
 FLOORPLAN ?= $(B)/2_2_scan_swap
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -29,7 +28,7 @@ check_setting = $(lastword $(shell sed -n 's/^set $(1) //p' $(SETTINGS)))
 checks: check-scan check-four-state check-latency check-targets check-clock-gating
 checks-fails: check-scan-fails check-four-state-fails check-latency-fails check-targets-fails check-clock-gating-fails
 
-# scan shift through every chain of the placed netlist, or of an ECO's final one
+# scan shift through every chain of the placed netlist
 SCAN_CHAINS := $(call check_setting,scan_chains)
 SCAN_APB_CHAIN := $(call check_setting,scan_apb_chain)
 
@@ -68,18 +67,13 @@ define four_state
 	grep -E '^(unknown|edges|XCHECK)' $(2)
 endef
 
-# an ECO level also runs its final netlist, which carries the change on spare cells
-FOUR_STATE_FINAL := $(if $(filter-out $(BASE),$(BLOCK)),$(B)/6_final.v)
-
-check-four-state: $(B)/1_synth.v $(FOUR_STATE_FINAL)
+check-four-state: $(B)/1_synth.v
 	$(call four_state,$(RTL_FILES),$(CHECKS)/four_state/rtl.log)
 	grep -qx 'XCHECK PASS' $(CHECKS)/four_state/rtl.log
 	$(call four_state,$(CHECK_PACKAGE) $<,$(CHECKS)/four_state/synth.log)
 	grep -qx 'XCHECK PASS' $(CHECKS)/four_state/synth.log
-	$(if $(FOUR_STATE_FINAL),$(call four_state,$(CHECK_PACKAGE) $(FOUR_STATE_FINAL),$(CHECKS)/four_state/final.log))
-	$(if $(FOUR_STATE_FINAL),grep -qx 'XCHECK PASS' $(CHECKS)/four_state/final.log)
 
-# a memory-test output register without its reset must show unknown; an ECO level spoils its patched copy
+# a memory-test output register without its reset must show unknown
 CHECK_RTL_DIR := $(patsubst %/,%,$(dir $(firstword $(RTL_FILES))))
 
 check-four-state-fails: $(RTL_FILES)
@@ -122,8 +116,8 @@ TARGETS_ARGS := --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef
     --utilization-tolerance 0.005 --settings $(SETTINGS) --beams $(CHECK_BEAMS)
 FROZEN_CELL_AREA := $(shell sed -n 's/^set cell_area //p' $(OUTLINE))
 
-# frozen outlines of the other levels; an ECO level has its base level's
-OTHER_OUTLINES := $(wildcard $(foreach level,$(filter-out $(BASE),$(LEVELS)),flow/$(level)/outline.tcl))
+# frozen outlines of the other levels
+OTHER_OUTLINES := $(wildcard $(foreach level,$(filter-out $(BLOCK),$(LEVELS)),flow/$(level)/outline.tcl))
 
 check-targets: $(PLACED).def $(FLOORPLAN).def
 	$(PYTHON) checks/targets.py --def $(PLACED).def --floorplan $(FLOORPLAN).def $(TARGETS_ARGS) \
@@ -157,7 +151,7 @@ check-targets-fails: $(PLACED).def $(FLOORPLAN).def
 	    grep -q '^FAIL  die .* um, frozen outline' $(CHECKS)/bad/targets_outline.txt &&) true
 
 # flops behind a clock gate, per unit and per clock; the final netlist where the goal builds it, else the placed
-# one, which has the gates but no tree yet, or an ECO's final one
+# one, which has the gates but no tree yet
 CLOCK_GATING_NETLIST ?= $(if $(filter signoff level-signoff gds final handoff level-handoff,$(MAKECMDGOALS)),$(B)/6_final.v,$(PLACED).v)
 CLOCK_GATING_ARGS := --liberty $(KIT_MODELS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $(KIT_MODELS)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib --clocks clk_core pclk \

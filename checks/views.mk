@@ -14,7 +14,7 @@ VIEWS_CELLS := $(KIT_LIB_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell
 VIEWS_NOTES := doc/integration.rst
 
 # every level's cell name, so that the notes on one level are told from those on another
-VIEWS_LEVELS = $(LEVELS) $(ECO_LEVELS)
+VIEWS_LEVELS = $(LEVELS)
 
 # $(call views_check,views folder,output folder,integration notes)
 views_check = $(PYTHON) checks/views_check.py --views $(1) --block $(BLOCK) --top $(TOP) --levels $(VIEWS_LEVELS) \
@@ -38,7 +38,7 @@ check-views: $(VIEW_FILES) $(VIEWS_NETLIST) $(VIEWS_DEF)
 # the slow model without one east output, the abstract without one west input, the abstract named after another
 # level, and the integration notes without this level's clock arrival table, must each fail
 VIEWS_BAD = $(VIEWS_OUT)/bad
-VIEWS_OTHER = $(firstword $(filter-out $(BASE),$(LEVELS)))
+VIEWS_OTHER = $(firstword $(filter-out $(BLOCK),$(LEVELS)))
 
 check-views-fails: $(VIEW_FILES) $(VIEWS_NETLIST) $(VIEWS_DEF)
 	rm -rf $(VIEWS_BAD)

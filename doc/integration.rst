@@ -635,139 +635,16 @@ standard-cell fields, not in the macro channels, within about 210 um of any poin
 
 .. include:: spares/bta.rst
 
-ECO 2 builds
-------------
+Strobe rule
+-----------
 
-ECO 2 makes both builds take ``slot_strobe`` on its rising edge (:doc:`interface`, section "Slot strobe"), as a
-metal-only change of the routed layouts of release 2.0. ``bta_eco2`` is ``bta`` with ECO 2 and ``bta16_eco2`` is
-``bta16`` with ECO 2. For the chip the change is:
-
-* Strobe rule. A strobe that stays high for several cycles acts as a one-cycle strobe at its first edge, so the
-  slot strobe may be of any width. A one-cycle strobe acts at the same edge as in release 2.0, and every latency and
-  register is unchanged.
-* Strobe pin. The budget of ``slot_strobe`` stays 3.75 ns. Its path now passes a spare 2:1 multiplexer ahead of the
-  strobe register, which costs about 0.36 ns of setup slack at the slow corner and adds about 0.11 ns of hold slack
-  at the fast corner inside the block. The pin's port slack in the timing models changes accordingly (table below).
-  Its capacitance is unchanged, since the pin still drives only its input buffer.
-* Masks. Only Metal1 to Metal4 and Via1 to Via3 change, on five nets near the strobe register. Every cell stays in
-  its place and every other wire keeps its shape. Via4, Metal5, TopVia1 and TopMetal1 are those of release 2.0.
-* Unchanged. Ports, pins, pin orders, outline, supply stripes, feed points, clock tree and scan chains, so a chip
-  balanced for release 2.0 needs no change to its clock tree for ECO 2.
-* Views. ``make handoff`` writes ``build/handoff/bta_eco2/`` and ``build/handoff/bta16_eco2/``. Every view names
-  its cell after the ECO level (GDS top cell, LEF macro, Liberty library and cell, netlist module, SPEF design and
-  the SDC's ``current_design``), so a chip takes ECO 2 by instantiating ``bta_eco2`` or ``bta16_eco2`` and cannot
-  mix its views with those of release 2.0, whose cells are ``bta`` and ``bta16``. Software cannot tell the builds
-  apart by a register. A strobe of two cycles tells them apart at the east ports, since release 2.0 restarts the
-  counts at the second edge.
-
-The own views check reads the views of each ECO level back for a top that instantiates it, as for the base builds.
-Run s29 read every port group of both ECO levels with the slacks of its base build, ``slot_strobe`` alone aside:
-
-.. list-table:: Slack of ``slot_strobe`` read back from the hand-off views (run s29)
-   :header-rows: 1
-
-   * - Build
-     - Setup, slow / fast
-     - Hold, slow / fast
-   * - ``bta``
-     - 3.228 / 3.839 ns
-     - 0.666 / 0.289 ns
-   * - ``bta_eco2``
-     - 2.871 / 3.706 ns
-     - 0.792 / 0.327 ns
-   * - ``bta16``
-     - 3.082 / 3.794 ns
-     - 0.803 / 0.332 ns
-   * - ``bta16_eco2``
-     - 2.712 / 3.657 ns
-     - 0.829 / 0.337 ns
-
-The spare cells used are the scan flop and the multiplexer of cluster ``spare_25`` in each build (the spare lists
-below mark them). The other 278 spare cells of each build keep their ties.
-
-Clocks of bta_eco2
-~~~~~~~~~~~~~~~~~~
-
-The clock tree and every clock wire are those of ``bta``, and the second register of the strobe is the spare flop
-that was already on its leaf. The arrival below equals that of ``bta`` to the picosecond.
-
-.. list-table:: Clock arrival at the registers, functional mode (sign-off run s29r on the layout of run s29, clocks check)
-   :header-rows: 1
-
-   * - Clock
-     - Corner
-     - Mean arrival
-     - Port registers, largest distance from the mean
-   * - ``clk_core``
-     - slow (1.08 V, 125 C)
-     - 1.716 ns
-     - 0.128 ns (earliest 1.588 ns)
-   * - ``clk_core``
-     - typical (1.2 V, 25 C)
-     - 1.080 ns
-     - 0.071 ns
-   * - ``clk_core``
-     - fast (1.32 V, -40 C)
-     - 0.718 ns
-     - 0.049 ns
-   * - ``pclk``
-     - slow
-     - 1.776 ns
-     - 0.047 ns
-   * - ``pclk``
-     - typical
-     - 1.093 ns
-     - 0.037 ns
-   * - ``pclk``
-     - fast
-     - 0.706 ns
-     - 0.026 ns
-
-In shift mode the mean arrival of ``clk_core`` is 1.720 ns at the slow corner and 0.717 ns at the fast one.
-
-.. include:: spares/bta_eco2.rst
-
-Clocks of bta16_eco2
-~~~~~~~~~~~~~~~~~~~~
-
-The clock tree and every clock wire are those of ``bta16``, and the arrival below equals that of ``bta16`` to the
-picosecond.
-
-.. list-table:: Clock arrival at the registers, functional mode (sign-off run s29r on the layout of run s29, clocks check)
-   :header-rows: 1
-
-   * - Clock
-     - Corner
-     - Mean arrival
-     - Port registers, largest distance from the mean
-   * - ``clk_core``
-     - slow (1.08 V, 125 C)
-     - 1.824 ns
-     - 0.113 ns (earliest 1.711 ns)
-   * - ``clk_core``
-     - typical (1.2 V, 25 C)
-     - 1.133 ns
-     - 0.064 ns
-   * - ``clk_core``
-     - fast (1.32 V, -40 C)
-     - 0.742 ns
-     - 0.037 ns
-   * - ``pclk``
-     - slow
-     - 1.779 ns
-     - 0.007 ns
-   * - ``pclk``
-     - typical
-     - 1.104 ns
-     - 0.005 ns
-   * - ``pclk``
-     - fast
-     - 0.719 ns
-     - 0.009 ns
-
-In shift mode the mean arrival of ``clk_core`` is 1.822 ns at the slow corner and 0.741 ns at the fast one.
-
-.. include:: spares/bta16_eco2.rst
+Every build takes ``slot_strobe`` on its rising edge (:doc:`interface`, section "Slot strobe"), so the slot strobe
+may be of any width. A strobe that stays high for several cycles acts as a one-cycle strobe at its first edge, and a
+one-cycle strobe acts at the same edge as in release 2.0. This is ECO 2, which release 2.1 made as a metal change of
+the layouts of release 2.0 (levels ``bta_eco2`` and ``bta16_eco2``, whose views named their cells after those levels)
+and which revision C takes into the RTL. The strobe's second register is an ordinary flop of the RTL without reset, on
+a scan chain. Software cannot tell the strobe rules apart by a register. A strobe of two cycles tells them apart at
+the east ports, since release 2.0 restarts the counts at the second edge.
 
 Open items
 ----------
@@ -784,6 +661,3 @@ builds ended with ``SIGNOFF PASS`` in run s29r (``signoff run --record`` on the 
 * The final global routes of both builds have no overflow at the flow's placement seed. At three other seeds
   ``bta16`` has none and ``bta`` has 1 track on Metal1 at one of them. The tightest global-route areas lie in the east
   field near the scheduler, so a metal change there has little room (``runs/r31_revision_b.rst``).
-* ECO 2 used the flop and the multiplexer of ``spare_25`` in each build, whose gates and buffer stay free. A later
-  metal-only change near the strobe register that needs a flop or a multiplexer must take another cluster, the
-  nearest of which lies about 230 um from the register in ``bta`` and 310 um in ``bta16``.

@@ -67,7 +67,7 @@ Ports
      - 1
      - ``clk_core``
      - north
-     - common slot boundary, one cycle high (any width in the ECO 2 builds, see `Slot strobe`_)
+     - common slot boundary, taken on its rising edge, any width (see `Slot strobe`_)
    * - ``paddr``
      - in
      - 12
@@ -217,13 +217,14 @@ outcome given below. Which edges are strobes depends on the build.
 
    * - Builds
      - Strobe at edge s
-   * - ``bta``, ``bta16`` (release 2.0)
+   * - Every build from revision C on (release 3.0), and ``bta_eco2``, ``bta16_eco2`` (release 2.1, ECO 2)
+     - ``slot_strobe`` is high at s and was low at the edge before s.
+   * - ``bta``, ``bta16`` of release 2.0 and earlier (history)
      - ``slot_strobe`` is high at s. The pin must be high for exactly one cycle, since every edge at which it is high
        restarts the counts and the slot rotation.
-   * - ``bta_eco2``, ``bta16_eco2`` (release 2.1, ECO 2)
-     - ``slot_strobe`` is high at s and was low at the edge before s.
 
-In the ECO 2 builds the value of ``slot_strobe`` at the edge before is sampled at every edge, also while
+The first rule is that of ECO 2, which revision C takes into the RTL. These are the rising-edge builds. In them the
+value of ``slot_strobe`` at the edge before is sampled at every edge, also while
 ``rst_core_n`` is low and at the two edges after its release, when the strobe itself is ignored. A strobe that stays
 high for any number of cycles then acts exactly as a one-cycle strobe at its first edge, and a one-cycle strobe acts at
 the same edge in every build. All other rules of this document hold for every build.
@@ -270,7 +271,7 @@ beam 5 is taken at edge 2970. Sample 40, the first prefix sample of symbol 0, be
 ``demod_start`` high six edges after the first slot-1 edge at or after three edges past that arrival.
 
 Reset of the core. While ``rst_core_n`` is low and at the first two edges after it rises, the beam, strobe and
-memory-test inputs are ignored. In the ECO 2 builds the strobe pin is still sampled as the edge before (see
+memory-test inputs are ignored. In the rising-edge builds the strobe pin is still sampled as the edge before (see
 `Slot strobe`_). The reset stops every write and read side, empties every due queue and every write
 queue, and clears the staged and applied configuration to the defaults (every beam disabled). Inputs are taken from
 the third edge at which ``rst_core_n`` is high.
@@ -422,7 +423,7 @@ Outcomes where requests meet
    * - A second strobe before a beam's switchover
      - The beam's count restarts, and the switchover waits for sample D of the later strobe.
    * - ``slot_strobe`` high for 2, 3 or 8 cycles, or for most of a slot
-     - ECO 2 builds: one strobe at the first edge. Every output, count and loss is that of a one-cycle strobe at that
+     - Rising-edge builds: one strobe at the first edge. Every output, count and loss is that of a one-cycle strobe at that
        edge. Release 2.0 builds: a strobe at every edge at which the pin is high. A beam whose sample is taken at the
        first of those edges numbers its next sample 0 again, so its delay through the block grows by one sample
        period.
@@ -431,7 +432,7 @@ Outcomes where requests meet
        does.
    * - ``slot_strobe`` rises while ``rst_core_n`` is low or at one of the two edges after its release, and is still
        high at the first edge at which inputs are taken
-     - ECO 2 builds: no strobe at that edge nor at any later edge while the pin stays high. The next rising edge is
+     - Rising-edge builds: no strobe at that edge nor at any later edge while the pin stays high. The next rising edge is
        the first strobe. Release 2.0 builds: a strobe at that edge and at every later edge at which the pin is high.
    * - ``slot_strobe`` rises at the first edge at which inputs are taken (low at the edge before)
      - A strobe at that edge in every build.

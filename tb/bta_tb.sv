@@ -31,6 +31,7 @@ module bta_tb;
   logic [BEAMS-1:0] beam_valid = '0;
   logic [32*BEAMS-1:0] beam_data = '0;
   logic slot_strobe = 0;
+  logic one_cycle_strobe = 0;
   logic bist_en = 0;
   logic [2:0] bist_bank = '0;
   logic bist_men = 0;
@@ -108,6 +109,7 @@ module bta_tb;
   // compare the edge that has just passed with the model, then drive the next one
   always @(negedge bus.clk_core) begin
     east_t [PORTS-1:0] expected;
+    east_t [PORTS-1:0] one_cycle_expected;
     bit [BEAMS-1:0][31:0] data;
     bist_request_t request;
     longint e;
@@ -124,9 +126,13 @@ module bta_tb;
     bench.inputs_taken = (bench.high_edges >= 3);
     data = beam_data;
     bench.model.step(bench.inputs_taken, slot_strobe, beam_valid, data, bist_en, expected);
+    if (bench.one_cycle_check)
+      bench.one_cycle.step(bench.inputs_taken, one_cycle_strobe, beam_valid, data, bist_en, one_cycle_expected);
     bench.memory.step(bench.inputs_taken, bist_en, bist_bank, bist_men, bist_wen, bist_ren, bist_addr, bist_din,
                       bist_bm);
     if (bench.checking) begin
+      if (bench.one_cycle_check)
+        bench.check_one_cycle(one_cycle_expected, demod_valid, demod_start, demod_data, demod_beam, demod_symbol);
       bench.check_east(expected, demod_valid, demod_start, demod_data, demod_beam, demod_symbol);
       if ($isunknown(bist_dout) || ((bist_dout ^ bench.memory.dout) & bench.memory.dout_known) != '0)
         bench.fail($sformatf("bist_dout %h, expected %h (known bits %h)", bist_dout, bench.memory.dout,
@@ -137,7 +143,7 @@ module bta_tb;
         bench.read_back[bench.memory.dout_bank][bench.memory.dout_address] = bist_dout;
     end
 
-    if (bench.inputs_taken && slot_strobe) begin
+    if (bench.model.strobe_edge) begin
       bench.last_strobe = e;
       for (int b = 0; b < BEAMS; b++) begin
         bench.arrival_edge[b].delete();
@@ -165,6 +171,7 @@ module bta_tb;
       bus.rst_core_n = 0;
       bench.checking = 1;
       bench.model.reset();
+      bench.one_cycle.reset();
       bench.memory.reset();
     end else if (!bench.core_reset_hold && !bus.rst_core_n) begin
       bus.rst_core_n = 1;
@@ -178,9 +185,16 @@ module bta_tb;
         bench.next_arrival[1] = e + 2;
         bench.bist_hold = 0;
       end
+
+      // strobe pin high from an edge counted from the first edge with rst_core_n high
+      if (bench.release_strobe >= 0) begin
+        bench.strobe_span(e + 1 + bench.release_strobe, bench.release_strobe_width);
+        bench.release_strobe = -1;
+      end
     end
 
-    slot_strobe = (bench.strobe_at == e + 1);
+    slot_strobe = bench.strobe_pin(e + 1, 0);
+    one_cycle_strobe = bench.strobe_pin(e + 1, 1);
 
     for (int b = 0; b < BEAMS; b++) begin
       beam_valid[b] = 0;

@@ -10,12 +10,12 @@ top_layer = "TopMetal1"
 top_supply_layer = "TopMetal1"
 
 [timing]
-max_delay_ns = 8.333
+max_delay_ns = 6.25
 
 [[timing.clock]]
 name = ["clk_core"]
 modes = ["func"]
-period_ns = 8.333
+period_ns = 6.25
 uncertainty_ns = [0.05, 0.25]
 
 [[timing.clock]]
