@@ -1,6 +1,10 @@
-# the level: bta, the released 12-beam build, or bta16, the 16-beam build; both are made from the same RTL top
-LEVELS := bta bta16
+# the level: bta, the released 12-beam build, bta16, the 16-beam build, or bta16_160, the 16-beam build at 160 MHz
+# in the footprint of bta16; all are made from the same RTL top
+LEVELS := bta bta16 bta16_160
 BLOCK := bta
+
+# the level whose outline, macro places, grid, pins and pin orders a level takes
+FOOTPRINT := $(if $(filter bta16_160,$(BLOCK)),bta16,$(BLOCK))
 TOP := bta
 THREADS := 8
 PYTHON := python3
@@ -20,22 +24,23 @@ MACRO_LEF := $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
 KIT_LIB_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 LIBERTY_SLOW := $(KIT_LIB_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
-# each level's design description, pin orders and settings; a derived level's settings are read over the released
-# ones, so that only what differs stands in its folder
+# each level's design description, pin orders and settings; a derived level's settings are read over those of the
+# level it derives from, so that only what differs stands in its folder
 DESIGN := $(if $(filter bta,$(BLOCK)),design.json,designs/$(BLOCK).json)
-PIN_DIR := $(if $(filter bta,$(BLOCK)),flow/pins,flow/$(BLOCK)/pins)
-SETTINGS := flow/bta/setup.tcl flow/bta/floorplan.tcl $(if $(filter-out bta,$(BLOCK)),flow/$(BLOCK)/setup.tcl flow/$(BLOCK)/floorplan.tcl)
+PIN_DIR := $(if $(filter bta,$(FOOTPRINT)),flow/pins,flow/$(FOOTPRINT)/pins)
+SETTINGS := flow/bta/setup.tcl flow/bta/floorplan.tcl $(if $(filter-out bta,$(BLOCK)),flow/bta16/setup.tcl \
+    flow/bta16/floorplan.tcl) $(if $(filter bta16_160,$(BLOCK)),flow/bta16_160/setup.tcl flow/bta16_160/floorplan.tcl)
 
 # sources and defines from the design description once it exists; BEAMS overrides them
 RTL_FILES ?= $(shell $(PYTHON) flow/sources.py --design $(DESIGN) files)
 DEFINES ?= $(shell $(PYTHON) flow/sources.py --design $(DESIGN) defines) $(if $(BEAMS),BTA_BEAMS=$(BEAMS))
 
-SDC_FUNC := constraints/bta_func.sdc
+SDC_FUNC := constraints/$(BLOCK)_func.sdc
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 PINS := $(PIN_DIR)/west.txt $(PIN_DIR)/east.txt
 
 # the outline is derived from the synthesized area until a frozen copy is committed beside the settings
-OUTLINE := $(if $(wildcard flow/$(BLOCK)/outline.tcl),flow/$(BLOCK)/outline.tcl,$(B)/outline.tcl)
+OUTLINE := $(if $(wildcard flow/$(FOOTPRINT)/outline.tcl),flow/$(FOOTPRINT)/outline.tcl,$(B)/outline.tcl)
 
 # the netlist that equivalence proves
 LAST_NETLIST := 3_3_detail_place.v
@@ -46,7 +51,7 @@ STAMP = $(PYTHON) flow/stamp.py
 
 include tools/tools.mk
 
-.PHONY: spare_list all synth floorplan grid place clock_tree repair global_route route final gds handoff level-handoff power_sources place_reports picture floorplan_check floorplan_check_fails pins early \
+.PHONY: spare_list path_classes all synth floorplan grid place clock_tree repair global_route route final gds handoff level-handoff power_sources place_reports picture floorplan_check floorplan_check_fails pins early \
     clean FORCE
 .DELETE_ON_ERROR:
 
@@ -142,7 +147,7 @@ $(B)/power_sources.toml: $(B)/6_final.def flow/power_sources.py
 	$(PYTHON) flow/power_sources.py --def $< --pitch 75.6 --offset 13.6 --out $@
 
 power_sources: $(B)/power_sources.toml
-	cmp -s $< signoff/$(BLOCK).power.toml || cp $< signoff/$(BLOCK).power.toml
+	cmp -s $< signoff/$(FOOTPRINT).power.toml || cp $< signoff/$(FOOTPRINT).power.toml
 
 # timing, congestion and density of the placed block
 place_reports: $(B)/reports/3_place.rpt
@@ -152,6 +157,15 @@ $(B)/reports/3_place.rpt: $(B)/3_3_detail_place.odb flow/place_report.tcl flow/c
 	$(PYTHON) flow/channel_report.py --congestion $(B)/reports/3_congestion.rpt --channels $(B)/reports/3_regions.txt \
 	    >> $@
 	cat $@
+
+# setup slack and failing endpoints of the placed block by path class, with the worst path of each
+CLASS_STAGE ?= 3_3_detail_place
+CLASS_NEAR ?= 0.5
+
+path_classes: $(B)/$(CLASS_STAGE).odb flow/path_classes.tcl
+	$(STAGE_ENV) CLASS_STAGE=$(CLASS_STAGE) CLASS_NEAR=$(CLASS_NEAR) $(ROUTER_RUN) flow/path_classes.tcl \
+	    > $(B)/logs/$(CLASS_STAGE)_classes.log 2>&1 || (tail -20 $(B)/logs/$(CLASS_STAGE)_classes.log; exit 1)
+	sed -n '1,/^endpoints below/p' $(B)/reports/$(CLASS_STAGE)_classes.txt
 
 # the released level's pictures keep their names, a derived level's carry its own
 IMAGES := doc/images/$(if $(filter-out bta,$(BLOCK)),$(BLOCK)_)
@@ -196,7 +210,7 @@ floorplan_check_fails: $(PLACED).def $(FLOORPLAN).def
 	    --settings $(BUILD)/bad/$(BLOCK)/derived_utilization.tcl --pins $(PIN_DIR) > $(BUILD)/bad/$(BLOCK)/utilization.txt
 	grep -E '^(FAIL|floorplan check)' $(BUILD)/bad/$(BLOCK)/utilization.txt
 	grep -q '^FAIL  utilization at the floorplan' $(BUILD)/bad/$(BLOCK)/utilization.txt
-	$(foreach level,$(filter-out $(BLOCK),$(LEVELS)),! $(PYTHON) checks/floorplan_check.py \
+	$(foreach level,$(filter-out $(FOOTPRINT) bta16_160,$(LEVELS)),! $(PYTHON) checks/floorplan_check.py \
 	    --def $(PLACED).def --floorplan $(FLOORPLAN).def --lef $(CHECK_LEFS) --settings $(SETTINGS) \
 	    --pins $(if $(filter bta,$(level)),flow/pins,flow/$(level)/pins) > $(BUILD)/bad/$(BLOCK)/pins_of_$(level).txt && \
 	    grep -E '^(FAIL|floorplan check)' $(BUILD)/bad/$(BLOCK)/pins_of_$(level).txt && \

@@ -117,7 +117,7 @@ TARGETS_ARGS := --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef
 FROZEN_CELL_AREA := $(shell sed -n 's/^set cell_area //p' $(OUTLINE))
 
 # frozen outlines of the other levels
-OTHER_OUTLINES := $(wildcard $(foreach level,$(filter-out $(BLOCK),$(LEVELS)),flow/$(level)/outline.tcl))
+OTHER_OUTLINES := $(wildcard $(foreach level,$(filter-out $(FOOTPRINT),$(LEVELS)),flow/$(level)/outline.tcl))
 
 check-targets: $(PLACED).def $(FLOORPLAN).def
 	$(PYTHON) checks/targets.py --def $(PLACED).def --floorplan $(FLOORPLAN).def $(TARGETS_ARGS) \

@@ -94,8 +94,8 @@ read_verilog $work/top.v
 link_design ${block}_views_top
 
 # clock periods from the block's constraints
-set func_text [read_file $constraints/${top}_func.sdc]
-set shift_text [read_file $constraints/${top}_shift.sdc]
+set func_text [read_file $constraints/${block}_func.sdc]
+set shift_text [read_file $constraints/${block}_shift.sdc]
 if {![regexp -line {^set core_period ([0-9.]+)$} [expr {$mode eq "shift" ? $shift_text : $func_text}] -> core_period]
     || ![regexp -line {^set apb_period ([0-9.]+)$} $func_text -> apb_period]} {
     fail "no core_period or apb_period in the constraints of $mode"

@@ -1,4 +1,4 @@
-set crossing_bound 8.333
+set crossing_bound $functional_period
 
 # receiving registers of the crossings: the core side of the configuration crossing, and the apb registers
 set crossing_core_side {}

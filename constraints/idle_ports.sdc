@@ -1,4 +1,4 @@
-set idle_bound 8.333
+set idle_bound $functional_period
 
 # ports that carry nothing in this mode, by the clock of their registers
 foreach {clock inputs outputs} $idle_ports {

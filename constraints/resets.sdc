@@ -1,4 +1,4 @@
-set reset_bound 8.333
+set reset_bound $functional_period
 
 # asynchronous resets
 # Each reset gets a zero input delay on the clock of its domain, so that every input is constrained, and the bound below replaces the recovery relation.

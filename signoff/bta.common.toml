@@ -1,13 +1,5 @@
-# the parts of sign-off's configuration that both levels share: modes, macros, the scan ports that the layout
+# the parts of sign-off's configuration that every level shares: macros, the scan ports that the layout
 # adds, and the reasons for unread inputs and clock-domain crossings
-
-[[mode]]
-name = "func"
-sdc = ["constraints/bta_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/bta_shift.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"

@@ -4,6 +4,15 @@ design = "design.json"
 [vars]
 layout = "build/flow/bta"
 
+# the modes by the level's constraints
+[[mode]]
+name = "func"
+sdc = ["constraints/bta_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bta_shift.sdc"]
+
 [files]
 synth = "$layout/1_synth.v"
 def = "$layout/6_final.def"

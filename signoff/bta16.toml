@@ -4,6 +4,15 @@ design = "designs/bta16.json"
 [vars]
 layout = "build/flow/bta16"
 
+# the modes by the level's constraints
+[[mode]]
+name = "func"
+sdc = ["constraints/bta16_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bta16_shift.sdc"]
+
 [files]
 synth = "$layout/1_synth.v"
 def = "$layout/6_final.def"

@@ -1,0 +1,4 @@
+# bta16: functional mode
+set core_period 8.333
+set apb_period 25.0
+source [file join [file dirname [info script]] func.sdc]
