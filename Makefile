@@ -241,5 +241,6 @@ FORCE:
 include verify.mk
 include checks/checks.mk
 include checks/views.mk
+include checks/footprint.mk
 include checks/load_rates.mk
 include tests/clear_bench.mk

@@ -4,6 +4,7 @@ import argparse
 import pathlib
 import re
 import sys
+from decimal import Decimal
 
 from views_check import arrival_table
 
@@ -34,6 +35,35 @@ def drop_lef_pin(text, name):
     return result
 
 
+def move_lef_pin(text, name, step):
+    """The LEF text with every rectangle of one pin moved by step, an (x, y) pair in um."""
+    pattern = re.compile(rf"^\s*PIN {re.escape(name)}\n.*?^\s*END {re.escape(name)}\n", re.M | re.S)
+    pin = pattern.search(text)
+    if not pin:
+        raise ValueError(f"no PIN {name} in the LEF")
+
+    def move(match):
+        x1, y1, x2, y2 = (Decimal(value) for value in match.group(2).split())
+        return match.group(1) + f"{x1 + step[0]} {y1 + step[1]} {x2 + step[0]} {y2 + step[1]} ;"
+
+    moved, count = re.subn(r"^(\s*RECT\s+(?:MASK \d+\s+)?)(\S+\s+\S+\s+\S+\s+\S+)\s*;", move, pin.group(0), flags=re.M)
+    if not count:
+        raise ValueError(f"PIN {name} has no RECT")
+    return text[:pin.start()] + moved + text[pin.end():]
+
+
+def grow_lef_macro(text, step):
+    """The LEF text with the SIZE of its one macro grown by step, a (width, height) pair in um."""
+    sizes = re.findall(r"^\s*SIZE \S+ BY \S+ ;$", text, re.M)
+    if len(sizes) != 1:
+        raise ValueError(f"{len(sizes)} SIZE statements in the LEF, one expected")
+
+    def grow(match):
+        return f"{match.group(1)}{Decimal(match.group(2)) + step[0]} BY {Decimal(match.group(3)) + step[1]} ;"
+
+    return re.sub(r"^(\s*SIZE )(\S+) BY (\S+) ;$", grow, text, flags=re.M)
+
+
 def rename_lef_macro(text, name):
     """The LEF text with its one macro, its foreign cell and its end renamed."""
     macros = re.findall(r"^MACRO (\S+)$", text, re.M)
@@ -44,14 +74,17 @@ def rename_lef_macro(text, name):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Copies a Liberty or LEF view without one of its pins, or with its "
-                                                 "macro renamed, or the integration notes without a level's clock "
-                                                 "arrival table.")
+    parser = argparse.ArgumentParser(description="Copies a Liberty or LEF view without one of its pins, or a LEF "
+                                                 "with its macro renamed, one pin moved or its size grown, or the "
+                                                 "integration notes without a level's clock arrival table.")
     parser.add_argument("--view", required=True)
     spoil = parser.add_mutually_exclusive_group(required=True)
     spoil.add_argument("--port", help="the pin to leave out, a bus bit as name[index]")
     spoil.add_argument("--rename", help="the name that the abstract's macro takes")
     spoil.add_argument("--drop-arrivals", metavar="CELL", help="the level whose clock arrival table the notes lose")
+    spoil.add_argument("--move-pin", help="the LEF pin whose rectangles move by --step")
+    spoil.add_argument("--grow", action="store_true", help="grow the LEF macro's size by --step")
+    parser.add_argument("--step", nargs=2, type=Decimal, metavar=("X", "Y"), help="um, with --move-pin or --grow")
     parser.add_argument("--top", help="the RTL top, with --drop-arrivals")
     parser.add_argument("--levels", nargs="+", default=[], help="cell names of every level, with --drop-arrivals")
     parser.add_argument("--out", required=True)
@@ -63,6 +96,15 @@ def main():
             table = arrival_table(text, args.drop_arrivals, args.top, args.levels)
             result = text[:table.start()] + text[table.end():]
             change = f"without the clock arrival table of {args.drop_arrivals}"
+        elif args.move_pin or args.grow:
+            if not args.view.endswith(".lef") or not args.step:
+                raise ValueError("--move-pin and --grow take a LEF and --step")
+            if args.move_pin:
+                result = move_lef_pin(text, args.move_pin, args.step)
+                change = f"with {args.move_pin} moved by {args.step[0]} {args.step[1]} um"
+            else:
+                result = grow_lef_macro(text, args.step)
+                change = f"with its size grown by {args.step[0]} {args.step[1]} um"
         elif args.rename:
             if not args.view.endswith(".lef"):
                 raise ValueError(f"{args.view} is not a LEF")
