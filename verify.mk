@@ -4,7 +4,7 @@ SIGNOFF_CONFIG := signoff/$(BLOCK).toml
 BEAMS_BUILT := $(shell sed -n 's/^`define BTA_BEAMS //p' rtl/bta_pkg.sv)
 VERIFY_BUILD := build/verify/$(BLOCK)
 
-.PHONY: bench bench-sizes signoff-ci ci ci-parts level-ci level-flow-ci bench-size16 bench-size20 $(addprefix ci-function-,$(LEVELS)) $(addprefix ci-flow-,$(LEVELS)) signoff level-signoff signoff-timing $(addprefix signoff-,$(LEVELS)) $(addprefix layout-,$(LEVELS))
+.PHONY: bench bench-sizes signoff-ci ci ci-parts level-ci level-flow-ci bench-size16 bench-size20 $(addprefix ci-function-,$(LEVELS)) $(addprefix ci-flow-,$(LEVELS)) signoff level-signoff signoff-timing $(addprefix signoff-,$(LEVELS)) footprint-bta16_160 $(addprefix layout-,$(LEVELS))
 
 # the testbench at the built beam count, and at the other ends of the accepted range
 bench:
@@ -40,8 +40,11 @@ level-ci: signoff-ci level-flow-ci
 level-flow-ci: place equivalence early floorplan_check floorplan_check_fails checks checks-fails
 
 # each level from the sources to GDS, the feed points, the project's own checks, the hand-off views read back,
-# then the whole sign-off
-signoff: $(addprefix signoff-,$(LEVELS))
+# then the whole sign-off; the abstract of bta16_160 is then compared with that of bta16, whose footprint it keeps
+signoff: $(addprefix signoff-,$(LEVELS)) footprint-bta16_160
+
+footprint-bta16_160: signoff-bta16 signoff-bta16_160
+	$(MAKE) -j1 --no-print-directory BLOCK=bta16_160 check-footprint check-footprint-fails
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run's figures
 SIGNOFF_FLAGS ?=
