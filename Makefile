@@ -244,3 +244,4 @@ include checks/views.mk
 include checks/footprint.mk
 include checks/load_rates.mk
 include tests/clear_bench.mk
+include tests/bench160.mk

@@ -53,18 +53,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +period_ns=6.25",
-      "+test=offsets +period_ns=6.25",
-      "+test=enables +period_ns=6.25",
-      "+test=plans +period_ns=6.25",
-      "+test=resets +period_ns=6.25",
-      "+test=apb +period_ns=6.25",
-      "+test=bist +period_ns=6.25",
-      "+test=strobes +then=strobe_wide,strobe_pair,strobe_reset,strobe_bist +period_ns=6.25",
-      "+test=random +seed=1 +period_ns=6.25",
-      "+test=random +seed=2 +period_ns=6.25",
-      "+test=clear +period_ns=6.25",
-      "+test=clear_resets +period_ns=6.25"
+      "+test=workload",
+      "+test=offsets",
+      "+test=enables",
+      "+test=plans",
+      "+test=resets",
+      "+test=apb",
+      "+test=bist",
+      "+test=strobes +then=strobe_wide,strobe_pair,strobe_reset,strobe_bist",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=clear",
+      "+test=clear_resets"
     ],
     "timescale": "1ns/1ps",
     "defines": {
