@@ -1,6 +1,16 @@
 # The setup repair can rebuild a buffer tree in the shift mode without the fanout limit, as it did on the scan
-# enable at 16 beams. The loads farthest from such a driver move behind a new buffer at their centre.
+# enable at 16 beams. The loads farthest from such a driver move behind a new buffer at their centre. A new buffer
+# can itself take more loads than the limit, so the splits repeat until no driver is over it.
 proc split_fanout {limit buffer_cell} {
+    for {set pass 1} {$pass <= 8} {incr pass} {
+        if {[split_fanout_pass $limit $buffer_cell] == 0} {
+            return
+        }
+    }
+    error "fanout still over $limit after 8 passes of splits"
+}
+
+proc split_fanout_pass {limit buffer_cell} {
     set block [ord::get_db_block]
     set inserted 0
     foreach inst [$block getInsts] {
@@ -42,4 +52,5 @@ proc split_fanout {limit buffer_cell} {
         }
     }
     puts "fanout splits: $inserted"
+    return $inserted
 }
