@@ -50,6 +50,23 @@ module bta_scheduler
   localparam logic [SAMPLE_COUNT_BITS-1:0] COUNT_PAST = SAMPLE_COUNT_BITS'(DELAY + 1);
   localparam logic [RING_BITS:0] POINTER_WRAP = (RING_BITS + 1)'(WINDOW);
   localparam logic [RING_BITS-1:0] POINTER_LAST = RING_BITS'(WINDOW - 1);
+  localparam int ORDER_BITS = 16;
+
+  // position against a plan value, as {below, equal}. It is written as a tree over bit pairs, so that synthesis
+  // neither builds a ripple chain nor shares one comparator behind the choice of value.
+  function automatic logic [1:0] order(input logic [POSITION_BITS-1:0] position, input logic [POSITION_BITS-1:0] value);
+    logic [ORDER_BITS-1:0] below;
+    logic [ORDER_BITS-1:0] equal;
+    below = ORDER_BITS'(~position & value);
+    equal = ~ORDER_BITS'(position ^ value);
+    for (int level = 1; level < ORDER_BITS; level = level * 2) begin
+      for (int i = 0; i < ORDER_BITS / (2 * level); i++) begin
+        below[i] = below[2*i+1] | (equal[2*i+1] & below[2*i]);
+        equal[i] = equal[2*i+1] & equal[2*i];
+      end
+    end
+    return {below[0], equal[0]};
+  endfunction
 
   // due queue entry
   typedef struct packed {
@@ -177,8 +194,10 @@ module bta_scheduler
     logic position_clk;
     plan_t plan;
     logic long_symbol;
-    logic [CP_BITS-1:0] prefix_length;
-    logic [POSITION_BITS-1:0] symbol_last;
+    logic [1:0] order_cp_long;
+    logic [1:0] order_cp_short;
+    logic [1:0] order_last_long;
+    logic [1:0] order_last_short;
     logic beyond;
     logic in_prefix;
     logic symbol_end;
@@ -255,14 +274,17 @@ module bta_scheduler
       end
     end
 
-    // plan position of the next due sample
+    // plan position of the next due sample. The position is compared with both symbol kinds at once, and the
+    // symbol's kind picks the result, so the mask lookup runs beside the comparisons.
     assign plan = plan_select ? plan_bank[1] : plan_bank[0];
     assign long_symbol = plan.long_mask[symbol];
-    assign prefix_length = long_symbol ? plan.cp_long : plan.cp_short;
-    assign symbol_last = long_symbol ? plan.last_long : plan.last_short;
+    assign order_cp_long = order(position, POSITION_BITS'(plan.cp_long));
+    assign order_cp_short = order(position, POSITION_BITS'(plan.cp_short));
+    assign order_last_long = order(position, plan.last_long);
+    assign order_last_short = order(position, plan.last_short);
     assign beyond = past_end | ({1'b0, symbol} >= plan.symbols);
-    assign in_prefix = position < POSITION_BITS'(prefix_length);
-    assign symbol_end = position >= symbol_last;
+    assign in_prefix = long_symbol ? order_cp_long[1] : order_cp_short[1];
+    assign symbol_end = long_symbol ? ~order_last_long[1] : ~order_last_short[1];
     assign counted = arrival[b] & read_enabled;
 
     // the position and due queue groups load only while state_enable is high, so their gates take clk directly
@@ -304,7 +326,7 @@ module bta_scheduler
     assign due_new.address = word[BANK_ADDR_BITS-1:0];
     assign due_new.half = pointer[0];
     assign due_new.symbol = symbol;
-    assign due_new.start = position == POSITION_BITS'(prefix_length);
+    assign due_new.start = long_symbol ? order_cp_long[0] : order_cp_short[0];
 
     // due queue of two. A sample that finds two waiting is lost, even when the head leaves at that edge.
     assign push = counted & ~beyond & ~in_prefix;
