@@ -34,6 +34,7 @@ module bta_config_sync
 );
 
   localparam int SUM_BITS = 8;
+  localparam int TERMS = 1 << width_of(BEAMS);
 
   logic request_seen;
   logic take;
@@ -51,8 +52,12 @@ module bta_config_sync
   logic clear_queue_full;
   logic [COUNT_BITS-1:0] dropped_base;
   logic [COUNT_BITS-1:0] queue_full_base;
+  logic [TERMS-1:0][SUM_BITS-1:0] lost_terms;
   logic [SUM_BITS-1:0] lost_sum;
-  logic [COUNT_BITS:0] dropped_sum;
+  logic [SUM_BITS:0] low_sum;
+  logic [COUNT_BITS-SUM_BITS-1:0] high_next;
+  logic high_full;
+  logic [COUNT_BITS-1:0] dropped_sum;
   logic [COUNT_BITS-1:0] dropped;
   logic [COUNT_BITS-1:0] queue_full_cycles;
 
@@ -139,24 +144,40 @@ module bta_config_sync
     end
   end
 
+  // losses of one cycle, added in pairs as a balanced tree
   always_comb begin
-    lost_sum = '0;
-    for (int b = 0; b < BEAMS; b++) begin
-      lost_sum = lost_sum + SUM_BITS'(due_lost_held[b]) + SUM_BITS'(issue_lost_held[b]) + SUM_BITS'({word_lost_held[b], 1'b0});
+    for (int b = 0; b < TERMS; b++) begin
+      if (b < BEAMS) begin
+        lost_terms[b] = SUM_BITS'(due_lost_held[b]) + SUM_BITS'(issue_lost_held[b]) + SUM_BITS'({word_lost_held[b], 1'b0});
+      end else begin
+        lost_terms[b] = '0;
+      end
     end
+    for (int count = TERMS / 2; count >= 1; count = count / 2) begin
+      for (int i = 0; i < count; i++) begin
+        lost_terms[i] = lost_terms[2*i] + lost_terms[2*i+1];
+      end
+    end
+    lost_sum = lost_terms[0];
   end
 
   // losses held at the clearing edge are counted after the clear
   assign dropped_base = clear_dropped ? '0 : dropped;
   assign queue_full_base = clear_queue_full ? '0 : queue_full_cycles;
-  assign dropped_sum = {1'b0, dropped_base} + (COUNT_BITS + 1)'(lost_sum);
+
+  // The sum enters the low byte alone. The high byte is incremented and checked for saturation beside it, and the
+  // low byte's carry only chooses, so that no carry runs through all sixteen bits.
+  assign low_sum = {1'b0, dropped_base[SUM_BITS-1:0]} + (SUM_BITS + 1)'(lost_sum);
+  assign high_next = dropped_base[COUNT_BITS-1:SUM_BITS] + 1'b1;
+  assign high_full = &dropped_base[COUNT_BITS-1:SUM_BITS];
+  assign dropped_sum = {low_sum[SUM_BITS] ? high_next : dropped_base[COUNT_BITS-1:SUM_BITS], low_sum[SUM_BITS-1:0]};
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       dropped <= '0;
       queue_full_cycles <= '0;
     end else begin
-      dropped <= dropped_sum[COUNT_BITS] ? {COUNT_BITS{1'b1}} : dropped_sum[COUNT_BITS-1:0];
+      dropped <= (low_sum[SUM_BITS] && high_full) ? {COUNT_BITS{1'b1}} : dropped_sum;
       if (full_held && queue_full_base != {COUNT_BITS{1'b1}}) begin
         queue_full_cycles <= queue_full_base + 1'b1;
       end else begin
