@@ -98,3 +98,43 @@ reference-equivalence: $(B)/1_synth.v
 	    "report_json: 'report.json'" \
 	    "log_file: 'eqcheck.log'" > $(REFERENCE_DIR)/job.yaml
 	cd $(REFERENCE_DIR) && $(EQUIV) --config job.yaml
+
+# The same proof for a change that alters the register set, such as a register copied beside its loads or a flag
+# kept beside the state that it follows: the checker's own reset brings both designs to their reset state, and the
+# registers that no reset sets may hold any value after it in either design, as in the chip.
+REFERENCE_RESET_CYCLES := 3
+
+.PHONY: reference-equivalence-sequential
+
+reference-equivalence-sequential: $(B)/1_synth.v
+	rm -rf $(REFERENCE_DIR)
+	mkdir -p $(REFERENCE_DIR)/in $(REFERENCE_DIR)/source
+	git archive $(REFERENCE) rtl | tar -x -C $(REFERENCE_DIR)/source
+	$(SYNTH) ref --top $(TOP) --lib $(LIBERTY_SLOW) $(foreach lib,$(MACRO_LIBERTIES),--lib $(lib)) \
+	    --ignore-assertions $(foreach define,$(DEFINES),-D$(define)) --findings $(REFERENCE_DIR)/in/findings.txt \
+	    -o $(REFERENCE_DIR)/in/reference.v $(addprefix $(REFERENCE_DIR)/source/,$(RTL_FILES))
+	cp $< $(REFERENCE_DIR)/in/netlist.v
+	cp -r $(B)/1_synth_stages $(REFERENCE_DIR)/in/stages
+	printf '%s\n' \
+	    "input_paths:" \
+	    "  - ['in/reference.v', 'in/reference.v.boxes']" \
+	    "  - ['in/netlist.v', 'in/reference.v.boxes']" \
+	    "verilog_design1_top: '$(TOP)'" \
+	    "verilog_design2_top: '$(TOP)'" \
+	    "liberty_files: ['$(LIBERTY_SLOW)'$(foreach lib,$(MACRO_LIBERTIES),, '$(lib)')]" \
+	    "mode: replace" \
+	    "reset: {rst_core_n: 0, presetn: 0}" \
+	    "reset_cycles: $(REFERENCE_RESET_CYCLES)" \
+	    "unset_registers: chosen_after_reset" \
+	    "golden_x: free" \
+	    "coarse_cells: true" \
+	    "clock_gates: as_enables" \
+	    "clock: [clk_core, pclk]" \
+	    "control_rule: off" \
+	    "constants: {scan_en: 0}" \
+	    "hints: ['in/stages']" \
+	    "threads: $(THREADS)" \
+	    "budget_wall_s: $(EQUIV_BUDGET)" \
+	    "report_json: 'report.json'" \
+	    "log_file: 'eqcheck.log'" > $(REFERENCE_DIR)/job.yaml
+	cd $(REFERENCE_DIR) && $(EQUIV) --config job.yaml
