@@ -35,7 +35,9 @@ module bta_bist
   logic request_clk;
   logic read_clk;
   logic [2:0] read_stage;
-  logic [2:0][BANK_BITS-1:0] bank_stage;
+  logic [1:0][BANK_BITS-1:0] bank_stage;
+  logic [WORD_BITS/8-1:0][BANKS-1:0] bist_dout_bank;
+  logic [WORD_BITS-1:0][BANKS-1:0] read_bits;
 
   // macros ignore requests in test mode
   assign request = bist_en & bist_men & ~test_mode;
@@ -78,7 +80,26 @@ module bta_bist
       bank_stage <= '0;
     end else begin
       read_stage <= {read_stage[1:0], test_valid & test_read};
-      bank_stage <= {bank_stage[1:0], test_bank};
+      bank_stage <= {bank_stage[0], test_bank};
+    end
+  end
+
+  // The last bank stage is held decoded, one copy for each byte of the word, and stands with the multiplexer, so
+  // that the select neither crosses the multiplexer's strip nor drives all 64 bits.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      bist_dout_bank <= {(WORD_BITS / 8){BANKS'(1)}};
+    end else begin
+      bist_dout_bank <= {(WORD_BITS / 8){BANKS'(1) << bank_stage[1]}};
+    end
+  end
+
+  // each bit of the word from every bank
+  always_comb begin
+    for (int i = 0; i < WORD_BITS; i++) begin
+      for (int k = 0; k < BANKS; k++) begin
+        read_bits[i][k] = read_data[k][i];
+      end
     end
   end
 
@@ -94,7 +115,9 @@ module bta_bist
     if (!reset_n) begin
       bist_dout <= '0;
     end else begin
-      bist_dout <= read_data[bank_stage[2]];
+      for (int i = 0; i < WORD_BITS; i++) begin
+        bist_dout[i] <= |(bist_dout_bank[i/8] & read_bits[i]);
+      end
     end
   end
 
