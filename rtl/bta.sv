@@ -52,7 +52,7 @@ module bta
   logic [BEAMS-1:0] arrival;
   logic [BEAMS-1:0][RING_BITS-1:0] ring;
   logic [BEAMS-1:0] write_running;
-  logic [BEAMS-1:0] write_at_strobe;
+  logic [BEAMS-1:0] applied_enable;
   logic [BEAMS-1:0] write_stop;
   logic [BEAMS-1:0] head_valid;
   logic [BEAMS-1:0][ADDR_BITS-1:0] head_word;
@@ -102,6 +102,7 @@ module bta
   logic config_resend;
   config_t holding;
   logic staged_valid;
+  logic staged_load;
   config_t staged;
   logic apply;
   logic status_request;
@@ -141,7 +142,9 @@ module bta
       .beam_data(beam_data[32*b+:32]),
       .strobe(strobe),
       .write_running(write_running[b]),
-      .write_at_strobe(write_at_strobe[b]),
+      .staged_load(staged_load),
+      .staged_enable(staged.enable[b]),
+      .applied_enable(applied_enable[b]),
       .write_stop(write_stop[b]),
       .sample_valid(sample_valid[b]),
       .arrival(arrival[b]),
@@ -182,7 +185,7 @@ module bta
     .arrival(arrival),
     .ring(ring),
     .write_running(write_running),
-    .write_at_strobe(write_at_strobe),
+    .applied_enable(applied_enable),
     .write_stop(write_stop),
     .staged_valid(staged_valid),
     .staged(staged),
@@ -347,6 +350,7 @@ module bta
     .acknowledge(config_acknowledge),
     .resend(config_resend),
     .staged_valid(staged_valid),
+    .staged_load(staged_load),
     .staged(staged),
     .apply(apply),
     .due_lost(due_lost),

@@ -13,6 +13,7 @@ module bta_config_sync
 
   // staged set, applied at a strobe
   output logic staged_valid,
+  output logic staged_load,
   output config_t staged,
   input  logic apply,
 
@@ -84,6 +85,7 @@ module bta_config_sync
 
   // take the holding register once per request
   assign take = request_seen & ~acknowledge;
+  assign staged_load = take;
 
   // resend is asked from reset until a set is taken
   always_ff @(posedge clk or negedge reset_n) begin

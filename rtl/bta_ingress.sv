@@ -14,7 +14,9 @@ module bta_ingress
   // write side control
   input  logic strobe,
   input  logic write_running,
-  input  logic write_at_strobe,
+  input  logic staged_load,
+  input  logic staged_enable,
+  input  logic applied_enable,
   input  logic write_stop,
 
   // to the scheduler
@@ -40,6 +42,8 @@ module bta_ingress
   localparam logic [ADDR_BITS-1:0] BASE = ADDR_BITS'(BEAM * REGION);
   localparam logic [RING_BITS-1:0] RING_LAST = RING_BITS'(WINDOW - 1);
 
+  logic staged_valid;
+  logic write_at_strobe;
   logic [SAMPLE_BITS-1:0] sample_data;
   logic sample_clk;
   logic accept;
@@ -85,7 +89,22 @@ module bta_ingress
     sample_data <= beam_data;
   end
 
+  // Copy of the crossing's staged flag, with its next state, kept here so that the flag does not cross the die
+  // to every beam's write side in the cycle of a strobe.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      staged_valid <= 1'b0;
+    end else begin
+      if (staged_load) begin
+        staged_valid <= 1'b1;
+      end else if (strobe && staged_valid) begin
+        staged_valid <= 1'b0;
+      end
+    end
+  end
+
   // write side decision, the same rule as the scheduler's count
+  assign write_at_strobe = write_running | (staged_valid ? staged_enable : applied_enable);
   assign accept = sample_valid & (strobe ? write_at_strobe : (write_running & ~write_stop));
   assign stop = sample_valid & ~strobe & write_stop;
 

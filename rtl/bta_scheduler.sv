@@ -14,7 +14,7 @@ module bta_scheduler
   input  logic [BEAMS-1:0] arrival,
   input  logic [BEAMS-1:0][RING_BITS-1:0] ring,
   output logic [BEAMS-1:0] write_running,
-  output logic [BEAMS-1:0] write_at_strobe,
+  output logic [BEAMS-1:0] applied_enable,
   output logic [BEAMS-1:0] write_stop,
 
   // staged configuration
@@ -79,7 +79,7 @@ module bta_scheduler
 
   logic [SLOTS-1:0] slot;
   logic [BEAMS-1:0] enable_next;
-  logic [BEAMS-1:0] applied_enable;
+  logic [BEAMS-1:0] write_at_strobe;
   logic [BEAMS-1:0][OFFSET_WIDTH-1:0] applied_offset;
   plan_t plan_bank [2];
   plan_t staged_plan;
