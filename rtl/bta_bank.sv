@@ -83,7 +83,8 @@ module bta_bank
     end
   end
 
-  assign write_grant = write_load ? pick : '0;
+  // a pick always has a request, so the grant needs only the read and the memory test, which come last
+  assign write_grant = pick & {CANDIDATES{~(read_valid | test_block)}};
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin

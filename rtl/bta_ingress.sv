@@ -61,7 +61,6 @@ module bta_ingress
   logic [1:0] queue_count;
   logic push;
   logic push_accepted;
-  logic head_from_tail;
   logic head_load;
   logic head_clk;
   logic [WORD_BITS-1:0] tail_data;
@@ -179,9 +178,9 @@ module bta_ingress
     end
   end
 
-  // head takes the tail when two wait, else the new word
-  assign head_from_tail = head_pop & (queue_count == 2'd2);
-  assign head_load = head_from_tail | (push_accepted & ((queue_count == 2'd0) | head_pop));
+  // Head takes the tail when two wait, else the new word. The pop comes last in the enables, and the data choice
+  // does not wait for it, since the head loads with two waiting only at a pop.
+  assign head_load = (push_accepted & (queue_count == 2'd0)) | (head_pop & (queue_full | push_accepted));
   assign tail_load = push_accepted & (queue_count == 2'd1) & ~head_pop;
 
   bta_clock_gate u_head_gate (
@@ -192,7 +191,7 @@ module bta_ingress
   );
 
   always_ff @(posedge head_clk) begin
-    if (head_from_tail) begin
+    if (queue_full) begin
       head_data <= tail_data;
       head_word <= tail_word;
     end else begin

@@ -78,6 +78,7 @@ module bta_scheduler
   } due_t;
 
   logic [SLOTS-1:0] slot;
+  logic [SLOTS-1:0] slot_next;
   logic [BEAMS-1:0] enable_next;
   logic [BEAMS-1:0] write_at_strobe;
   logic [BEAMS-1:0][OFFSET_WIDTH-1:0] applied_offset;
@@ -106,13 +107,13 @@ module bta_scheduler
   end
 
   // slot of the coming edge, restarted two edges after the strobe
+  assign slot_next = strobe ? SLOTS'(1) : {slot[SLOTS-2:0], slot[SLOTS-1]};
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       slot <= SLOTS'(1);
-    end else if (strobe) begin
-      slot <= SLOTS'(1);
     end else begin
-      slot <= {slot[SLOTS-2:0], slot[SLOTS-1]};
+      slot <= slot_next;
     end
   end
 
@@ -209,6 +210,8 @@ module bta_scheduler
     due_t head;
     due_t tail;
     logic [1:0] due_count;
+    logic [1:0] due_count_next;
+    logic issue_now;
     logic head_from_tail;
     logic head_load;
     logic head_clk;
@@ -332,19 +335,37 @@ module bta_scheduler
     assign push = counted & ~beyond & ~in_prefix;
     assign push_accepted = push & (due_count != 2'd2);
     assign due_lost[b] = push & (due_count == 2'd2);
-    assign issue[b] = slot[b % SLOTS] & (due_count != 2'd0);
+    assign issue[b] = issue_now;
     assign read_issue[b] = issue[b] & ~test_block;
     assign issue_lost[b] = issue[b] & test_block;
     assign due_head[b] = head;
     assign read_word[b] = {head.bank, head.address};
 
+    always_comb begin
+      due_count_next = due_count;
+      if (push_accepted && !issue[b]) begin
+        due_count_next = due_count + 2'd1;
+      end else if (issue[b] && !push_accepted) begin
+        due_count_next = due_count - 2'd1;
+      end
+    end
+
     always_ff @(posedge beam_clk or negedge reset_n) begin
       if (!reset_n) begin
         due_count <= 2'd0;
-      end else if (push_accepted && !issue[b]) begin
-        due_count <= due_count + 2'd1;
-      end else if (issue[b] && !push_accepted) begin
-        due_count <= due_count - 2'd1;
+      end else begin
+        due_count <= due_count_next;
+      end
+    end
+
+    // The beam's issue in its slot is registered from the next slot and the next due count, so that the bank
+    // arbitration across the die starts at a flop on the free-running clock. The due count can only change while
+    // the beam's clock runs, so the flop equals the slot and a nonzero count in every cycle.
+    always_ff @(posedge clk or negedge reset_n) begin
+      if (!reset_n) begin
+        issue_now <= 1'b0;
+      end else begin
+        issue_now <= slot_next[b % SLOTS] & (due_count_next != 2'd0);
       end
     end
 
@@ -361,7 +382,7 @@ module bta_scheduler
     );
 
     always_ff @(posedge head_clk) begin
-      if (head_from_tail) begin
+      if (due_count == 2'd2) begin
         head <= tail;
       end else begin
         head <= due_new;
