@@ -40,8 +40,9 @@ level-ci: signoff-ci level-flow-ci
 level-flow-ci: place equivalence early floorplan_check floorplan_check_fails checks checks-fails
 
 # each level from the sources to GDS, the feed points, the project's own checks, the hand-off views read back,
-# then the whole sign-off; the abstract of bta16_160 is then compared with that of bta16, whose footprint it keeps
-signoff: $(addprefix signoff-,$(LEVELS)) footprint-bta16_160
+# then the whole sign-off, bta16_160 first as the longest; the abstract of bta16_160 is then compared with that of
+# bta16, whose footprint it keeps
+signoff: $(addprefix signoff-,bta16_160 $(filter-out bta16_160,$(LEVELS))) footprint-bta16_160
 
 footprint-bta16_160: signoff-bta16 signoff-bta16_160
 	$(MAKE) -j1 --no-print-directory BLOCK=bta16_160 check-footprint check-footprint-fails
