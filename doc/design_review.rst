@@ -3,7 +3,7 @@ Design review
 
 Readings of the plan against the requirements found the cases below, the first before design work, the second during
 the first implementation, the third on the signed-off layout, the fourth on the 16-beam level, then on ECO 1, on
-revision B and on ECO 2. Each row gives the
+revision B, on ECO 2 and on revision C. Each row gives the
 failing case that was shown, its severity, the change to the specification, and the testbench run (``+test=NAME``)
 or flow run that covers it. The runs are described in :doc:`plan` and their results in ``runs/``.
 
@@ -348,3 +348,58 @@ layouts, scan, the resets and the timing of both builds. The plan first put the 
        a session in which every other net is held as fixed wiring, and every other net keeps its wires.
      - sign-off's frozen check with Via4, Metal5, TopVia1 and TopMetal1 kept and its ``nets_rerouted`` figure; the
        ECO script's check of the held wires; the rerouted nets listed in the run record
+
+Review of revision C
+--------------------
+
+Revision C (:doc:`plan`, section "Revision C") was worked through the 160 MHz level ``bta16_160``: its paths at
+6.25 ns from the sign-off timing of release 2.1's ``bta16``, its crossings, resets and bench runs. The plan first
+traced the cross-die failures to ``staged_valid`` alone and suggested a registered copy of the selected plan entry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Twelve endpoints start at a scheduler due count and end at an ingress queue head: the due count makes the
+       issue, the read request and the bank's write grant, and the pop loads the head and its clock gate at the west
+       mouth (about -0.14 ns at 6.25 ns). A copy of the due count at the mouth would not help, since its own input
+       already fails in place. Eleven more endpoints are the ``DROPPED`` sum, which is adder depth.
+     - high
+     - Each beam's issue is a flop on the free-running clock that equals the former issue in every cycle, the bank
+       grants a pick unless a read or memory test blocks it, and the queue heads choose their data without waiting
+       for the pop, which enters the gate enable last. Arbitration is still decided in one cycle. The loss sum is a
+       balanced tree.
+     - placed setup by path class (``make path_classes``) and the sign-off timing of ``bta16_160`` in both modes;
+       the locked bench's cycle-for-cycle comparison; proof of the loss sum (``runs/r33_revision_c.rst``)
+   * - F2
+     - The specification lets an apply rewrite the bank that a beam selects before its switchover, and the locked
+       ``strobes`` run does so 703 edges after the switch. A copy of the selected plan entry taken at the selection
+       would keep the 16-symbol plan and every beam would go on delivering.
+     - high
+     - No copy. The plan lookup compares the position with both symbol kinds in balanced trees in place of the
+       chain, so it reads the selected bank in every cycle.
+     - the locked ``strobes`` run at 16 beams on ``bta16_160``; the equivalence proof of the change
+   * - F3
+     - ``u_bist.bank_stage`` (the read multiplexer's select) to ``bist_dout`` is register to register, about -0.13 ns
+       at 6.25 ns, and the word must stand on ``bist_dout`` four edges after the read, so no stage can be added.
+     - medium
+     - The select is held decoded beside the multiplexer, one copy a byte, loaded in the same cycle as the released
+       select.
+     - sign-off timing of ``bta16_160``; the locked ``bist`` run
+   * - F4
+     - The locked bench counts its watchdogs in ``clk_core`` edges while its APB transfers follow the fixed
+       ``pclk``, so an APB-heavy run takes more edges at 6.25 ns (``enables`` at 12 beams ends at 29,948 of its
+       30,000 edges at 8.333 ns). At exactly 4:1 every ``pclk`` edge falls at one phase of ``clk_core``.
+     - medium
+     - The 12- and 20-beam runs stay at 8.333 ns. ``bta16_160`` runs the locked bench at 16 beams and 6.25 ns, and
+       its extra benches run the configuration, status and clear crossings at 6.23 ns, where the phase sweeps a
+       whole ``clk_core`` period in 78 ``pclk`` cycles.
+     - ``make bench160-edges`` (every locked run's edges against its watchdog at both periods) and
+       ``make bench160-phase``; the edge table in ``runs/r33_revision_c.rst``
+
