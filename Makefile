@@ -245,3 +245,4 @@ include checks/footprint.mk
 include checks/load_rates.mk
 include tests/clear_bench.mk
 include tests/bench160.mk
+include tests/fix_checks.mk

@@ -1161,6 +1161,71 @@ Targets
    * - Limits
      - those of the base level, in ``signoff/bta_eco2.limits.toml`` and ``signoff/bta16_eco2.limits.toml``
 
+Revision C
+----------
+
+Revision C is a new implementation of every build from one RTL. ECO 2 enters ``rtl/``, ``model/`` and ``tb/`` (its
+strobe's second register is an ordinary flop without reset, on a scan chain), the paths that 6.25 ns cannot carry are
+shortened in the RTL, and the level ``bta16_160`` joins ``bta`` and ``bta16``. ``bta16_160`` is ``bta16`` with
+``clk_core`` at 6.25 ns (160 MHz) in the functional mode, ``pclk`` at 25 ns and both at 40 ns in scan shift, with the
+clock names, modes, ports and port budgets in nanoseconds of ``bta16``. It keeps the outline (2,095.68 by 1,496.88
+um), die area, macro places, grid, pins, pin orders and spare clusters of ``bta16`` and has its own synthesis,
+placement, clock tree and routing. Each level's constraints start from a file of its own that sets its functional
+core period (``constraints/LEVEL_func.sdc`` and ``LEVEL_shift.sdc``), and the crossing, reset and idle-port bounds are
+one such period in both modes.
+
+Path fixes
+~~~~~~~~~~
+
+No fix moves a cycle at any port or register: the read latency stays exactly 7 cycles, the write bound 5, the
+memory-test read return 4, and bank arbitration is decided in one cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Change
+   * - Plan lookup: each beam's position, symbol and due count from ``plan_select`` and the plan registers
+     - The position is compared with both symbol kinds in balanced trees in place of a chain. No copy of the
+       selected plan entry is kept, since an apply may rewrite the selected bank before the switchover.
+   * - Arbitration: due count, issue, read request, the bank's write grant and the pop of the ingress queue head
+     - Each beam's issue is a flop on the free-running clock, loaded with the next slot and a nonzero next due count,
+       so it equals the former issue in every cycle. The bank grants a pick unless a read or memory test blocks it,
+       since a pick always has a request. The queue heads choose the tail whenever two words wait, which is the only
+       case in which they load from it, and the pop enters the head's gate enable last.
+   * - ``staged_valid`` across the die
+     - A copy in each ingress unit, loaded by the same condition.
+   * - ``DROPPED`` sum
+     - The beams' losses are added as a balanced tree, and the high byte is carry-selected.
+   * - Memory-test read return
+     - The read multiplexer's select is held decoded beside the multiplexer, one copy a byte.
+
+Each change is proved against the RTL of the ECO 2 commit by the equivalence tool with clock gates taken as enables,
+in its sequential mode where the register set changes. Where a proof is undecided, ``tests/bta_fix_checks.sv``, bound
+into the locked testbench, holds the added registers against the signals that they stand for in every cycle of four
+locked runs (``make fix_checks``, in CI and ``make signoff``), and ``make fix_checks_fails`` shows it failing on an
+issue flop loaded one slot early. It runs outside sign-off, since sign-off's mutant runs read a flattened RTL in
+which its hierarchical names do not exist.
+
+Verification at 160 MHz
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The locked testbench counts its watchdogs in ``clk_core`` edges while its APB transfers follow ``pclk``, so
+``bta16_160`` runs it at 16 beams with ``clk_core`` at 6.25 ns, and the 12- and 20-beam runs stay at 8.333 ns. A run
+that overruns its watchdog at 6.25 ns is a miss with its edge count. At 4:1 every ``pclk`` edge meets ``clk_core`` at
+one phase, so extra runs at 6.23 ns let the phase sweep a whole ``clk_core`` period in 78 ``pclk`` cycles, through the
+configuration, status and clear crossings. The workload is counted in cycles, so at 160 MHz each beam loads 0.128
+samples a cycle, 20.48 Msps, a third above the product's 15.36 Msps, and the workload power at 160 MHz overstates the
+data path's share.
+
+Targets
+~~~~~~~
+
+``bta16_160`` meets the limits of ``signoff/bta16_160.limits.toml`` at the slow and fast corners in both modes, every
+limit of ``bta16`` (cells, die area, IR drop, layers, workload goals, DRC and LVS without waiver) and the latencies,
+and its workload power is reported beside that of ``bta16``. ``bta`` and ``bta16`` keep every target of release 2.1,
+the power goal of ``bta16`` (46 mW) included. Global route ends without overflow at the flow's seed.
+
 Verification
 ------------
 

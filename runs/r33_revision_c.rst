@@ -126,10 +126,14 @@ the balanced comparators, with registers from 9,377 to 9,470.
 
 The locked bench passes on the fixed RTL at 12, 16 and 20 beams, the ECO 2 runs included, with the workload figures of
 release 2.1 exactly (45,131, 45,191 and 45,251 cycles, 128 samples per 1,000 cycles a beam, ratio 1, no loss). The
-three undecided changes have no bench assertion of their own yet. The assertions they need are: each beam's issue
-flop equals its slot and a nonzero due count in every cycle; an ingress head loads with two words waiting only at a
-pop; each ``staged_valid`` copy equals the original; the eight byte copies of the read select are equal and one-hot
-on the bank read three edges earlier.
+three undecided changes are covered by ``tests/bta_fix_checks.sv``, bound into the locked testbench at 16 beams
+(``make fix_checks``): in every cycle each beam's issue flop equals its slot and a nonzero due count, an ingress head
+loads with two words waiting only at a pop, each ``staged_valid`` copy equals the original, and the eight byte copies
+of the read select are one-hot and equal. The ``workload``, ``bist``, ``enables`` and ``random`` runs pass with no
+fault, and ``make fix_checks_fails`` shows a fault at an issue flop loaded from the current slot in place of the next
+(``beam 2: issue 1, slot and due count give otherwise``). The checks do not tie the read select copies to the bank
+read three edges earlier. Listed as an extra bench of sign-off they stopped its mutant runs, which read a flattened
+RTL without the checks' hierarchical names, so they run in CI and ``make signoff`` instead.
 
 Locked bench at 6.25 ns
 -----------------------
@@ -249,4 +253,4 @@ Open
 The whole sign-off of the three levels from a clean checkout of the fixed RTL has not completed. Run s33
 (``make signoff-bta16_160 SIGNOFF_FLAGS=--record`` from a clean checkout of ``a91fc7b``) and CI run c33 on the same
 commit were started. No layout of the fixed RTL has been routed in this record, so the routed figures above are
-those of the RTL of ``578f03b``. The three undecided proofs need their bench assertions.
+those of the RTL of ``578f03b``.
