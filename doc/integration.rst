@@ -1,12 +1,13 @@
 Integration notes
 =================
 
-The block is delivered in two builds of the same RTL, each one flat hard macro with eight SRAM macros. ``bta16`` is
+The block is delivered in three builds of the same RTL, each one flat hard macro with eight SRAM macros. ``bta16`` is
 built with 16 beams (``BTA_BEAMS`` 16), and the payload's four instances take it for their 64 beams. ``bta`` is the
 released 12-beam build (``define BTA_BEAMS 12`` in ``rtl/bta_pkg.sv``), of which four instances serve 48 beams. The
 sections up to `The 16-beam build bta16`_ describe ``bta``, and that section gives what differs for ``bta16``: the
-outline, the west pins, the clock arrival and insertion delay, the supply and the hand-off views. Ports, port
-budgets, resets, memory test and the checks at the top are the same for both.
+outline, the west pins, the clock arrival and insertion delay, the supply and the hand-off views. ``bta16_160`` is
+``bta16`` with ``clk_core`` at 160 MHz in the same footprint (section `The 160 MHz build bta16_160`_). Ports, port
+budgets, resets, memory test and the checks at the top are the same for all.
 
 The figures of ``bta`` below come from four sources, each named where it is used:
 
@@ -601,6 +602,74 @@ instantiates ``bta16``, and fails on any view that names another cell.
 
 As for ``bta``, the least hold margin lies at the east outputs at the fast corner (0.074 ns), and the chip's tree must
 balance against the arrival of the table above at both corners.
+
+The 160 MHz build ``bta16_160``
+-------------------------------
+
+``bta16_160`` is the 16-beam build with ``clk_core`` at 6.25 ns (160 MHz) for a payload processor whose processing
+clock runs at 160 MHz. It has the ports, outline, die area, macro places, grid, pins, pin orders, supply stripes and
+feed points of ``bta16`` (section "The 16-beam build ``bta16``"), so it drops into the place of ``bta16`` on the chip.
+``make signoff`` compares its abstract LEF with that of ``bta16`` (``checks/footprint.py``): size, pin set, each
+pin's direction, use and shapes, and the pin order along every edge must be equal, and only the macro's name and the
+obstructions may differ. Its synthesis, placement, clock tree and routing are its own, so its netlist, timing models
+and parasitics differ from those of ``bta16``. The port budgets in nanoseconds are those of ``bta16``, and the bounds
+on the crossings, resets and idle ports are one ``clk_core`` period, 6.25 ns. The strobe rule is that of every build
+of revision C (section "Strobe rule").
+
+The figures below come from the layout of run s33 (``make signoff-bta16_160`` from a clean checkout of commit
+``a91fc7b``), timed by sign-off's clocks check on that layout. The whole sign-off of that layout did not complete, so
+they are not signed off.
+
+Clocks of bta16_160
+~~~~~~~~~~~~~~~~~~~
+
+``clk_core`` clocks 8,977 flops and the eight macros, and ``pclk`` 521 flops (scan chains of run s33).
+
+.. list-table:: Clock arrival at the registers, functional mode (clocks check on the layout of run s33)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Mean arrival
+     - Port registers, largest distance from the mean
+   * - ``clk_core``
+     - slow (1.08 V, 125 C)
+     - 1.842 ns
+     - 0.090 ns (earliest 1.752 ns)
+   * - ``clk_core``
+     - typical (1.2 V, 25 C)
+     - 1.145 ns
+     - 0.052 ns
+   * - ``clk_core``
+     - fast (1.32 V, -40 C)
+     - 0.751 ns
+     - 0.029 ns
+   * - ``pclk``
+     - slow
+     - 1.678 ns
+     - 0.010 ns
+   * - ``pclk``
+     - typical
+     - 1.037 ns
+     - 0.011 ns
+   * - ``pclk``
+     - fast
+     - 0.676 ns
+     - 0.009 ns
+
+In shift mode the mean arrival of ``clk_core`` is 1.833 ns at the slow corner and 0.747 ns at the fast one. The same
+check measured a clock skew of 0.403 ns over all registers and a clock transition of at most 68 ps at the typical
+corner. On that layout the worst setup slack is +0.589 ns in the functional mode at the slow corner (from a bank's
+read-data register to ``bist_dout``) and +1.512 ns in shift, and the worst hold slack +0.079 ns in the functional
+mode and +0.075 ns in shift at the fast corner.
+
+Open on bta16_160
+~~~~~~~~~~~~~~~~~
+
+The timing models, port slacks read back from the views, workload power and IR drop of ``bta16_160`` have not been
+measured. At 160 MHz each beam's workload loads 0.128 samples a cycle, 20.48 Msps, a third above the product's
+15.36 Msps, so its workload power will overstate the data path's share. The locked ``clear`` run fails at 6.25 ns
+(``signoff/pending``), so the case of a loss after the clear's window is not exercised at 160 MHz.
 
 Revision B
 ----------

@@ -247,10 +247,69 @@ At 6.23 ns (``make bench160-phase``) the ``pclk`` phase moves 0.08 ns each ``pcl
 ``clear`` fails as at 6.25 ns, and the clear bench's ``clear_stale``, ``clear_first_access`` and ``clear_meet`` pass at
 6.25 and at 6.23 ns, with the outcomes of the last two changing with the phase.
 
+Layout of the fixed RTL
+-----------------------
+
+Run s33, ``make signoff-bta16_160 SIGNOFF_FLAGS=--record`` from a clean checkout of ``a91fc7b``, built ``bta16_160``
+from the fixed RTL to GDS and passed the floorplan check, the own checks and their spoiled inputs, and wrote the
+hand-off views. It stopped at the views read-back, which found no section on ``bta16_160`` in the integration notes;
+they gain it in the commit of this record. Sign-off's clocks check on that layout (``signoff run --only clocks``)
+passed 13 of 13 items.
+
+.. list-table:: bta16_160 before and after the path fixes
+   :header-rows: 1
+
+   * - Figure
+     - t1 / t2 (RTL of ``578f03b``)
+     - s33 (fixed RTL)
+   * - cells after synthesis
+     - 27,742
+     - 29,538
+   * - cell area after synthesis, macros included
+     - 1,375,776 um2
+     - 1,393,534 um2
+   * - synthesis worst slack, ideal clocks
+     - -1.228 ns
+     - -0.526 ns
+   * - utilization at placement
+     - 51.6%
+     - 52.2%
+   * - ``clk_core`` insertion delay and skew after the clock tree
+     - 1.664 to 1.813 ns, 149 ps
+     - 1.731 to 1.852 ns, 121 ps
+   * - global route overflow at the flow's seed
+     - 0
+     - 0
+   * - setup, functional, slow corner, routed
+     - +0.259 ns (t2)
+     - +0.589 ns
+   * - hold, functional, fast corner, routed
+     - +0.081 ns (t2, over both modes)
+     - +0.079 ns (+0.075 ns in shift)
+   * - setup, shift, slow corner, routed
+     - not read
+     - +1.512 ns
+   * - clock skew over all registers, typical corner
+     - not read
+     - 0.403 ns
+
+The routed figures of s33 are the worst slacks of the clocks check's timing reports, one session a mode and corner.
+The worst setup path of s33 runs from ``g_bank[0].u_bank.read_data[8]`` to ``u_bist.bist_dout[8]``, the memory-test
+read return through the multiplexer, whose select is now decoded beside it. The placed timing of s33 by path class,
+with ideal clocks, is worse than that of t1 (plan lookup -2.40 ns from ``u_scheduler.strobe`` to a beam's count,
+arbitration -0.63 ns from the strobe to an ingress ring register, the core reset -1.07 ns to ``u_bist.bank_stage``):
+the strobe's and the reset's nets are not yet buffered at that stage, and the clock tree and repair stages carry them
+(the routed figures above). The placed classes are therefore a weaker guide after the fixes than before them.
+
+Global route of ``bta16_160`` on the fixed RTL at three other placement seeds (``PLACE_SEED``, four threads): the
+final route has no overflow at seeds 2, 3 and 4; its first pass had 0, 2 and 1 tracks.
+
+CI run c33 (``.ci/run`` on a clean clone of ``a91fc7b``, empty HOME) passed in 904 s, while run s33 used the machine
+at the same time.
+
 Open
 ----
 
-The whole sign-off of the three levels from a clean checkout of the fixed RTL has not completed. Run s33
-(``make signoff-bta16_160 SIGNOFF_FLAGS=--record`` from a clean checkout of ``a91fc7b``) and CI run c33 on the same
-commit were started. No layout of the fixed RTL has been routed in this record, so the routed figures above are
-those of the RTL of ``578f03b``.
+The whole sign-off of the three levels from a clean checkout of the fixed RTL has not completed, and ``bta`` and
+``bta16`` have not been rebuilt from it. Workload power, IR drop, DRC, LVS, the timing models and the port slacks
+read back from the views of ``bta16_160`` have not been measured.
