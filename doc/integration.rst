@@ -663,11 +663,44 @@ corner. On that layout the worst setup slack is +0.589 ns in the functional mode
 read-data register to ``bist_dout``) and +1.512 ns in shift, and the worst hold slack +0.079 ns in the functional
 mode and +0.075 ns in shift at the fast corner.
 
+Hand-off views of bta16_160
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` writes ``build/handoff/bta16_160/``, every view named ``bta16_160`` as described for ``bta16``. The
+own views check read them back for a top that instantiates ``bta16_160`` (run s33, ``VIEWS PASS``), with the clock
+arrival above and the port budgets of ``bta16`` in nanoseconds at 6.25 ns.
+
+.. list-table:: Slack of each port group of bta16_160 read back from the hand-off views of run s33
+   :header-rows: 1
+
+   * - Group
+     - Setup, slow / fast
+     - Hold, slow / fast
+   * - west (``beam_valid``, ``beam_data``)
+     - 1.446 / 2.180 ns
+     - 0.409 / 0.163 ns
+   * - ``slot_strobe``
+     - 1.009 / 1.750 ns
+     - 0.632 / 0.244 ns
+   * - east (``demod_*``)
+     - 0.942 / 1.483 ns
+     - 0.331 / 0.076 ns
+   * - APB
+     - 13.260 / 14.173 ns
+     - 0.391 / 0.139 ns
+   * - memory test
+     - 1.233 / 2.225 ns
+     - 0.371 / 0.139 ns
+   * - scan, shift mode
+     - 17.330 / 18.925 ns
+     - 0.540 / 0.177 ns
+
+The least hold margin lies at the east outputs at the fast corner (0.076 ns), as in ``bta16``.
+
 Open on bta16_160
 ~~~~~~~~~~~~~~~~~
 
-The timing models, port slacks read back from the views, workload power and IR drop of ``bta16_160`` have not been
-measured. At 160 MHz each beam's workload loads 0.128 samples a cycle, 20.48 Msps, a third above the product's
+The workload power and IR drop of ``bta16_160`` have not been measured yet. At 160 MHz each beam's workload loads 0.128 samples a cycle, 20.48 Msps, a third above the product's
 15.36 Msps, so its workload power will overstate the data path's share. The locked ``clear`` run fails at 6.25 ns
 (``signoff/pending``), so the case of a loss after the clear's window is not exercised at 160 MHz.
 

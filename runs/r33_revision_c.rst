@@ -252,8 +252,10 @@ Layout of the fixed RTL
 
 Run s33, ``make signoff-bta16_160 SIGNOFF_FLAGS=--record`` from a clean checkout of ``a91fc7b``, built ``bta16_160``
 from the fixed RTL to GDS and passed the floorplan check, the own checks and their spoiled inputs, and wrote the
-hand-off views. It stopped at the views read-back, which found no section on ``bta16_160`` in the integration notes;
-they gain it in the commit of this record. Sign-off's clocks check on that layout (``signoff run --only clocks``)
+hand-off views. It stopped at the views read-back, which found no section on ``bta16_160`` in the integration notes.
+With the notes committed (``17e0499``), the same clone went on (run s33b) and the views read-back passed: setup at the
+slow corner west +1.446 ns, strobe +1.009 ns, east +0.942 ns, memory test +1.233 ns, and hold at the fast corner down
+to +0.076 ns at the east outputs. Sign-off's clocks check on that layout (``signoff run --only clocks``)
 passed 13 of 13 items.
 
 .. list-table:: bta16_160 before and after the path fixes
@@ -311,5 +313,4 @@ Open
 ----
 
 The whole sign-off of the three levels from a clean checkout of the fixed RTL has not completed, and ``bta`` and
-``bta16`` have not been rebuilt from it. Workload power, IR drop, DRC, LVS, the timing models and the port slacks
-read back from the views of ``bta16_160`` have not been measured.
+``bta16`` have not been rebuilt from it. Workload power, IR drop, DRC and LVS of ``bta16_160`` have not been measured.
