@@ -62,3 +62,9 @@ r32_eco2_s31_bta,2026-12-24,signoff,1.705,0,0.093,0,0,750374,make -j2 signoff SI
 r32_eco2_s31_bta16,2026-12-24,signoff,1.619,0,0.102,0,0,862023,same run: SIGNOFF PASS with 31 checks (release bars); final DEF equal to release 2.0; 33.75 mW
 r32_eco2_s31_bta_eco2,2026-12-24,signoff,1.705,0,0.093,0,0,750374,same run: SIGNOFF PASS with 32 checks (release bars; record 20 of 20); final DEF equal to s28; own equivalence EQUIVALENT; cells added/removed/moved/resized 0; nets rerouted 5
 r32_eco2_s31_bta16_eco2,2026-12-24,signoff,1.619,0,0.102,0,0,862023,same run: SIGNOFF PASS with 32 checks (release bars; record 20 of 20); final DEF equal to s28; own equivalence EQUIVALENT; 33.75 mW; IR 0.225%
+r33_revc_t0_bta16_8333,2026-12-24,placement,-0.294,,,,,,release 2.1 bta16 placed database timed by path class at 8.333 ns with ideal clocks; other class 27 failing
+r33_revc_t0_bta16_625,2026-12-24,placement,-2.377,,,,,,same database with the constraints at 6.25 ns; plan -1.48 (339) arbitration -1.665 (390) fan-out -0.275 loss sum -0.403
+r33_revc_t1_bta16_160,2026-12-24,placement,-0.942,-3.254,,0,,,RTL of 578f03b synthesized and placed for 6.25 ns; plan lookup the one failing class (13); 27742 cells; 51.6% utilization
+r33_revc_t2_bta16_160,2026-12-24,routed,0.259,0,0.081,0,,,t1 routed with the fanout-split fix; signoff slack 39/39 and electrical 19/19
+r33_revc_s33_bta16_160,2026-12-24,routed,0.589,0,0.079,0,,,fixed RTL from a clean checkout of a91fc7b; own checks pass; clocks check 13/13; views read back pass; 29538 cells; 52.2% utilization; overflow 0 also at seeds 2 3 4
+r33_revc_c33,2026-12-24,ci,,,,,,,CI on a91fc7b passed in 904 s beside run s33
