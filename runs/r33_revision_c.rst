@@ -309,12 +309,15 @@ electrical, slack (39 of 39), corners and rtl before this record was written. Be
 on the pending rows of the ``clear`` run, and gatesim failed on the same run on the synthesized and final netlists at
 6.25 ns (3 errors each, 22 of 24 items), which ``signoff/pending`` now lists too. The power check's table of
 instances sums to 46.6 mW in the workload at the typical corner, against 33.75 mW for release 2.1's ``bta16`` at
-120 MHz (run s31). IR drop, DRC, LVS, routing and the remaining checks had not reported.
+120 MHz (run s31). Later in the same run rtl, exceptions, clocks (13 of 13), constrained, sdc and LVS (10 of 10)
+passed. IR drop, DRC, routing and the record had not reported when this record was committed.
 
 ``bta`` and ``bta16`` were routed from the fixed RTL in the same clone and timed by sign-off (``--only
 slack,electrical``, run s33r): ``bta16`` setup +2.182 ns, hold +0.078 ns, 29,091 cells after synthesis; ``bta``
 setup +2.128 ns, hold +0.090 ns, 26,562 cells; electrical 19 of 19 and slack 39 of 39 on both. Their whole sign-off
-did not run.
+did not run. Sign-off's power check on the routed ``bta16`` (``--only power,ir``, run s33p) passed, and its table
+of instances sums to 34.6 mW in the workload at the typical corner, within the goal of 46 mW (33.75 mW in release
+2.1).
 
 Global route of ``bta16_160`` on the fixed RTL at three other placement seeds (``PLACE_SEED``, four threads): the
 final route has no overflow at seeds 2, 3 and 4; its first pass had 0, 2 and 1 tracks.
@@ -327,4 +330,4 @@ Open
 
 The whole sign-off of the three levels from a clean checkout of the fixed RTL has not completed. IR drop, DRC and LVS
 of ``bta16_160`` and every sign-off check of ``bta`` and ``bta16`` beyond slack and electrical are not recorded, nor
-the workload power of ``bta16`` on the fixed RTL against its goal of 46 mW.
+the whole sign-off of ``bta`` and ``bta16``.
