@@ -700,12 +700,13 @@ The least hold margin lies at the east outputs at the fast corner (0.076 ns), as
 Open on bta16_160
 ~~~~~~~~~~~~~~~~~
 
-Sign-off's power check (run s33b) put the workload power of ``bta16_160`` at 46.6 mW at the typical corner, the sum
-of its per-instance table, against 33.75 mW for release 2.1's ``bta16`` at 120 MHz (run s31), so 4/3 of the clock
-rate took 1.38 times the power. The same run found a static IR drop of 2.96 mV (0.25%) on ``VDD`` and 2.55 mV (0.21%) on ``VSS``
-from the feed points of ``bta16``, so the chip's grid keeps nearly the share that it has with ``bta16``. At 160 MHz each beam's workload loads 0.128 samples a cycle, 20.48 Msps, a third above the product's
-15.36 Msps, so its workload power will overstate the data path's share. The locked ``clear`` run fails at 6.25 ns
-(``signoff/pending``), so the case of a loss after the clear's window is not exercised at 160 MHz.
+Sign-off's power check (run s33b) put the workload power of ``bta16_160`` at 46.6 mW at the typical corner, the sum of
+its per-instance table, against 33.75 mW for release 2.1's ``bta16`` at 120 MHz (run s31), so 4/3 of the clock rate
+took 1.38 times the power. The same run found a static IR drop of 2.96 mV (0.25%) on ``VDD`` and 2.55 mV (0.21%) on
+``VSS`` from the feed points of ``bta16``, so the chip's grid keeps nearly the share that it has with ``bta16``. At
+160 MHz each beam's workload loads 0.128 samples a cycle, 20.48 Msps, a third above the product's 15.36 Msps, so its
+workload power will overstate the data path's share. The locked ``clear`` run fails at 6.25 ns (``signoff/pending``),
+so the case of a loss after the clear's window is not exercised at 160 MHz.
 
 Revision B
 ----------
