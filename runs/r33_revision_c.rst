@@ -310,8 +310,8 @@ on the pending rows of the ``clear`` run, and gatesim failed on the same run on 
 6.25 ns (3 errors each, 22 of 24 items), which ``signoff/pending`` now lists too. The power check's table of
 instances sums to 46.6 mW in the workload at the typical corner, against 33.75 mW for release 2.1's ``bta16`` at
 120 MHz (run s31). Later in the same run rtl, exceptions, clocks (13 of 13), constrained, sdc and LVS (10 of 10)
-passed, and then the IR drop check (static, 2.96 mV or 0.25% on ``VDD`` and 2.55 mV or 0.21% on ``VSS``). DRC,
-routing and the record had not reported when this record was committed.
+passed, and then the IR drop check (static, 2.96 mV or 0.25% on ``VDD`` and 2.55 mV or 0.21% on ``VSS``) and the routing check (6 of 6). DRC
+and the record had not reported when this record was committed.
 
 ``bta`` and ``bta16`` were routed from the fixed RTL in the same clone and timed by sign-off (``--only
 slack,electrical``, run s33r): ``bta16`` setup +2.182 ns, hold +0.078 ns, 29,091 cells after synthesis; ``bta``
