@@ -246,3 +246,4 @@ include checks/load_rates.mk
 include tests/clear_bench.mk
 include tests/bench160.mk
 include tests/fix_checks.mk
+include tests/reset_bench.mk
