@@ -273,8 +273,9 @@ beam 5 is taken at edge 2970. Sample 40, the first prefix sample of symbol 0, be
 Reset of the core. While ``rst_core_n`` is low and at the first two edges after it rises, the beam, strobe and
 memory-test inputs are ignored. In the rising-edge builds the strobe pin is still sampled as the edge before (see
 `Slot strobe`_). The reset stops every write and read side, empties every due queue and every write
-queue, and clears the staged and applied configuration to the defaults (every beam disabled). Inputs are taken from
-the third edge at which ``rst_core_n`` is high.
+queue, and clears the staged and applied configuration to the defaults (every beam disabled). A write that has not
+reached its macro when ``rst_core_n`` falls is lost, a memory-test write included. Inputs are taken from the third
+edge at which ``rst_core_n`` is high.
 
 East ports
 ----------
@@ -314,7 +315,7 @@ of 32-bit registers.
    * - 0x008
      - ``STATUS``
      - read
-     - 0
+     - 0, except CLEARING (see `Loss counter clear`_)
      - [0] BUSY: a transfer to the core is in flight. [1] HELD: a committed set is held. [2] STAGED: the core holds
        a set that waits for a strobe. [3] CLEARING: a loss counter clear is in flight (see below)
    * - 0x00C
@@ -378,15 +379,18 @@ A transfer ends with ``pslverr`` high and no effect when:
 Commit and status timing
 ------------------------
 
-A commit copies the working registers into the holding register, sets ``HELD`` and ``BUSY``, and sends the set to
-the core. ``BUSY`` falls once the core has taken the set and the handshake has returned to rest. The core takes the set
-within 12 ``clk_core`` edges of the ``pclk`` edge that raised ``pready`` on the commit. A strobe taken at least 16
-``clk_core`` edges after that ``pclk`` edge applies it. One taken earlier applies it or leaves it staged for the next
-strobe. Once ``BUSY`` reads 0 after a commit, the next strobe applies it.
+A commit copies the working registers into the holding register, sets ``HELD`` and ``BUSY``, and sends the set to the
+core. ``BUSY`` falls once the core has taken the set and the handshake has returned to rest. While the core is out of
+reset, it falls within 32 ``pclk`` cycles of the edge that raised ``pready`` on the commit, and after a core reset
+within 32 ``pclk`` cycles of the release of ``rst_core_n``. The core takes the set within 12 ``clk_core`` edges of the
+``pclk`` edge that raised ``pready`` on the commit. A strobe taken at least 16 ``clk_core`` edges after that ``pclk``
+edge applies it. One taken earlier applies it or leaves it staged for the next strobe. Once ``BUSY`` reads 0 after a
+commit, the next strobe applies it.
 
 ``STATUS.STAGED``, ``DROPPED`` and ``QUEUE_FULL`` show the core's state as it was no more than 32 ``pclk`` cycles
 earlier while the core is out of reset. While ``rst_core_n`` is low, and until a copy taken after its release
-arrives, they show the last copy taken before the reset. The counters count from the last core reset.
+arrives, they show the last copy taken before the reset. After ``presetn`` they read 0 until the next copy arrives,
+within 32 ``pclk`` cycles of its release. The counters count from the last core reset.
 
 Outcomes where requests meet
 ----------------------------
@@ -402,7 +406,8 @@ Outcomes where requests meet
    * - Commit while ``BUSY`` is 1
      - Refused with ``pslverr``. The set in flight is unchanged.
    * - Commit while the core is in reset
-     - Accepted. ``BUSY`` stays 1 until the core leaves reset and takes the set, which the next strobe applies.
+     - Accepted while ``BUSY`` is 0. ``BUSY`` stays 1 until the core leaves reset and takes the set, which the next
+       strobe applies.
    * - Two commits taken by the core before one strobe
      - The later set replaces the staged one. The strobe applies the later set.
    * - Commit near a strobe
@@ -445,9 +450,10 @@ Outcomes where requests meet
    * - Late or missing strobe
      - After the plan's last symbol no sample is delivered until the switchover of the next strobe.
    * - Configurations applied at two strobes less than D samples apart
-     - A beam that has not switched reads the rest of its slot with the later plan. Its symbol number and position
-       are kept. A position at or past the last position of its symbol under the later plan ends the symbol at the
-       next due sample, and a symbol number at or above the later plan's symbol count is past the end.
+     - A beam that has not switched reads the rest of its slot with the later plan. Its symbol number and position are
+       kept. A position at or past the last position of its symbol under the later plan makes the next due sample the
+       last data sample of its symbol, and a symbol number at or above the later plan's symbol count is past the end. A
+       beam already past the end stays past the end until its switchover.
    * - New offset, plan or disable at a strobe
      - Takes effect at each beam's switchover. The last symbol of the slot before is delivered whole with the old
        offset and plan.
@@ -455,12 +461,14 @@ Outcomes where requests meet
      - They belong to different beams and slots, so each is issued in its own slot.
    * - A due sample that finds two waiting in its beam's due queue
      - Lost, and counted in ``DROPPED``.
-   * - A completed pair that finds its beam's write queue full
+   * - A completed pair whose second sample was taken at edge a and that finds two words waiting in its beam's write
+       queue before edge a + 2, even if the head leaves at that edge
      - Lost, and counted in ``DROPPED`` as two samples.
    * - ``bist_en`` high while beams run
      - Every functional read and write is blocked. Due samples are lost when they reach their issue edge, and write
        queues fill and then lose words. Both are counted. Traffic resumes when ``bist_en`` falls, with the words lost
-       in between missing from the delay line.
+       in between missing from the delay line. A sample whose word still waits in its write queue when ``bist_en``
+       falls can be read before the word is written, and then carries the old contents.
    * - Memory-test read and write at once (``bist_wen`` and ``bist_ren``)
      - Write-through: the word is written under the mask and the read returns the new word.
 
@@ -505,7 +513,8 @@ fell during the clear (see below).
    * - ``CLEAR`` written with bits 1 and 0 both 0
      - Accepted without ``pslverr``, also while CLEARING is 1, and does nothing.
    * - ``rst_core_n`` alone during a clear, in mid-traffic
-     - The counters are 0 from the reset and count from its release. CLEARING stays 1 while the core is in reset.
+     - The core's counters are 0 from the reset and count from its release, and reads show them as given in
+       `Commit and status timing`_. CLEARING stays 1 while the core is in reset.
        After the release the core applies the clear in flight (the counters are still 0), and CLEARING falls within
        32 ``pclk`` cycles of the release of ``rst_core_n``.
    * - ``presetn`` alone during a clear, in mid-traffic
@@ -536,8 +545,8 @@ word read is given on ``bist_dout`` at edge t + 4, and ``bist_dout`` holds it un
 functional access is blocked at edge t + 1 of every edge t at which ``bist_en`` is 1. Requests while ``test_mode`` is
 high do nothing.
 
-Software disables every beam, waits until its switchover has passed, raises ``bist_en``, tests the banks, lowers
-``bist_en``, and then enables the beams again with a commit.
+Software must disable every beam, wait until its switchover has passed, raise ``bist_en``, test the banks, lower
+``bist_en``, and then enable the beams again with a commit.
 
 Scan
 ----

@@ -171,9 +171,9 @@ in a bank, and they lie on different ports. In any cycle each bank sees at most 
 most one sample.
 
 A write goes to its bank in any cycle in which no read is issued there. The write queues whose head word lies in one
-bank take turns (round robin). At 16 beams a bank's two beams own two of the four slots, and each beam reads at
-most once per arrival, so at least two write cycles are free in every four. Bank conflicts between reads cannot
-occur, and a write never delays a read, so the read latency is the same for every sample.
+bank take turns (round robin) and the first turn after a reset is free. At 16 beams a bank's two beams own two of the
+four slots, and each beam reads at most once per arrival, so at least two write cycles are free in every four. Bank
+conflicts between reads cannot occur, and a write never delays a read, so the read latency is the same for every sample.
 
 Offsets and total delay
 -----------------------
