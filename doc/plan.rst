@@ -396,15 +396,21 @@ are loaded, the plan goes into the free plan bank, and the beams switch at their
   already taken completes. One that it has not taken is dropped. The working registers return to their defaults, and
   the holding register is marked invalid until the next commit.
 * A reset of the core alone stops all traffic and returns the core to its defaults, with every beam disabled. After
-  release the core asks for a resend, and the APB side sends the holding register again if it is valid. The resent
-  set is staged and applied at the next strobe. If no committed set exists, the core stays disabled until the next
-  commit.
+  release the core asks for a resend, from the first edge after the release until it takes a set, and never while
+  it is in reset. The APB side sends the holding register again if it is valid. The resent set is staged and applied
+  at the next strobe. If no committed set exists, the core stays disabled until the next commit.
 * A commit made while the core is in reset waits and is taken when the core leaves reset.
 * A second commit while a transfer is in flight is refused with an error. A commit that reaches the core while an
   earlier one is still staged replaces it.
 
 Status crosses back by a snapshot handshake of the same four-phase form: the core copies its counters and flags into
-a snapshot register, raises its request, and the APB side copies the snapshot when it sees the request.
+a snapshot register, raises its request, and the APB side copies the snapshot when it sees the request. The core
+loads the snapshot only with the handshake at rest, never while it is in reset, and not before the sixteenth edge
+after the release. A core reset leaves the snapshot as it was, so that the APB side's copy is the last one taken
+before the reset, and a copy that the APB side still makes of a request that the reset cut short, up to three
+``pclk`` edges after the reset, reads a snapshot that does not change. A reset of the APB domain alone cannot let the
+core load the next snapshot under a copy either: the APB side takes no copy until two ``pclk`` edges after
+``presetn`` rises, by which time the core has seen its request low and its acknowledge low.
 
 No port accepts a transfer while the logic behind it is in reset. While ``presetn`` is low and for two ``pclk`` edges
 after it rises, ``pready`` stays low. While ``rst_core_n`` is low and for two ``clk_core`` edges after it rises, the
@@ -497,7 +503,7 @@ synthesized netlist at 12 beams.
    * - ``bta_config_sync``
      - status snapshot (``snapshot``)
      - 33
-     - no status request raised and no acknowledge seen
+     - no status request raised, no acknowledge seen and 16 edges since the release of the reset
    * - ``bta_bist``
      - request words (``test_address``, ``test_data``, ``test_mask``)
      - 136

@@ -37,7 +37,11 @@ module bta_config_sync
   localparam int SUM_BITS = 8;
   localparam int TERMS = 1 << width_of(BEAMS);
 
+  localparam int STATUS_GUARD_BITS = 4;
+
   logic request_seen;
+  logic resend_asked;
+  logic [STATUS_GUARD_BITS-1:0] status_guard;
   logic take;
   logic staged_clk;
   logic status_acknowledge_seen;
@@ -87,16 +91,20 @@ module bta_config_sync
   assign take = request_seen & ~acknowledge;
   assign staged_load = take;
 
-  // resend is asked from reset until a set is taken
+  // a resend is asked from the first edge after the release of the reset until a set is taken, never in reset
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       acknowledge <= 1'b0;
-      resend <= 1'b1;
+      resend <= 1'b0;
+      resend_asked <= 1'b0;
       staged_valid <= 1'b0;
     end else begin
       acknowledge <= request_seen;
+      resend_asked <= 1'b1;
       if (take) begin
         resend <= 1'b0;
+      end else if (!resend_asked) begin
+        resend <= 1'b1;
       end
       if (take) begin
         staged_valid <= 1'b1;
@@ -188,8 +196,18 @@ module bta_config_sync
     end
   end
 
-  // status request, raised with each snapshot
-  assign snapshot_load = ~status_request & ~status_acknowledge_seen;
+  // After the release of the reset the snapshot waits STATUS_GUARD edges, longer than the three pclk edges in which
+  // the APB side can still copy the snapshot of a request that the reset cut short.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      status_guard <= '1;
+    end else if (status_guard != '0) begin
+      status_guard <= status_guard - 1'b1;
+    end
+  end
+
+  // status request, raised with each snapshot once the guard has run out and the handshake is at rest
+  assign snapshot_load = ~status_request & ~status_acknowledge_seen & (status_guard == '0);
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -201,7 +219,8 @@ module bta_config_sync
     end
   end
 
-  // status snapshot, held while its request is high
+  // status snapshot, held while its request is high and kept through a reset, in which it is never loaded, so that
+  // the APB side copies only a snapshot that stays stable for the whole copy
   bta_clock_gate u_snapshot_gate (
     .clk(clk),
     .enable(snapshot_load),
@@ -209,14 +228,10 @@ module bta_config_sync
     .gated_clk(snapshot_clk)
   );
 
-  always_ff @(posedge snapshot_clk or negedge reset_n) begin
-    if (!reset_n) begin
-      snapshot <= '0;
-    end else begin
-      snapshot.staged <= staged_valid;
-      snapshot.dropped <= dropped;
-      snapshot.queue_full <= queue_full_cycles;
-    end
+  always_ff @(posedge snapshot_clk) begin
+    snapshot.staged <= staged_valid;
+    snapshot.dropped <= dropped;
+    snapshot.queue_full <= queue_full_cycles;
   end
 
 endmodule

@@ -53,7 +53,7 @@ reason = "the holding register is stable from the request until the acknowledge,
 scheme = "qualified"
 from = ["u_config_sync.snapshot"]
 to = ["u_apb.status_copy"]
-reason = "the snapshot is stable from the status request until its acknowledge, and the APB side copies it only once the synchronized request is high"
+reason = "the core loads the snapshot only with the handshake at rest and not before the sixteenth clk_core edge after its reset, and keeps it through that reset, so it is stable from the status request until the APB side copies it, also from a request that a reset cut short; the APB side copies it only once the synchronized request is high"
 
 # resets
 [[crossing]]
