@@ -51,7 +51,7 @@ STAMP = $(PYTHON) flow/stamp.py
 
 include tools/tools.mk
 
-.PHONY: spare_list path_classes all synth floorplan grid place clock_tree repair global_route route final gds handoff level-handoff power_sources place_reports picture floorplan_check floorplan_check_fails pins early \
+.PHONY: spare_list path_classes all synth floorplan grid place clock_tree repair global_route route final gds handoff level-handoff power_sources power_sources_update power_sources_fails place_reports picture floorplan_check floorplan_check_fails pins early \
     clean FORCE
 .DELETE_ON_ERROR:
 
@@ -141,13 +141,27 @@ level-handoff: $(B)/6_final.gds $(B)/6_final.odb flow/handoff.tcl flow/rename_gd
 	    -r flow/rename_gds.py
 	ls -l $(HANDOFF)
 
-# sign-off's supply feed points: the chip's TopMetal2 stripes, one net every 75.6 um, cross the block's TopMetal1
-# (signoff compares the committed copy with the one built from the layout that it judges)
+# sign-off's supply feed points: the chip's TopMetal2 stripes, one net every 75.6 um, cross the block's TopMetal1.
+# Each level commits the file built from its own layout, and signoff compares the two. power_sources fails when they
+# differ and never writes the committed file; power_sources_update copies it after a change of the grid, to be
+# committed. power_sources_fails shows the comparison failing on a committed file with one feed point moved.
 $(B)/power_sources.toml: $(B)/6_final.def flow/power_sources.py
 	$(PYTHON) flow/power_sources.py --def $< --pitch 75.6 --offset 13.6 --out $@
 
+# $(call power_compare,built,committed)
+power_compare = if cmp -s $(1) $(2); then echo "$(2) holds the feed points of the layout"; else diff $(2) $(1) | head -10; \
+    echo "$(2) differs from the feed points of the layout (make BLOCK=$(BLOCK) power_sources_update)"; exit 1; fi
+
 power_sources: $(B)/power_sources.toml
-	cmp -s $< signoff/$(FOOTPRINT).power.toml || cp $< signoff/$(FOOTPRINT).power.toml
+	@$(call power_compare,$<,signoff/$(BLOCK).power.toml)
+
+power_sources_update: $(B)/power_sources.toml
+	cp $< signoff/$(BLOCK).power.toml
+
+power_sources_fails: $(B)/power_sources.toml
+	sed '0,/\["TopMetal1", \([0-9.]*\), /s//["TopMetal1", 1\1, /' signoff/$(BLOCK).power.toml > $(B)/power_spoiled.toml
+	! cmp -s signoff/$(BLOCK).power.toml $(B)/power_spoiled.toml
+	! ($(call power_compare,$<,$(B)/power_spoiled.toml))
 
 # timing, congestion and density of the placed block
 place_reports: $(B)/reports/3_place.rpt

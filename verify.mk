@@ -64,7 +64,7 @@ $(addprefix layout-,$(LEVELS)): layout-%:
 
 $(foreach level,$(LEVELS),$(eval signoff-$(level): layout-$(level)))
 
-level-signoff: gds power_sources floorplan_check floorplan_check_fails checks checks-fails level-handoff check-views \
+level-signoff: gds power_sources power_sources_fails floorplan_check floorplan_check_fails checks checks-fails level-handoff check-views \
     check-views-fails
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 

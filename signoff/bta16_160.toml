@@ -1,4 +1,4 @@
-include = ["signoff/bta16_160.limits.toml", "signoff/bta16.power.toml", "signoff/bta.common.toml"]
+include = ["signoff/bta16_160.limits.toml", "signoff/bta16_160.power.toml", "signoff/bta.common.toml"]
 design = "designs/bta16_160.json"
 
 [vars]
@@ -18,9 +18,9 @@ synth = "$layout/1_synth.v"
 def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
 
-# generated files that are committed; the level keeps the grid of bta16, so the feed points are those of bta16
+# generated files that are committed: the feed points built from this level's own layout
 [[rebuilt]]
-committed = "signoff/bta16.power.toml"
+committed = "signoff/bta16_160.power.toml"
 built = "$layout/power_sources.toml"
 
 # clk_core 0.08 ns short of a quarter pclk period, so that the pclk edges sweep every phase of clk_core in 78 pclk
