@@ -66,6 +66,8 @@ eqcheck: $(B)/$(LAST_NETLIST)
 REFERENCE ?= c5edf9f
 REFERENCE_PATCH ?=
 REFERENCE_DIR = $$(realpath $(BUILD))/reference/$(BLOCK)
+# failing points that eqcheck names in its report, so that a change of behaviour shows every point it reaches
+REFERENCE_REPORTED ?= 100
 
 .PHONY: reference-equivalence
 
@@ -95,6 +97,7 @@ reference-equivalence: $(B)/1_synth.v
 	    "constants: {scan_en: 0}" \
 	    "hints: ['in/stages']" \
 	    "budget_wall_s: $(EQUIV_BUDGET)" \
+	    "max_reported_differences: $(REFERENCE_REPORTED)" \
 	    "report_json: 'report.json'" \
 	    "log_file: 'eqcheck.log'" > $(REFERENCE_DIR)/job.yaml
 	cd $(REFERENCE_DIR) && $(EQUIV) --config job.yaml
