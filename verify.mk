@@ -4,7 +4,7 @@ SIGNOFF_CONFIG := signoff/$(BLOCK).toml
 BEAMS_BUILT := $(shell sed -n 's/^`define BTA_BEAMS //p' rtl/bta_pkg.sv)
 VERIFY_BUILD := build/verify/$(BLOCK)
 
-.PHONY: bench bench-sizes signoff-ci ci ci-parts ci-fix-checks level-ci level-flow-ci bench-size16 bench-size20 $(addprefix ci-function-,$(LEVELS)) $(addprefix ci-flow-,$(LEVELS)) signoff level-signoff signoff-timing $(addprefix signoff-,$(LEVELS)) footprint-bta16_160 $(addprefix layout-,$(LEVELS))
+.PHONY: bench bench-sizes signoff-ci ci ci-parts ci-fix-checks reset-bench-checks level-ci level-flow-ci bench-size16 bench-size20 $(addprefix ci-function-,$(LEVELS)) $(addprefix ci-flow-,$(LEVELS)) signoff level-signoff signoff-timing $(addprefix signoff-,$(LEVELS)) footprint-bta16_160 $(addprefix layout-,$(LEVELS))
 
 # the testbench at the built beam count, and at the other ends of the accepted range
 bench:
@@ -46,10 +46,16 @@ level-flow-ci: place equivalence early floorplan_check floorplan_check_fails che
 # each level from the sources to GDS, the feed points, the project's own checks, the hand-off views read back,
 # then the whole sign-off, bta16_160 first as the longest; the abstract of bta16_160 is then compared with that of
 # bta16, whose footprint it keeps
-signoff: $(addprefix signoff-,bta16_160 $(filter-out bta16_160,$(LEVELS))) footprint-bta16_160 ci-fix-checks
+signoff: $(addprefix signoff-,bta16_160 $(filter-out bta16_160,$(LEVELS))) footprint-bta16_160 ci-fix-checks \
+    reset-bench-checks
 
 footprint-bta16_160: signoff-bta16 signoff-bta16_160
 	$(MAKE) -j1 --no-print-directory BLOCK=bta16_160 check-footprint check-footprint-fails
+
+# the reset bench at three beam counts, and its runs failing on the RTL before the mend of each reset alone (the
+# rule reads that RTL from git, so it needs a clone with history)
+reset-bench-checks:
+	$(MAKE) -j1 --no-print-directory reset_bench reset_bench_fails
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run's figures
 SIGNOFF_FLAGS ?=

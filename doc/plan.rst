@@ -387,7 +387,9 @@ both reset low. The APB side raises the request only while the synchronized ackn
 register is valid, and lowers it when the acknowledge is seen high. The core takes the holding register when it sees
 the synchronized request high with its acknowledge low, raises the acknowledge, and lowers it when the request is
 seen low. A reset therefore drives its own side low, which the other side reads as the end of a handshake, never as
-the start of one.
+the start of one. The APB side's acknowledge synchronizer is not reset by ``presetn``, so ``BUSY`` shows the core's
+acknowledge from the first cycle after that reset, even with ``clk_core`` stopped across it, and a commit cannot start
+a transfer that the core, still acknowledging the last one, would never take.
 
 The core keeps the set that it took as staged. At the next strobe the staged set is applied: offsets and enables
 are loaded, the plan goes into the free plan bank, and the beams switch at their sample D as above.
@@ -408,9 +410,11 @@ a snapshot register, raises its request, and the APB side copies the snapshot wh
 loads the snapshot only with the handshake at rest, never while it is in reset, and not before the sixteenth edge
 after the release. A core reset leaves the snapshot as it was, so that the APB side's copy is the last one taken
 before the reset, and a copy that the APB side still makes of a request that the reset cut short, up to three
-``pclk`` edges after the reset, reads a snapshot that does not change. A reset of the APB domain alone cannot let the
-core load the next snapshot under a copy either: the APB side takes no copy until two ``pclk`` edges after
-``presetn`` rises, by which time the core has seen its request low and its acknowledge low.
+``pclk`` edges after the reset, reads a snapshot that does not change. On the APB side the synchronizer and the
+acknowledge of the status handshake are not reset by ``presetn``, so that reset cannot end an acknowledge early and
+let the core load its next snapshot under a copy. No copy is taken while ``presetn`` is low or at the first two
+``pclk`` edges after its release, so the first copy comes no earlier than from a synchronizer in reset; a request
+acknowledged in that time is not copied, and the next one is.
 
 No port accepts a transfer while the logic behind it is in reset. While ``presetn`` is low and for two ``pclk`` edges
 after it rises, ``pready`` stays low. While ``rst_core_n`` is low and for two ``clk_core`` edges after it rises, the
@@ -495,7 +499,7 @@ synthesized netlist at 12 beams.
    * - ``bta_apb``
      - status copy (``status_copy``)
      - 33
-     - the synchronized status request seen and not yet acknowledged
+     - the synchronized status request seen and not yet acknowledged, from the third edge after ``presetn``
    * - ``bta_config_sync``
      - staged set (``staged``)
      - 173

@@ -75,6 +75,7 @@ module bta_apb
   logic resend_seen;
   logic status_seen;
   logic status_load;
+  logic [1:0] status_settle;
   logic status_clk;
   status_t status_copy;
   config_t working;
@@ -182,10 +183,12 @@ module bta_apb
     holding <= working;
   end
 
-  // configuration handshake
+  // configuration handshake, the acknowledge synchronizer with its reset held off, so that BUSY shows the core's
+  // acknowledge from the first cycle after presetn and a commit then cannot start a transfer that the core, still
+  // acknowledging the last one, would never take
   bta_sync u_acknowledge_sync (
     .clk(pclk),
-    .reset_n(reset_n),
+    .reset_n(1'b1),
     .data_in(acknowledge),
     .data_out(acknowledge_seen)
   );
@@ -217,24 +220,31 @@ module bta_apb
     end
   end
 
-  // status handshake
+  // Status handshake. The synchronizer and the acknowledge are kept through presetn, so that the reset cannot end an
+  // acknowledge early and let the core load its next snapshot while this side may still copy the last one. No copy
+  // is taken in reset or at the first two edges after it, so the first copy comes no earlier than the synchronizer
+  // would give it from reset; a request acknowledged in that time is not copied, and the next one is.
   bta_sync u_status_sync (
     .clk(pclk),
-    .reset_n(reset_n),
+    .reset_n(1'b1),
     .data_in(status_request),
     .data_out(status_seen)
   );
 
+  always_ff @(posedge pclk) begin
+    status_acknowledge <= status_seen;
+  end
+
   always_ff @(posedge pclk or negedge reset_n) begin
     if (!reset_n) begin
-      status_acknowledge <= 1'b0;
-    end else begin
-      status_acknowledge <= status_seen;
+      status_settle <= 2'd2;
+    end else if (status_settle != 2'd0) begin
+      status_settle <= status_settle - 1'b1;
     end
   end
 
   // status copy, clocked only when a new snapshot is seen
-  assign status_load = status_seen & ~status_acknowledge;
+  assign status_load = status_seen & ~status_acknowledge & (status_settle == 2'd0);
 
   bta_clock_gate u_status_gate (
     .clk(pclk),

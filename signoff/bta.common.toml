@@ -15,6 +15,13 @@ top = "bta_clear_tb"
 files = ["tb/bta_tb_if.sv", "tests/bta_clear_tb.sv"]
 plusargs = ["+test=clear_stale", "+test=clear_first_access", "+test=clear_meet"]
 
+# each reset alone: a commit in a core reset, the status copy across a core reset, presetn alone with clk_core
+# running and stopped
+[[extra_bench]]
+top = "bta_reset_tb"
+files = ["tb/bta_tb_if.sv", "tests/bta_reset_tb.sv"]
+plusargs = ["+test=reset_commit", "+test=reset_status", "+test=reset_apb"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -47,7 +54,7 @@ reason = "the counter select is held from the accepted write until the handshake
 scheme = "qualified"
 from = ["u_apb.holding"]
 to = ["u_config_sync.staged"]
-reason = "the holding register is stable from the request until the acknowledge, and the core loads it only once the synchronized request is high"
+reason = "the holding register is stable from the request until the acknowledge, since a commit waits while the request or the acknowledge seen through a synchronizer that presetn does not reset is high, and the core loads it only once the synchronized request is high"
 
 [[crossing]]
 scheme = "qualified"

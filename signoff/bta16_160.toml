@@ -24,7 +24,7 @@ committed = "signoff/bta16_160.power.toml"
 built = "$layout/power_sources.toml"
 
 # clk_core 0.08 ns short of a quarter pclk period, so that the pclk edges sweep every phase of clk_core in 78 pclk
-# cycles: the configuration, status and clear crossings of the locked bench and of the clear bench
+# cycles: the configuration, status and clear crossings of the locked bench, the clear bench and the reset bench
 [[extra_bench]]
 top = "bta_tb"
 files = ["model/bta_model_pkg.sv", "tb/bta_tb_if.sv", "tb/bta_bench_pkg.sv", "tb/bta_tb.sv"]
@@ -37,3 +37,9 @@ top = "bta_clear_tb"
 files = ["tb/bta_tb_if.sv", "tests/bta_clear_tb.sv"]
 plusargs = ["+test=clear_stale +period_ns=6.23", "+test=clear_first_access +period_ns=6.23",
     "+test=clear_meet +period_ns=6.23"]
+
+[[extra_bench]]
+top = "bta_reset_tb"
+files = ["tb/bta_tb_if.sv", "tests/bta_reset_tb.sv"]
+plusargs = ["+test=reset_commit +period_ns=6.23", "+test=reset_status +period_ns=6.23",
+    "+test=reset_apb +period_ns=6.23"]

@@ -46,8 +46,10 @@ reset_bench_beams%:
 	test $$failed = 0
 
 # Before the mend, the core asked for a resend from the assertion of its reset, so BUSY read 1 in a core reset and
-# a commit there was refused, and the status snapshot was reset with the core, so reads in a core reset could show
-# 0. Both runs must fail there with their messages. The file list is that of the earlier commit.
+# a commit there was refused; the status snapshot was reset with the core, so reads in a core reset could show 0;
+# and presetn reset the acknowledge synchronizer, so a commit in the first access after presetn, with clk_core
+# stopped while the core still acknowledged, was accepted and never taken. Each run must fail there with its
+# messages. The file list is that of the earlier commit.
 RESET_BENCH_BEFORE ?= e535222
 RESET_BENCH_OLD := $(RESET_BENCH)/before
 RESET_BENCH_OLD_BEAMS ?= 16
@@ -55,6 +57,7 @@ RESET_BENCH_BUSY_TEXT := pclk cycles into the core reset, before any commit in i
 RESET_BENCH_COMMIT_TEXT := COMMIT in the core reset refused with pslverr
 RESET_BENCH_COUNTER_TEXT := three pclk cycles into the core reset, expected
 RESET_BENCH_STAGED_TEXT := STAGED expected 1 from the copy before the reset
+RESET_BENCH_LOST_TEXT := COMMIT accepted in the first access after presetn: the strobe did not apply the expected set
 
 reset_bench_before_rtl:
 	rm -rf $(RESET_BENCH_OLD)
@@ -70,4 +73,6 @@ reset_bench_fails: reset_bench_before_rtl
 	! $(call reset_bench_passes,$(RESET_BENCH_OLD),reset_status)
 	grep 'BENCH FAIL reset_status: ' $(RESET_BENCH_OLD)/reset_status.log | grep -m 1 -F '$(RESET_BENCH_COUNTER_TEXT)'
 	grep 'BENCH FAIL reset_status: ' $(RESET_BENCH_OLD)/reset_status.log | grep -m 1 -F '$(RESET_BENCH_STAGED_TEXT)'
-	@echo "reset_commit and reset_status fail on the RTL of $(RESET_BENCH_BEFORE) as expected"
+	! $(call reset_bench_passes,$(RESET_BENCH_OLD),reset_apb)
+	grep 'BENCH FAIL reset_apb: ' $(RESET_BENCH_OLD)/reset_apb.log | grep -m 1 -F '$(RESET_BENCH_LOST_TEXT)'
+	@echo "reset_commit, reset_status and reset_apb fail on the RTL of $(RESET_BENCH_BEFORE) as expected"
