@@ -417,8 +417,9 @@ Outcomes where requests meet
      - Refused with ``pslverr``. The register keeps its value.
    * - ``presetn`` alone, in mid-traffic
      - The core keeps its configuration and traffic goes on unchanged. The working registers return to their defaults
-       and ``HELD`` is 0. A transfer that the core had taken completes. One that it had not is dropped. ``pready``
-       stays low during the reset and for two ``pclk`` edges after it, and a transfer begun then completes
+       and ``HELD`` is 0. A transfer that the core had taken completes, and ``BUSY`` reads 1 after the reset until
+       the core has lowered its acknowledge, so a commit then is refused. One that it had not taken is dropped.
+       ``pready`` stays low during the reset and for two ``pclk`` edges after it, and a transfer begun then completes
        afterwards.
    * - ``rst_core_n`` alone, in mid-traffic
      - East outputs are 0 at once. The core returns to its defaults, and after release it asks for a resend, which
