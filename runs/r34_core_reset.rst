@@ -3,96 +3,134 @@ Core reset: resend, status snapshot and feed points
 
 Three faults found after the sign-off runs of revision C, their mends, the tests that show each one failing before
 its mend, and the new layout and sign-off of every level. Runs: p1 (proof of the RTL change), b2 (locked and
-extra benches on the mended RTL), s34 (``make -j3 signoff SIGNOFF_FLAGS=--record`` from a clean checkout of ``a6c03cc``, build folder on the local disk). The
-faults ---------- 1. A commit while ``rst_core_n`` was low was refused once a set had been committed.
-``bta_config_sync`` reset ``resend`` to 1, so the core asked for a resend from the assertion of its reset. The APB side
-saw it two ``pclk`` edges later and raised its request while the core was still in reset, so ``BUSY`` read 1 for the
-whole reset (``STATUS`` 0x3 instead of 0x6 about three ``pclk`` cycles in) and a commit made then ended with
-``pslverr``. After the release the core took the old holding register as a resend. The interface states that such a
-commit is accepted and applied by the next strobe after the release. 2. ``STATUS.STAGED``, ``DROPPED`` and
-``QUEUE_FULL`` could read 0 during a core reset. The ``snapshot`` register was reset with the core, and its load enable
-(no request, no acknowledge seen) was 1 through the reset, so a copy that the APB side took in a core reset, or of a
-request that the reset cut short, read the reset values or bits that were changing. The crossing's reason in the
-sign-off configuration ("the snapshot is stable from the status request until its acknowledge") was therefore untrue,
-and the crossing check passed on it. 3. ``make signoff`` rewrote the feed points that sign-off compares. The rule
-``power_sources`` ran ``cmp || cp`` before ``signoff run``, so the comparison of the committed
-``signoff/LEVEL.power.toml`` with the file built from the layout compared a file with its own copy, and ``bta16_160``
-wrote ``signoff/bta16.power.toml``, which ``bta16`` builds at the same time in ``make -j2 signoff``. The mends ---------
-* ``resend`` is 0 in reset and rises at the first edge after the release (a flag ``resend_asked``, reset low, marks that
-edge) until a set is taken (commit ``7e59b7c``). * ``snapshot`` has no reset and is never loaded in reset. After the
-release a counter ``status_guard`` (4 bits, reset to 15) holds the load off until the sixteenth edge, 133 ns at 120 MHz
-and 100 ns at 160 MHz, longer than the three ``pclk`` edges (75 ns) in which the APB side can still copy the snapshot of
-a request that the reset cut short. The crossing's reason now states this (``signoff/bta.common.toml``). * Every other
-handshake was read for the same fault, a reset of one domain alone starting a handshake early or changing data that the
-other domain may still take: - configuration handshake, ``presetn`` alone: ``presetn`` reset the APB side's acknowledge
-synchronizer, so ``BUSY`` read 0 while the core still acknowledged the last transfer. With ``clk_core`` running the core
-lowers its acknowledge within four edges of the request's fall, before the APB side leaves reset, but with ``clk_core``
-stopped across the reset a commit in the first access after it was accepted, and the core, whose synchronized request
-never fell, never took it: the strobe applied the set from before. The reset bench's ``reset_apb`` run found this on the
-RTL of ``7e59b7c``. The synchronizer now has its reset held off, as the clear's acknowledge synchronizer already had
-(commit ``6ac40f7``). - status handshake, ``presetn`` alone: the reset cleared the APB side's acknowledge, which the
-core can see as a short acknowledge and answer by loading its next snapshot while the APB side, out of reset, may still
-copy the request it saw before (reached only with ``clk_core`` stopped or slow across the reset). The synchronizer and
-the acknowledge are now kept through ``presetn``, and no copy is taken in the reset or at the first two edges after it
-(a counter ``status_settle``), so the first copy after ``presetn`` comes no earlier than before. A first trial without
-that wait let a copy land within the first access after ``presetn``, which the locked run ``clear_resets`` refused at 20
-beams (``read of 020 gave 0000c7ba, expected 00000000``). - configuration and clear handshakes, core reset alone: the
-acknowledge falls, which the APB side reads as the end of a handshake; a request still high is taken again after the
-release from a holding register or clear select that cannot change while ``BUSY`` or CLEARING is 1. The interface states
-that the clear in flight is applied after the release. No fault. - the clear select is kept through ``presetn`` and the
-holding register is never reset, as before. * ``power_sources`` fails on any difference and never writes the committed
-file; ``power_sources_update`` copies it by hand; ``power_sources_fails`` (run by ``level-signoff``) shows the
-comparison failing on a committed file with the first feed point moved by 100 um. ``bta16_160`` has its own
-``signoff/bta16_160.power.toml`` (commit ``a6c03cc``). Proof of the RTL change (run p1) --------------------------------
-The proof was run on the core side's mend (commit ``7e59b7c``) and again with the APB side's (commit ``6ac40f7``). On
-``6ac40f7`` it gives 39 failing points, all on the changed registers: the 34 below and the clear pins of the two
-acknowledge synchronizer stages, the two status synchronizer stages and the status acknowledge, which lost their reset;
-seven registers have no partner (the five below and ``status_settle[1:0]``); 3,028 points compared in 16 s at ``bta``.
-On ``7e59b7c``: ``make BLOCK=bta reference-equivalence REFERENCE=e535222`` compares the netlist synthesized from the
-mended RTL with the RTL before the mend, clock gates taken as enables, and names up to 100 failing points (commit
-``5ecc40b``). The change alters behaviour in reset, so the expected result is a difference confined to the changed
-registers, and that is what the checker gives: NOT-EQUIVALENT (exit 1) in 16 s, 3,028 compare points compared, 34
-failing points named in full: the clear pins of the 33 ``snapshot`` bits, which lost their reset, and the data input of
-the APB side's resend synchronizer (``u_apb.u_resend_sync.first_stage``), whose value in reset changed from 1 to 0. Five
-registers have no partner (``status_guard[3:0]`` and ``resend_asked``), and 3 points rest on them and were not compared
-in full. The same run at ``bta16`` (3,148 points, 24 s) names the same 34 points and the same five registers. No other
-point differs; the checker marks its diagnosis as not checked, so this is its finding, not a proof of equivalence. The
-mended behaviour itself is shown by the tests below, and the signed-off netlists are proved equal to the mended RTL by
-sign-off's ``equiv`` and ``rtl`` checks (run s34). Tests ----- The extra bench ``tests/bta_reset_tb.sv`` (``make
-reset_bench``, registered for sign-off in ``signoff/bta.common.toml`` and, at 6.23 ns, in ``signoff/bta16_160.toml``)
-has three runs: * ``reset_commit``: a set committed and staged (``STATUS`` 0x6), then a core reset of 1,500 edges.
-``STATUS`` must read 0x6 in the reset before any commit; a new set committed 3, about 10, 40 and 333 ``pclk`` cycles
-into the reset must give ``pslverr`` 0 and ``STATUS`` 0x7 until the release; ``BUSY`` must fall within 32 ``pclk``
-cycles of the release; and the next strobe must apply the new set, seen on the east outputs (which beams deliver and the
-sample numbers of their first two start flags). The same with ``HELD`` 0. * ``reset_status``: twelve core resets of 200
-edges at random phases after losses (``DROPPED`` 144 at 12 beams, made by raising ``bist_en`` while beams run), each
-read three ``pclk`` cycles in, where the counters and STAGED must keep their values and read 0 within 32 ``pclk`` cycles
-of the release; and thirty core resets 1 to 26 ns after a read of 0x6, read 1 to 8 cycles in, where STAGED must be 1. *
-``reset_apb``: 24 ``presetn`` pulses of 1 to 3 ``pclk`` cycles with ``clk_core`` running, after a take and after a
-status copy, and 17 with ``clk_core`` stopped 0 to 16 edges after a commit. The first access after ``presetn`` is a read
-(0 but for ``BUSY``) or a commit, which is either refused while ``BUSY`` reads 1 or accepted and applied by the strobe
-after ``BUSY`` falls. ``make reset_bench_fails`` builds the bench on the RTL of ``e535222`` (before any of the mends)
-and requires each run to fail with its message: ``STATUS 00000007 1 pclk cycles into the core reset, before any commit
-in it, expected 00000006`` and ``COMMIT in the core reset refused with pslverr``; ``DROPPED 0 three pclk cycles into the
-core reset, expected 192 from before it`` and ``STATUS 00000003 in the core reset, STAGED expected 1 from the copy
-before the reset``; ``COMMIT accepted in the first access after presetn: the strobe did not apply the expected set``. On
-the RTL of ``7e59b7c`` (core side mended, APB side not), ``reset_commit`` and ``reset_status`` passed and ``reset_apb``
-failed at 12, 16 and 20 beams with that last message (23 commits accepted in the stopped-clock rounds of 3 to 11 edges).
+extra benches on the mended RTL), s34 (``make -j3 signoff SIGNOFF_FLAGS=--record`` from a clean checkout of
+``a6c03cc``, build folder on the local disk).
+
+The faults
+----------
+
+1. A commit while ``rst_core_n`` was low was refused once a set had been committed. ``bta_config_sync`` reset
+   ``resend`` to 1, so the core asked for a resend from the assertion of its reset. The APB side saw it two ``pclk``
+   edges later and raised its request while the core was still in reset, so ``BUSY`` read 1 for the whole reset
+   (``STATUS`` 0x3 instead of 0x6 about three ``pclk`` cycles in) and a commit made then ended with ``pslverr``. After
+   the release the core took the old holding register as a resend. The interface states that such a commit is
+   accepted and applied by the next strobe after the release.
+2. ``STATUS.STAGED``, ``DROPPED`` and ``QUEUE_FULL`` could read 0 during a core reset. The ``snapshot`` register was
+   reset with the core, and its load enable (no request, no acknowledge seen) was 1 through the reset, so a copy
+   that the APB side took in a core reset, or of a request that the reset cut short, read the reset values or bits
+   that were changing. The crossing's reason in the sign-off configuration ("the snapshot is stable from the status
+   request until its acknowledge") was therefore untrue, and the crossing check passed on it.
+3. ``make signoff`` rewrote the feed points that sign-off compares. The rule ``power_sources`` ran ``cmp || cp``
+   before ``signoff run``, so the comparison of the committed ``signoff/LEVEL.power.toml`` with the file built from
+   the layout compared a file with its own copy, and ``bta16_160`` wrote ``signoff/bta16.power.toml``, which
+   ``bta16`` builds at the same time in ``make -j2 signoff``.
+
+The mends
+---------
+
+* ``resend`` is 0 in reset and rises at the first edge after the release (a flag ``resend_asked``, reset low, marks
+  that edge) until a set is taken (commit ``7e59b7c``).
+* ``snapshot`` has no reset and is never loaded in reset. After the release a counter ``status_guard`` (4 bits,
+  reset to 15) holds the load off until the sixteenth edge, 133 ns at 120 MHz and 100 ns at 160 MHz, longer than
+  the three ``pclk`` edges (75 ns) in which the APB side can still copy the snapshot of a request that the reset cut
+  short. The crossing's reason now states this (``signoff/bta.common.toml``).
+* Every other handshake was read for the same fault, a reset of one domain alone starting a handshake early or
+  changing data that the other domain may still take:
+
+  - configuration handshake, ``presetn`` alone: ``presetn`` reset the APB side's acknowledge synchronizer, so
+    ``BUSY`` read 0 while the core still acknowledged the last transfer. With ``clk_core`` running the core lowers
+    its acknowledge within four edges of the request's fall, before the APB side leaves reset, but with
+    ``clk_core`` stopped across the reset a commit in the first access after it was accepted, and the core, whose
+    synchronized request never fell, never took it: the strobe applied the set from before. The reset bench's
+    ``reset_apb`` run found this on the RTL of ``7e59b7c``. The synchronizer now has its reset held off, as the
+    clear's acknowledge synchronizer already had (commit ``6ac40f7``).
+  - status handshake, ``presetn`` alone: the reset cleared the APB side's acknowledge, which the core can see as a
+    short acknowledge and answer by loading its next snapshot while the APB side, out of reset, may still copy the
+    request it saw before (reached only with ``clk_core`` stopped or slow across the reset). The synchronizer and
+    the acknowledge are now kept through ``presetn``, and no copy is taken in the reset or at the first two edges
+    after it (a counter ``status_settle``), so the first copy after ``presetn`` comes no earlier than before. A
+    first trial without that wait let a copy land within the first access after ``presetn``, which the locked run
+    ``clear_resets`` refused at 20 beams (``read of 020 gave 0000c7ba, expected 00000000``).
+  - configuration and clear handshakes, core reset alone: the acknowledge falls, which the APB side reads as the
+    end of a handshake; a request still high is taken again after the release from a holding register or clear
+    select that cannot change while ``BUSY`` or CLEARING is 1. The interface states that the clear in flight is
+    applied after the release. No fault.
+  - the clear select is kept through ``presetn`` and the holding register is never reset, as before.
+* ``power_sources`` fails on any difference and never writes the committed file; ``power_sources_update`` copies it
+  by hand; ``power_sources_fails`` (run by ``level-signoff``) shows the comparison failing on a committed file with
+  the first feed point moved by 100 um. ``bta16_160`` has its own ``signoff/bta16_160.power.toml`` (commit
+  ``a6c03cc``).
+
+Proof of the RTL change (run p1)
+--------------------------------
+
+The proof was run on the core side's mend (commit ``7e59b7c``) and again with the APB side's (commit ``6ac40f7``).
+On ``6ac40f7`` it gives 39 failing points, all on the changed registers: the 34 below and the clear pins of the
+two acknowledge synchronizer stages, the two status synchronizer stages and the status acknowledge, which lost
+their reset; seven registers have no partner (the five below and ``status_settle[1:0]``); 3,028 points compared in
+16 s at ``bta``. On ``7e59b7c``:
+
+``make BLOCK=bta reference-equivalence REFERENCE=e535222`` compares the netlist synthesized from the mended RTL with the
+RTL before the mend, clock gates taken as enables, and names up to 100 failing points (commit ``5ecc40b``). The change
+alters behaviour in reset, so the expected result is a difference confined to the changed registers, and that is what
+the checker gives: NOT-EQUIVALENT (exit 1) in 16 s, 3,028 compare points compared, 34 failing points named in full: the
+clear pins of the 33 ``snapshot`` bits, which lost their reset, and the data input of the APB side's resend synchronizer
+(``u_apb.u_resend_sync.first_stage``), whose value in reset changed from 1 to 0. Five registers have no partner
+(``status_guard[3:0]`` and ``resend_asked``), and 3 points rest on them and were not compared in full. The same run at
+``bta16`` (3,148 points, 24 s) names the same 34 points and the same five registers. No other point differs; the checker
+marks its diagnosis as not checked, so this is its finding, not a proof of equivalence. The mended behaviour itself is
+shown by the tests below, and the signed-off netlists are proved equal to the mended RTL by sign-off's ``equiv`` and
+``rtl`` checks (run s34).
+
+Tests
+-----
+
+The extra bench ``tests/bta_reset_tb.sv`` (``make reset_bench``, registered for sign-off in
+``signoff/bta.common.toml`` and, at 6.23 ns, in ``signoff/bta16_160.toml``) has three runs:
+
+* ``reset_commit``: a set committed and staged (``STATUS`` 0x6), then a core reset of 1,500 edges. ``STATUS`` must
+  read 0x6 in the reset before any commit; a new set committed 3, about 10, 40 and 333 ``pclk`` cycles into the
+  reset must give ``pslverr`` 0 and ``STATUS`` 0x7 until the release; ``BUSY`` must fall within 32 ``pclk`` cycles of
+  the release; and the next strobe must apply the new set, seen on the east outputs (which beams deliver and the
+  sample numbers of their first two start flags). The same with ``HELD`` 0.
+* ``reset_status``: twelve core resets of 200 edges at random phases after losses (``DROPPED`` 144 at 12 beams, made
+  by raising ``bist_en`` while beams run), each read three ``pclk`` cycles in, where the counters and STAGED must
+  keep their values and read 0 within 32 ``pclk`` cycles of the release; and thirty core resets 1 to 26 ns after a
+  read of 0x6, read 1 to 8 cycles in, where STAGED must be 1.
+* ``reset_apb``: 24 ``presetn`` pulses of 1 to 3 ``pclk`` cycles with ``clk_core`` running, after a take and after a
+  status copy, and 17 with ``clk_core`` stopped 0 to 16 edges after a commit. The first access after ``presetn`` is a
+  read (0 but for ``BUSY``) or a commit, which is either refused while ``BUSY`` reads 1 or accepted and applied by
+  the strobe after ``BUSY`` falls.
+
+``make reset_bench_fails`` builds the bench on the RTL of ``e535222`` (before any of the mends) and requires each
+run to fail with its message: ``STATUS 00000007 1 pclk cycles into the core reset, before any commit in it, expected
+00000006`` and ``COMMIT in the core reset refused with pslverr``; ``DROPPED 0 three pclk cycles into the core reset,
+expected 192 from before it`` and ``STATUS 00000003 in the core reset, STAGED expected 1 from the copy before the
+reset``; ``COMMIT accepted in the first access after presetn: the strobe did not apply the expected set``. On the RTL
+of ``7e59b7c`` (core side mended, APB side not), ``reset_commit`` and ``reset_status`` passed and ``reset_apb`` failed
+at 12, 16 and 20 beams with that last message (23 commits accepted in the stopped-clock rounds of 3 to 11 edges).
+
 Run b2, on the RTL of ``6ac40f7``: the locked bench passes 12 of 12 runs at 12, 16 and 20 beams (``workload``,
 ``offsets``, ``enables``, ``plans``, ``resets``, ``apb``, ``bist``, ``strobes`` with its four follow-ons, ``random``
 with seeds 1 and 2, ``clear``, ``clear_resets``); the clear bench 9 of 9; the reset bench 9 of 9 (each run 0 to 6 s);
-the three reset runs also at 16 beams with ``+period_ns=6.25`` and ``6.23``; ``make reset_bench_fails`` passes. The
-bench's reading where the interface is silent: a 1,500-edge reset lasts 500 ``pclk`` cycles, so the latest commit is 333
-``pclk`` cycles in; a read of 0x6 right after a release can still be the copy from before it, so the bench waits 48
-edges and 32 ``pclk`` cycles after each release before that read; the interface gives no row for a ``COMMIT`` in the
-first access after ``presetn``, so the bench checks it against the general rules with a guard of 400 cycles against a
-hang. Run s34 ------- ``make -j3 signoff SIGNOFF_FLAGS=--record`` from a clean checkout of ``a6c03cc`` (the core side's
-mend alone) built all three levels to GDS and passed every own check and spoiled input, ``power_sources`` and
-``power_sources_fails`` on each level, and then ran three sign-offs at once. Before they stopped, the log shows on all
-three levels lock, design, size, structure, equiv, rebuilt (the committed feed points equal to those built), grid,
-placement, crossings, macros, antenna, parasitics, electrical, slack 39 of 39 and corners passed; bench, coverage and
-gatesim passed on two levels and were open on ``bta16_160`` (the pending rows of its locked ``clear`` run: bench 15 of
-16, gatesim 22 of 24); power and rtl passed on two levels; mutants passed on one and was open on ``bta16_160``. Three
-sign-offs with their DRC decks at once then filled the machine's 47 GB and the kernel stopped all three during DRC,
-about 25 minutes in; the layouts were superseded by the APB side's mend, so the run was not repeated. Later runs take
-two levels at a time, as ``make -j2 signoff``.
+the three reset runs also at 16 beams with ``+period_ns=6.25`` and ``6.23``; ``make reset_bench_fails`` passes.
+
+The bench's reading where the interface is silent: a 1,500-edge reset lasts 500 ``pclk`` cycles, so the latest
+commit is 333 ``pclk`` cycles in; a read of 0x6 right after a release can still be the copy from before it, so the
+bench waits 48 edges and 32 ``pclk`` cycles after each release before that read; the interface gives no row for a
+``COMMIT`` in the first access after ``presetn``, so the bench checks it against the general rules with a guard of
+400 cycles against a hang.
+
+Run s34
+-------
+
+``make -j3 signoff SIGNOFF_FLAGS=--record`` from a clean checkout of ``a6c03cc`` (the core side's mend alone) built all
+three levels to GDS and passed every own check and spoiled input, ``power_sources`` and ``power_sources_fails`` on each
+level, and then ran three sign-offs at once. Before they stopped, the log shows on all three levels lock, design, size,
+structure, equiv, rebuilt (the committed feed points equal to those built), grid, placement, crossings, macros, antenna,
+parasitics, electrical, slack 39 of 39 and corners passed; bench, coverage and gatesim passed on two levels and were
+open on ``bta16_160`` (the pending rows of its locked ``clear`` run: bench 15 of 16, gatesim 22 of 24); power and rtl
+passed on two levels; mutants passed on one and was open on ``bta16_160``. Three sign-offs with their DRC decks at once
+then filled the machine's 47 GB and the kernel stopped all three during DRC, about 25 minutes in; the layouts were
+superseded by the APB side's mend, so the run was not repeated. Later runs take two levels at a time, as ``make -j2
+signoff``.
