@@ -616,16 +616,17 @@ and parasitics differ from those of ``bta16``. The port budgets in nanoseconds a
 on the crossings, resets and idle ports are one ``clk_core`` period, 6.25 ns. The strobe rule is that of every build
 of revision C (section "Strobe rule").
 
-The figures below come from the layout of run s33 (``make signoff-bta16_160`` from a clean checkout of commit
-``a91fc7b``), timed by sign-off's clocks check on that layout. The whole sign-off of that layout did not complete, so
-they are not signed off.
+The figures below come from the layout of run s35 (``make -j2 signoff SIGNOFF_FLAGS=--record`` from a clean checkout
+of commit ``6ac40f7``), timed by sign-off's checks on that layout, whose verdict is SIGNOFF OPEN: every layout,
+timing, power and equivalence check passed, and only the checks that run the locked ``clear`` run at 6.25 ns are open
+(section "Open on bta16_160").
 
 Clocks of bta16_160
 ~~~~~~~~~~~~~~~~~~~
 
-``clk_core`` clocks 8,977 flops and the eight macros, and ``pclk`` 521 flops (scan chains of run s33).
+``clk_core`` clocks 8,982 flops and the eight macros, and ``pclk`` 523 flops (scan chains of run s35).
 
-.. list-table:: Clock arrival at the registers, functional mode (clocks check on the layout of run s33)
+.. list-table:: Clock arrival at the registers, functional mode (sign-off run s35, clocks check)
    :header-rows: 1
 
    * - Clock
@@ -634,79 +635,87 @@ Clocks of bta16_160
      - Port registers, largest distance from the mean
    * - ``clk_core``
      - slow (1.08 V, 125 C)
-     - 1.842 ns
-     - 0.090 ns (earliest 1.752 ns)
+     - 1.891 ns
+     - 0.141 ns (earliest 1.750 ns)
    * - ``clk_core``
      - typical (1.2 V, 25 C)
-     - 1.145 ns
-     - 0.052 ns
+     - 1.189 ns
+     - 0.071 ns
    * - ``clk_core``
      - fast (1.32 V, -40 C)
-     - 0.751 ns
-     - 0.029 ns
+     - 0.790 ns
+     - 0.049 ns
    * - ``pclk``
      - slow
-     - 1.678 ns
-     - 0.010 ns
+     - 1.721 ns
+     - 0.013 ns
    * - ``pclk``
      - typical
-     - 1.037 ns
-     - 0.011 ns
+     - 1.069 ns
+     - 0.007 ns
    * - ``pclk``
      - fast
-     - 0.676 ns
-     - 0.009 ns
+     - 0.701 ns
+     - 0.013 ns
 
-In shift mode the mean arrival of ``clk_core`` is 1.833 ns at the slow corner and 0.747 ns at the fast one. The same
-check measured a clock skew of 0.403 ns over all registers and a clock transition of at most 68 ps at the typical
-corner. On that layout the worst setup slack is +0.589 ns in the functional mode at the slow corner (from a bank's
-read-data register to ``bist_dout``) and +1.512 ns in shift, and the worst hold slack +0.079 ns in the functional
-mode and +0.075 ns in shift at the fast corner.
+In shift mode the mean arrival of ``clk_core`` is 1.882 ns at the slow corner and 0.785 ns at the fast one. The same
+check measured a clock skew of 0.435 ns over all registers and a clock transition of at most 78 ps at the typical
+corner. The worst setup slack is +0.729 ns in the functional mode at the slow corner (from a bank's read-data
+register to ``bist_dout``) and +1.005 ns in shift, and the worst hold slack +0.077 ns in the functional mode and
++0.073 ns in shift at the fast corner.
 
 Hand-off views of bta16_160
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make handoff`` writes ``build/handoff/bta16_160/``, every view named ``bta16_160`` as described for ``bta16``. The
-own views check read them back for a top that instantiates ``bta16_160`` (run s33, ``VIEWS PASS``), with the clock
+own views check read them back for a top that instantiates ``bta16_160`` (run s35, ``VIEWS PASS``), with the clock
 arrival above and the port budgets of ``bta16`` in nanoseconds at 6.25 ns.
 
-.. list-table:: Slack of each port group of bta16_160 read back from the hand-off views of run s33
+.. list-table:: Slack of each port group of bta16_160 read back from the hand-off views of run s35
    :header-rows: 1
 
    * - Group
      - Setup, slow / fast
      - Hold, slow / fast
    * - west (``beam_valid``, ``beam_data``)
-     - 1.446 / 2.180 ns
-     - 0.409 / 0.163 ns
+     - 1.441 / 2.188 ns
+     - 0.389 / 0.141 ns
    * - ``slot_strobe``
-     - 1.009 / 1.750 ns
-     - 0.632 / 0.244 ns
+     - 1.133 / 1.792 ns
+     - 0.438 / 0.169 ns
    * - east (``demod_*``)
-     - 0.942 / 1.483 ns
-     - 0.331 / 0.076 ns
+     - 0.635 / 1.377 ns
+     - 0.558 / 0.149 ns
    * - APB
-     - 13.260 / 14.173 ns
-     - 0.391 / 0.139 ns
+     - 13.048 / 14.068 ns
+     - 0.357 / 0.107 ns
    * - memory test
-     - 1.233 / 2.225 ns
-     - 0.371 / 0.139 ns
+     - 1.237 / 2.244 ns
+     - 0.294 / 0.119 ns
    * - scan, shift mode
-     - 17.330 / 18.925 ns
-     - 0.540 / 0.177 ns
+     - 17.284 / 18.862 ns
+     - 0.508 / 0.148 ns
 
-The least hold margin lies at the east outputs at the fast corner (0.076 ns), as in ``bta16``.
+The least hold margin lies at the APB inputs at the fast corner (0.107 ns), and the least setup margin at the east
+outputs (0.635 ns at the slow corner).
+
+Power and supply of bta16_160
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's power check (run s35) puts the workload power of ``bta16_160`` at 46.36 mW at the typical corner, of which
+the clock tree takes 10.23 mW, against 34.62 mW for ``bta16`` at 120 MHz in the same run: 4/3 of the clock rate takes
+1.34 times the power. At 160 MHz each beam's workload loads 0.128 samples a cycle, 20.48 Msps, a third above the
+product's 15.36 Msps, so the workload power overstates the data path's share. The static IR drop from its feed points,
+the same crossings of the chip's stripes as ``bta16``, is 5.13 mV (0.43%) on ``VDD`` and 3.42 mV (0.28%) on ``VSS``,
+against 3.03 mV (0.25%) and 2.05 mV (0.17%) for ``bta16`` in run s35.
 
 Open on bta16_160
 ~~~~~~~~~~~~~~~~~
 
-Sign-off's power check (run s33b) put the workload power of ``bta16_160`` at 46.6 mW at the typical corner, the sum of
-its per-instance table, against 33.75 mW for release 2.1's ``bta16`` at 120 MHz (run s31), so 4/3 of the clock rate
-took 1.38 times the power. The same run found a static IR drop of 2.96 mV (0.25%) on ``VDD`` and 2.55 mV (0.21%) on
-``VSS`` from the feed points of ``bta16``, so the chip's grid keeps nearly the share that it has with ``bta16``. At
-160 MHz each beam's workload loads 0.128 samples a cycle, 20.48 Msps, a third above the product's 15.36 Msps, so its
-workload power will overstate the data path's share. The locked ``clear`` run fails at 6.25 ns (``signoff/pending``),
-so the case of a loss after the clear's window is not exercised at 160 MHz.
+The locked ``clear`` run fails at 6.25 ns (``signoff/pending``), so the case of a loss after the clear's window is not
+exercised at 160 MHz, and the bench, coverage, mutants and gate-level checks of ``bta16_160`` stay open. Its final
+global route at the flow's seed ends with 1 track over the held-back capacity on Metal2; detailed routing leaves no
+violation.
 
 Revision B
 ----------
