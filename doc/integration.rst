@@ -11,12 +11,11 @@ budgets, resets, memory test and the checks at the top are the same for all.
 
 The figures of ``bta`` below come from four sources, each named where it is used:
 
-* the layout of commit ``933a447`` (outline, pins), whose footprint revision B keeps
-* sign-off run s26 of commit ``f2a550c``, which rebuilt revision B from a clean checkout (flops per clock, scan
-  chains)
-* sign-off run s26r (``signoff run --record`` on the layouts of run s26, commit ``f2a550c``), for the clock arrival,
-  skew and transition, the IR drop and the power
-* the hand-off views of run s26 (timing models and abstract), and the own views check that reads them back
+* the layout of commit ``933a447`` (outline, pins), whose footprint revisions B and C keep
+* run s35 of commit ``6ac40f7`` (``make -j2 signoff SIGNOFF_FLAGS=--record`` from a clean checkout), which built
+  release 3.0: flops per clock and scan chains from its own checks; clock arrival, skew and transition, IR drop and
+  power from its sign-off
+* the hand-off views of run s35 (timing models and abstract), and the own views check that reads them back
 
 Outline and layers
 ------------------
@@ -101,11 +100,11 @@ Clocks
    * - ``clk_core``
      - 8.333 ns (120 MHz)
      - north, middle
-     - 7,498 flops (28 of them spare) and the eight macros' ``A_CLK``
+     - 7,589 flops (28 of them spare) and the eight macros' ``A_CLK``
    * - ``pclk``
      - 25 ns (40 MHz), asynchronous to ``clk_core``
      - north, east part
-     - 473 flops of the APB registers and the APB side of the configuration crossing
+     - 475 flops of the APB registers and the APB side of the configuration crossing
 
 In scan shift the tester drives both pins from one 25 MHz clock (40 ns). The only paths between the two clocks in
 functional mode are the synchronized handshakes of the configuration crossing described in :doc:`plan`, so the chip
@@ -114,7 +113,7 @@ needs no phase relation between them.
 Each clock has a tree inside the block, and the port budgets below are measured from the mean arrival of the clock
 at the block's registers, not from the clock pin. The chip must allow for that latency (see `Checks at the top`_).
 
-.. list-table:: Clock arrival at the registers, functional mode (sign-off run s26r of commit f2a550c, clocks check)
+.. list-table:: Clock arrival at the registers, functional mode (sign-off run s35 of commit 6ac40f7, clocks check)
    :header-rows: 1
 
    * - Clock
@@ -123,49 +122,49 @@ at the block's registers, not from the clock pin. The chip must allow for that l
      - Port registers, largest distance from the mean
    * - ``clk_core``
      - slow (1.08 V, 125 C)
-     - 1.716 ns
-     - 0.128 ns (earliest 1.588 ns)
+     - 1.842 ns
+     - 0.109 ns (earliest 1.734 ns)
    * - ``clk_core``
      - typical (1.2 V, 25 C)
-     - 1.080 ns
-     - 0.071 ns
+     - 1.155 ns
+     - 0.072 ns
    * - ``clk_core``
      - fast (1.32 V, -40 C)
-     - 0.718 ns
-     - 0.049 ns
+     - 0.762 ns
+     - 0.048 ns
    * - ``pclk``
      - slow
-     - 1.776 ns
-     - 0.047 ns
+     - 2.204 ns
+     - 0.028 ns
    * - ``pclk``
      - typical
-     - 1.093 ns
-     - 0.037 ns
+     - 1.369 ns
+     - 0.014 ns
    * - ``pclk``
      - fast
-     - 0.706 ns
-     - 0.026 ns
+     - 0.905 ns
+     - 0.009 ns
 
-In shift mode the mean arrival of ``clk_core`` is 1.720 ns at the slow corner and 0.717 ns at the fast one. The same
-run measured a clock skew of 0.351 ns over all registers and a clock transition of at most 70 ps at the typical
+In shift mode the mean arrival of ``clk_core`` is 1.865 ns at the slow corner and 0.770 ns at the fast one. The same
+run measured a clock skew of 0.509 ns over all registers and a clock transition of at most 72 ps at the typical
 corner. The macros take their clock from the upper levels of the tree, earlier than the flops.
 
 The timing models carry the insertion delay of each clock as its clock tree paths, which the chip's tree must balance
 against. The table reads them at a transition of 0.097 ns at the clock pin (rising edge). The earliest path of
 ``clk_core`` ends at the macros.
 
-.. list-table:: Clock insertion delay in the timing models (hand-off views of run s26)
+.. list-table:: Clock insertion delay in the timing models (hand-off views of run s35)
    :header-rows: 1
 
    * - Clock
      - Slow, earliest / latest
      - Fast, earliest / latest
    * - ``clk_core``
-     - 0.347 / 1.918 ns
-     - 0.150 / 0.764 ns
+     - 0.348 / 2.010 ns
+     - 0.154 / 0.799 ns
    * - ``pclk``
-     - 1.815 / 1.925 ns
-     - 0.720 / 0.779 ns
+     - 2.223 / 2.315 ns
+     - 0.922 / 0.965 ns
 
 Port budgets
 ------------
@@ -265,8 +264,8 @@ directly. Each reset may be asserted alone, in mid-traffic. :doc:`interface` giv
 Scan and memory test
 --------------------
 
-All flops are scan flops. The chains were stitched by location after the first global placement (sign-off run s26
-of commit f2a550c):
+All flops are scan flops. The chains were stitched by location after the first global placement (run s35 of commit
+6ac40f7, own scan shift check):
 
 .. list-table::
    :header-rows: 1
@@ -276,10 +275,10 @@ of commit f2a550c):
      - Flops
    * - 0 to 14 (``scan_in[14:0]`` to ``scan_out[14:0]``)
      - ``clk_core``
-     - 499 or 500 each, 7,498 in all
+     - 505 or 506 each, 7,589 in all
    * - 15 (``scan_in[15]`` to ``scan_out[15]``)
      - ``pclk``
-     - 473
+     - 475
 
 ``scan_en`` high shifts all chains. ``test_mode`` is held high for the whole of scan test. It keeps the macros
 idle (``A_MEN`` low) and bypasses the reset synchronizers. ``scan_out`` is undefined outside shift.
@@ -322,11 +321,11 @@ The chip feeds the block where its TopMetal2 stripes cross these pins. The feed 
 (``signoff/bta.power.toml``) are written by ``make power_sources`` from the final DEF, for east-west TopMetal2
 stripes at a pitch of 75.6 um per net, ``VDD`` at y = 13.6 um + k x 75.6 um and ``VSS`` 37.8 um above each ``VDD``
 stripe. That gives 19 crossings on each stripe and 513 feed points per net. With ideal supplies at those points,
-sign-off run s26r of commit f2a550c found a static IR drop of 2.79 mV (0.233%) on ``VDD`` and 1.91 mV (0.159%) on
-``VSS``, against the specification's 3% of 1.2 V (36 mV) per rail. The same run gives 25.8 mW for the sustained
+sign-off run s35 of commit 6ac40f7 found a static IR drop of 2.28 mV (0.190%) on ``VDD`` and 2.40 mV (0.200%) on
+``VSS``, against the specification's 3% of 1.2 V (36 mV) per rail. The same run gives 26.8 mW for the sustained
 workload of the testbench at the typical corner. The drops of the block and of the chip's grid add, so the chip's
-grid from its supply to the feed points on the block's TopMetal1 stripes may drop at most 33.2 mV (2.77%) on ``VDD``
-and 34.1 mV (2.84%) on ``VSS``, with the feed points and the TopMetal2 pitch above. Each stripe is joined to the
+grid from its supply to the feed points on the block's TopMetal1 stripes may drop at most 33.7 mV (2.81%) on ``VDD``
+and 33.6 mV (2.80%) on ``VSS``, with the feed points and the TopMetal2 pitch above. Each stripe is joined to the
 Metal1 rails of its net by one cut on each via layer. A chip grid at another pitch or offset needs new feed points
 (``make power_sources`` with its figures) and a new IR drop check.
 
@@ -373,30 +372,30 @@ the table above. The budgets of ``constraints/`` apply, with the drivers, loads,
 sign-off. The check fails on a port of the final netlist that is missing from a view, on an abstract whose size or
 pins differ from the layout, and on any negative slack.
 
-.. list-table:: Slack of each port group read back from the hand-off views of run s26
+.. list-table:: Slack of each port group read back from the hand-off views of run s35
    :header-rows: 1
 
    * - Group
      - Setup, slow / fast
      - Hold, slow / fast
    * - west (``beam_valid``, ``beam_data``)
-     - 3.392 / 4.178 ns
-     - 0.449 / 0.180 ns
+     - 3.618 / 4.274 ns
+     - 0.305 / 0.138 ns
    * - ``slot_strobe``
-     - 3.228 / 3.839 ns
-     - 0.666 / 0.289 ns
+     - 3.067 / 3.781 ns
+     - 0.604 / 0.257 ns
    * - east (``demod_*``)
-     - 2.781 / 3.517 ns
-     - 0.373 / 0.070 ns
+     - 2.697 / 3.467 ns
+     - 0.438 / 0.112 ns
    * - APB
-     - 13.423 / 14.226 ns
-     - 0.401 / 0.148 ns
+     - 13.352 / 14.190 ns
+     - 0.677 / 0.260 ns
    * - memory test
-     - 1.887 / 3.154 ns
-     - 0.533 / 0.139 ns
+     - 2.093 / 3.212 ns
+     - 0.306 / 0.127 ns
    * - scan, shift mode
-     - 16.879 / 18.785 ns
-     - 0.438 / 0.101 ns
+     - 17.049 / 18.840 ns
+     - 0.524 / 0.168 ns
 
 The model writer derates the setup and hold arcs of the models but not their clock-to-output arcs, so the chip must
 derate the block's instance by 5%, like its own cells. With ideal clocks at the top, the timer takes the models'
@@ -410,12 +409,12 @@ Checks at the top
 Chip integration must check the following with the hand-off views:
 
 * Clock latency balance. The budgets hold only if the chip's registers that talk to the block are clocked at the
-  block's mean register arrival, 1.716 ns after the ``clk_core`` pin at the slow corner and 0.718 ns at the fast one
-  (1.776 ns and 0.706 ns for ``pclk``). The chip's tree must reach the block's clock pins earlier by that latency at
+  block's mean register arrival, 1.842 ns after the ``clk_core`` pin at the slow corner and 0.762 ns at the fast one
+  (2.204 ns and 0.905 ns for ``pclk``). The chip's tree must reach the block's clock pins earlier by that latency at
   both corners, or the difference must be taken out of the budgets. The latency scales with the corner, so a
   balance made at one corner must be checked at the other.
 * Hold at the block's ports from the fast model, with propagated clocks and the 5% derate on the block's instance.
-  The read-back leaves 0.070 ns of hold at the east outputs and at least 0.101 ns at the other ports, so a chip
+  The read-back leaves 0.112 ns of hold at the east outputs and at least 0.127 ns at the other ports, so a chip
   whose registers run earlier than the mean arrival loses that margin first.
 * Setup at the ports from the slow model, against the budgets above.
 * The chip's TopMetal2 supply stripes at the pitch and offset of the feed points, or new feed points and a new IR
@@ -427,9 +426,9 @@ The 16-beam build ``bta16``
 
 ``bta16`` has the ports of ``bta`` with 16 beams on the west edge, ``beam_valid[15:0]`` and ``beam_data[511:0]``,
 and everything else as described above. Its outline and pins come from the layout of commit ``d843986``, which
-revision B keeps. Its flops per clock and scan chains come from sign-off run s26 of commit ``f2a550c``, and its timing
-models and port slacks from the hand-off views of run s26. Its clock arrival, skew, IR drop and power come from
-sign-off run s26r (``signoff run --record`` on the layouts of run s26, commit ``f2a550c``).
+revisions B and C keep. Its flops per clock and scan chains come from run s35 of commit ``6ac40f7``, its timing models
+and port slacks from the hand-off views of run s35, and its clock arrival, skew, IR drop and power from the sign-off of
+run s35.
 
 .. list-table:: Outline of bta16 (layout of commit d843986)
    :header-rows: 1
@@ -490,10 +489,10 @@ Every beam's pins therefore face its own channel, which the own targets check co
 Clocks of bta16
 ~~~~~~~~~~~~~~~
 
-``clk_core`` clocks 8,883 flops (28 of them spare) and the eight macros, and ``pclk`` 521 flops. The port budgets are
+``clk_core`` clocks 8,982 flops (28 of them spare) and the eight macros, and ``pclk`` 523 flops. The port budgets are
 measured from the mean register arrival, as for ``bta``.
 
-.. list-table:: Clock arrival at the registers, functional mode (sign-off run s26r of commit f2a550c, clocks check)
+.. list-table:: Clock arrival at the registers, functional mode (sign-off run s35 of commit 6ac40f7, clocks check)
    :header-rows: 1
 
    * - Clock
@@ -502,45 +501,45 @@ measured from the mean register arrival, as for ``bta``.
      - Port registers, largest distance from the mean
    * - ``clk_core``
      - slow (1.08 V, 125 C)
-     - 1.824 ns
-     - 0.113 ns (earliest 1.711 ns)
+     - 1.977 ns
+     - 0.108 ns (earliest 1.869 ns)
    * - ``clk_core``
      - typical (1.2 V, 25 C)
-     - 1.133 ns
-     - 0.064 ns
+     - 1.229 ns
+     - 0.074 ns
    * - ``clk_core``
      - fast (1.32 V, -40 C)
-     - 0.742 ns
-     - 0.037 ns
+     - 0.803 ns
+     - 0.051 ns
    * - ``pclk``
      - slow
-     - 1.779 ns
-     - 0.007 ns
+     - 1.764 ns
+     - 0.013 ns
    * - ``pclk``
      - typical
-     - 1.104 ns
-     - 0.005 ns
+     - 1.092 ns
+     - 0.009 ns
    * - ``pclk``
      - fast
-     - 0.719 ns
-     - 0.009 ns
+     - 0.716 ns
+     - 0.005 ns
 
-In shift mode the mean arrival of ``clk_core`` is 1.822 ns at the slow corner and 0.741 ns at the fast one. The same
-run measured a clock skew of 0.312 ns over all registers and a clock transition of at most 65 ps at the typical
+In shift mode the mean arrival of ``clk_core`` is 1.966 ns at the slow corner and 0.798 ns at the fast one. The same
+run measured a clock skew of 0.483 ns over all registers and a clock transition of at most 73 ps at the typical
 corner.
 
-.. list-table:: Clock insertion delay in the timing models of bta16 (hand-off views of run s26)
+.. list-table:: Clock insertion delay in the timing models of bta16 (hand-off views of run s35)
    :header-rows: 1
 
    * - Clock
      - Slow, earliest / latest
      - Fast, earliest / latest
    * - ``clk_core``
-     - 0.357 / 2.017 ns
-     - 0.156 / 0.782 ns
+     - 0.417 / 2.214 ns
+     - 0.200 / 0.855 ns
    * - ``pclk``
-     - 1.806 / 1.876 ns
-     - 0.732 / 0.777 ns
+     - 1.757 / 1.849 ns
+     - 0.716 / 0.767 ns
 
 The table reads the models' clock tree paths at a transition of 0.097 ns at the clock pin (rising edge). The
 earliest path of ``clk_core`` ends at the macros.
@@ -548,8 +547,8 @@ earliest path of ``clk_core`` ends at the macros.
 Scan of bta16
 ~~~~~~~~~~~~~
 
-Chains 0 to 14 on ``clk_core`` hold 592 or 593 flops each, 8,883 in all, and chain 15 on ``pclk`` holds 521, with
-the ports of ``bta`` (sign-off run s26 of commit f2a550c).
+Chains 0 to 14 on ``clk_core`` hold 598 or 599 flops each, 8,982 in all, and chain 15 on ``pclk`` holds 523, with
+the ports of ``bta`` (run s35 of commit 6ac40f7).
 
 Supply of bta16
 ~~~~~~~~~~~~~~~
@@ -557,10 +556,10 @@ Supply of bta16
 The supply pins are 27 ``VDD`` and 28 ``VSS`` TopMetal1 stripes, 2.2 um wide, at the centre lines of ``bta``
 (x = 59.08 um + k x 75.6 um and 21.28 um + k x 75.6 um), from y = 7.34 um to 1,489.54 um (``VDD``) and 6.93 um to
 1,489.95 um (``VSS``). The feed points of sign-off (``signoff/bta16.power.toml``) follow the same TopMetal2 stripes as
-those of ``bta``, 20 crossings on each stripe, 540 for ``VDD`` and 560 for ``VSS``. Sign-off run s26r found a static
-IR drop of 2.70 mV (0.225%) on ``VDD`` and 1.92 mV (0.160%) on ``VSS``, with 33.8 mW in the sustained workload at 16
-beams at the typical corner. The chip's grid from its supply to the feed points may therefore drop at most 33.3 mV
-(2.78%) on ``VDD`` and 34.1 mV (2.84%) on ``VSS``.
+those of ``bta``, 20 crossings on each stripe, 540 for ``VDD`` and 560 for ``VSS``. Sign-off run s35 found a static
+IR drop of 3.03 mV (0.252%) on ``VDD`` and 2.05 mV (0.171%) on ``VSS``, with 34.6 mW in the sustained workload at 16
+beams at the typical corner. The chip's grid from its supply to the feed points may therefore drop at most 33.0 mV
+(2.75%) on ``VDD`` and 34.0 mV (2.83%) on ``VSS``.
 
 Hand-off views of bta16
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -575,33 +574,33 @@ keep the RTL's top name ``bta``, and only the views are renamed. The files are `
 and ``bta16_shift.sdc``, made as described for ``bta``. The own views check reads them back for a top that
 instantiates ``bta16``, and fails on any view that names another cell.
 
-.. list-table:: Slack of each port group of bta16 read back from the hand-off views of run s26
+.. list-table:: Slack of each port group of bta16 read back from the hand-off views of run s35
    :header-rows: 1
 
    * - Group
      - Setup, slow / fast
      - Hold, slow / fast
    * - west (``beam_valid``, ``beam_data``)
-     - 3.528 / 4.251 ns
-     - 0.374 / 0.159 ns
+     - 3.542 / 4.246 ns
+     - 0.419 / 0.168 ns
    * - ``slot_strobe``
-     - 3.082 / 3.794 ns
-     - 0.803 / 0.332 ns
+     - 3.066 / 3.835 ns
+     - 0.544 / 0.201 ns
    * - east (``demod_*``)
-     - 2.961 / 3.550 ns
-     - 0.348 / 0.074 ns
+     - 2.857 / 3.516 ns
+     - 0.459 / 0.113 ns
    * - APB
-     - 13.427 / 14.222 ns
-     - 0.461 / 0.165 ns
+     - 13.475 / 14.239 ns
+     - 0.445 / 0.154 ns
    * - memory test
-     - 1.668 / 3.088 ns
-     - 0.436 / 0.115 ns
+     - 2.302 / 3.275 ns
+     - 0.300 / 0.102 ns
    * - scan, shift mode
-     - 16.834 / 18.724 ns
-     - 0.562 / 0.163 ns
+     - 17.152 / 18.856 ns
+     - 0.481 / 0.164 ns
 
-As for ``bta``, the least hold margin lies at the east outputs at the fast corner (0.074 ns), and the chip's tree must
-balance against the arrival of the table above at both corners.
+The least hold margin lies at the memory-test inputs at the fast corner (0.102 ns), then the east outputs (0.113 ns),
+and the chip's tree must balance against the arrival of the table above at both corners.
 
 The 160 MHz build ``bta16_160``
 -------------------------------
@@ -764,15 +763,15 @@ the east ports, since release 2.0 restarts the counts at the second edge.
 Open items
 ----------
 
-Revision B of both builds is signed off. Sign-off run s26r (``signoff run --record`` on the layouts of run s26, commit
-``f2a550c``) ended with ``SIGNOFF PASS`` for ``bta`` and for ``bta16``, with 30 checks passed at each level. The ECO 2
-builds ended with ``SIGNOFF PASS`` in run s29r (``signoff run --record`` on the layouts of run s29, commit
-``6caea4a``), 31 checks each. The following stays open for chip integration:
+Release 3.0 is revision C. Sign-off in run s35 (``make -j2 signoff SIGNOFF_FLAGS=--record`` from a clean checkout of
+commit ``6ac40f7``) ended with ``SIGNOFF PASS`` for ``bta`` and for ``bta16``, 30 checks each, and with ``SIGNOFF
+OPEN`` for ``bta16_160``, 26 checks passed and the checks that run the locked ``clear`` run at 6.25 ns open. The
+following stays open for chip integration:
 
-* Metal density was not checked by the runs, and neither build has metal fill. The chip's fill must cover the
+* Metal density was not checked by the runs, and no build has metal fill. The chip's fill must cover the
   block's area, and the chip's density check must include it.
 * DRC and LVS treat the eight SRAM macros as black boxes and do not check inside them.
 * The equivalence check compares the netlist with the RTL with ``scan_en`` held low.
-* The final global routes of both builds have no overflow at the flow's placement seed. At three other seeds
-  ``bta16`` has none and ``bta`` has 1 track on Metal1 at one of them. The tightest global-route areas lie in the east
-  field near the scheduler, so a metal change there has little room (``runs/r31_revision_b.rst``).
+* The final global routes of ``bta`` and ``bta16`` have no overflow at the flow's placement seed (run s35). That of
+  ``bta16_160`` has 1 track over the held-back capacity on Metal2 west of the macro column, and 0, 1 and 8 tracks at
+  seeds 2, 3 and 4, so a metal change on ``bta16_160`` has little room there (``runs/r34_core_reset.rst``).
