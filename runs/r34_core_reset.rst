@@ -4,7 +4,10 @@ Core reset: resend, status snapshot and feed points
 Three faults found after the sign-off runs of revision C, their mends, the tests that show each one failing before
 its mend, and the new layout and sign-off of every level. Runs: p1 (proof of the RTL change), b2 (locked and
 extra benches on the mended RTL), s34 (``make -j3 signoff SIGNOFF_FLAGS=--record`` from a clean checkout of
-``a6c03cc``, build folder on the local disk).
+``a6c03cc``), s35 (``make -j2 signoff SIGNOFF_FLAGS=--record`` from a clean checkout of ``6ac40f7``), g35 (global route
+of ``bta16_160`` at placement seeds 2, 3 and 4 on the same commit), s35r (``signoff run --release`` of ``bta`` and
+``bta16`` on the layouts of s35 with its record committed) and c35 (CI on ``e9109eb``). Build folders on the local
+disk.
 
 The faults
 ----------
@@ -134,3 +137,79 @@ passed on two levels; mutants passed on one and was open on ``bta16_160``. Three
 then filled the machine's 47 GB and the kernel stopped all three during DRC, about 25 minutes in; the layouts were
 superseded by the APB side's mend, so the run was not repeated. Later runs take two levels at a time, as ``make -j2
 signoff``.
+
+Run s35
+-------
+
+``make -j2 signoff SIGNOFF_FLAGS=--record`` from a clean checkout of ``6ac40f7`` (both sides mended) took 81 minutes
+(00:30 to 01:51): ``bta16_160`` and ``bta`` side by side, then ``bta16``. Every level was built to GDS, the committed
+feed points equalled those of its layout (``power_sources``) and the comparison failed on the spoiled file
+(``power_sources_fails``), the own checks and their spoiled inputs passed, the hand-off views were written and read
+back (``VIEWS PASS``), the abstract of ``bta16_160`` matched that of ``bta16`` (footprint check PASS, and FAIL on a
+moved pin and a grown size), the fix checks passed, and the reset bench passed at 12, 16 and 20 beams and failed on
+the RTL of ``e535222`` with its three messages.
+
+.. list-table:: Sign-off of run s35
+   :header-rows: 1
+
+   * - Figure
+     - ``bta``
+     - ``bta16``
+     - ``bta16_160``
+   * - verdict
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF OPEN, 26 passed; bench, coverage, mutants, gatesim open
+   * - setup slow, functional / shift
+     - +1.628 / +2.151 ns
+     - +2.125 / +2.908 ns
+     - +0.729 / +1.005 ns
+   * - hold fast, functional / shift
+     - +0.086 / +0.086 ns
+     - +0.083 / +0.092 ns
+     - +0.077 / +0.073 ns
+   * - workload power, typical (clock)
+     - 26.78 mW (6.60)
+     - 34.62 mW (7.62), goal 46 mW
+     - 46.36 mW (10.23)
+   * - static IR drop, VDD / VSS
+     - 0.190% / 0.200%
+     - 0.252% / 0.171%
+     - 0.428% / 0.285%
+   * - cells synthesized, logic; utilization final
+     - 26,577, 24,914; 51.8%
+     - 29,009, 27,048; 52.7%
+     - 29,367, 27,674; 53.3%
+   * - mean ``clk_core`` arrival slow, clock skew
+     - 1.842 ns, 0.509 ns
+     - 1.977 ns, 0.483 ns
+     - 1.891 ns, 0.435 ns
+   * - coverage, mutants
+     - lines and branches 100%, mutants 100%, control 95%
+     - the same
+     - open (locked ``clear`` run)
+   * - DRC, LVS
+     - 0, match
+     - 0, match
+     - 0, match
+   * - final global route, flow's seed
+     - 0
+     - 0
+     - 1 track (Metal2)
+
+The worst setup path of ``bta16_160`` runs from a bank's read-data register to ``bist_dout`` (+0.729 ns); its worst
+output setup is +0.844 ns to ``demod_data[55]``. Release 2.1's ``bta`` and ``bta16`` had +1.705 and +1.619 ns of
+setup and 25.79 and 33.75 mW; the reset mends add 7 registers to each build. No violation was left after routing on
+any level, so no ECO stage on the routed database was needed.
+
+Global route of bta16_160 (runs s35 and g35). The stage routes twice: before the hold repair on the global routes the
+route ends with 0 tracks of overflow, and after it, with the final cells, with 1 track over the held-back capacity on
+Metal2 (20 wires on 19 tracks) at x = 533 to 540 um, y = 1,195 to 1,202 um, west of the macro column at channel 0's
+mouth. The wires there are bank 0's and bank 1's, and buffers of the setup repair whose nets each run to one gate in
+six banks, along the column's west flank. The router reports that the edge still has free physical tracks, and the
+detailed route of the flow's seed ends with 0 violations and 0 DRC markers. At placement seeds 2, 3 and 4 the final
+route ends with 0, 1 (Metal2, east field) and 8 tracks (seven horizontal, scattered over the die), so the overflow
+is marginal rather than one systematic spot. Run s33 of the RTL before the reset mends had none at all four seeds.
+It is left open: the target of no overflow at the flow's seed is missed for ``bta16_160`` by one track.
+
+CI (run c35) passed in 669 s on ``e9109eb``, beside the last sign-off of run s35.

@@ -68,3 +68,9 @@ r33_revc_t1_bta16_160,2026-12-24,placement,-0.942,-3.254,,0,,,RTL of 578f03b syn
 r33_revc_t2_bta16_160,2026-12-24,routed,0.259,0,0.081,0,,,t1 routed with the fanout-split fix; signoff slack 39/39 and electrical 19/19
 r33_revc_s33_bta16_160,2026-12-24,routed,0.589,0,0.079,0,,,fixed RTL from a clean checkout of a91fc7b; own checks pass; clocks check 13/13; views read back pass; 29538 cells; 52.2% utilization; overflow 0 also at seeds 2 3 4
 r33_revc_c33,2026-12-24,ci,,,,,,,CI on a91fc7b passed in 904 s beside run s33
+r34_reset_s34,2026-12-25,signoff,,,,,,,make -j3 signoff --record of a6c03cc (core side mended); three sign-offs at once filled 47 GB and were stopped during DRC
+r34_reset_s35_bta,2026-12-25,signoff,1.628,0,0.086,0,0,762961,make -j2 signoff --record of 6ac40f7; SIGNOFF PASS 30 checks; 26.78 mW; IR 0.200%
+r34_reset_s35_bta16,2026-12-25,signoff,2.125,0,0.083,0,0,878438,same run; SIGNOFF PASS 30 checks; 34.62 mW (goal 46); IR 0.252%
+r34_reset_s35_bta16_160,2026-12-25,signoff,0.729,0,0.073,1,0,897794,same run at 6.25 ns; SIGNOFF OPEN 26 passed (locked clear run); 46.36 mW; IR 0.428%; overflow 1 track Metal2
+r34_reset_g35_bta16_160,2026-12-25,global_route,,,,0/1/8,,,final global route at placement seeds 2 3 4 on 6ac40f7
+r34_reset_c35,2026-12-25,ci,,,,,,,CI on e9109eb passed in 669 s beside run s35
