@@ -213,3 +213,8 @@ is marginal rather than one systematic spot. Run s33 of the RTL before the reset
 It is left open: the target of no overflow at the flow's seed is missed for ``bta16_160`` by one track.
 
 CI (run c35) passed in 669 s on ``e9109eb``, beside the last sign-off of run s35.
+
+Run s35r. With run s35's record committed (``runs/signoff.csv``, commit ``4e04d11``), ``signoff run
+signoff/bta.toml --release`` and the same for ``bta16`` ran side by side in the clone of run s35, on its layouts,
+each with its own ``--out``: SIGNOFF PASS for ``bta`` (31 checks, 26 minutes) and for ``bta16`` (31 checks, 23
+minutes), the record check included, nothing open.

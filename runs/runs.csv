@@ -74,3 +74,4 @@ r34_reset_s35_bta16,2026-12-25,signoff,2.125,0,0.083,0,0,878438,same run; SIGNOF
 r34_reset_s35_bta16_160,2026-12-25,signoff,0.729,0,0.073,1,0,897794,same run at 6.25 ns; SIGNOFF OPEN 26 passed (locked clear run); 46.36 mW; IR 0.428%; overflow 1 track Metal2
 r34_reset_g35_bta16_160,2026-12-25,global_route,,,,0/1/8,,,final global route at placement seeds 2 3 4 on 6ac40f7
 r34_reset_c35,2026-12-25,ci,,,,,,,CI on e9109eb passed in 669 s beside run s35
+r34_reset_s35r,2026-12-25,signoff,,,,,,,signoff run --release of bta and bta16 on the layouts of s35 with its record committed; SIGNOFF PASS 31 checks each
