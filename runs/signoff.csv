@@ -40,19 +40,19 @@ bta16_160,bench_cycles,45376
 bta16_160,bench_delivered_ratio,1
 bta16_160,bench_dropped_samples,0
 bta16_160,bench_write_queue_full_cycles,0
-bta16_160,cell_area_um2,897794
+bta16_160,cell_area_um2,885846
 bta16_160,core_area_um2,3.08253e+06
 bta16_160,die_area_um2,3.13698e+06
 bta16_160,excepted_endpoints,4958
 bta16_160,exceptions,11
-bta16_160,hold_slack_ns,0.072637
+bta16_160,hold_slack_ns,0.093022
 bta16_160,max_delays_ns,6.25
 bta16_160,period_ns,6.25
-bta16_160,power_mw,46.3619
-bta16_160,setup_slack_ns,0.729083
+bta16_160,power_mw,45.8239
+bta16_160,setup_slack_ns,0.767626
 bta16_160,synth_cells,29367
-bta16_160,timed_endpoints,52592
-bta16_160,wire_length_um,3.97073e+06
+bta16_160,timed_endpoints,52587
+bta16_160,wire_length_um,4.04519e+06
 bta16_eco2,bench_beam_rate_per_kcycle,128
 bta16_eco2,bench_cycles,45191
 bta16_eco2,bench_delivered_ratio,1
