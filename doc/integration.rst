@@ -615,17 +615,17 @@ and parasitics differ from those of ``bta16``. The port budgets in nanoseconds a
 on the crossings, resets and idle ports are one ``clk_core`` period, 6.25 ns. The strobe rule is that of every build
 of revision C (section "Strobe rule").
 
-The figures below come from the layout of run s35 (``make -j2 signoff SIGNOFF_FLAGS=--record`` from a clean checkout
-of commit ``6ac40f7``), timed by sign-off's checks on that layout, whose verdict is SIGNOFF OPEN: every layout,
-timing, power and equivalence check passed, and only the checks that run the locked ``clear`` run at 6.25 ns are open
-(section "Open on bta16_160").
+The figures below come from the layout of run s36 (``make signoff-bta16_160 SIGNOFF_FLAGS=--record`` from a clean
+checkout of commit ``d20f2c1``, which places ``bta16_160`` at a density of its own), timed by sign-off's checks on that
+layout, whose verdict is SIGNOFF OPEN: every layout, timing, power and equivalence check passed, and only the checks
+that run the locked ``clear`` run at 6.25 ns are open (section "Open on bta16_160").
 
 Clocks of bta16_160
 ~~~~~~~~~~~~~~~~~~~
 
-``clk_core`` clocks 8,982 flops and the eight macros, and ``pclk`` 523 flops (scan chains of run s35).
+``clk_core`` clocks 8,982 flops and the eight macros, and ``pclk`` 523 flops (scan chains of run s36).
 
-.. list-table:: Clock arrival at the registers, functional mode (sign-off run s35, clocks check)
+.. list-table:: Clock arrival at the registers, functional mode (sign-off run s36, clocks check)
    :header-rows: 1
 
    * - Clock
@@ -634,87 +634,102 @@ Clocks of bta16_160
      - Port registers, largest distance from the mean
    * - ``clk_core``
      - slow (1.08 V, 125 C)
-     - 1.891 ns
-     - 0.141 ns (earliest 1.750 ns)
+     - 1.909 ns
+     - 0.150 ns (earliest 1.759 ns)
    * - ``clk_core``
      - typical (1.2 V, 25 C)
-     - 1.189 ns
-     - 0.071 ns
+     - 1.184 ns
+     - 0.092 ns
    * - ``clk_core``
      - fast (1.32 V, -40 C)
-     - 0.790 ns
-     - 0.049 ns
+     - 0.771 ns
+     - 0.056 ns
    * - ``pclk``
      - slow
-     - 1.721 ns
-     - 0.013 ns
+     - 1.805 ns
+     - 0.042 ns
    * - ``pclk``
      - typical
-     - 1.069 ns
-     - 0.007 ns
+     - 1.110 ns
+     - 0.027 ns
    * - ``pclk``
      - fast
-     - 0.701 ns
-     - 0.013 ns
+     - 0.717 ns
+     - 0.021 ns
 
-In shift mode the mean arrival of ``clk_core`` is 1.882 ns at the slow corner and 0.785 ns at the fast one. The same
-check measured a clock skew of 0.435 ns over all registers and a clock transition of at most 78 ps at the typical
-corner. The worst setup slack is +0.729 ns in the functional mode at the slow corner (from a bank's read-data
-register to ``bist_dout``) and +1.005 ns in shift, and the worst hold slack +0.077 ns in the functional mode and
-+0.073 ns in shift at the fast corner.
+In shift mode the mean arrival of ``clk_core`` is 1.903 ns at the slow corner and 0.768 ns at the fast one. The same
+check measured a clock skew of 0.344 ns over all registers and a clock transition of at most 72 ps at the typical
+corner. The worst setup slack is +0.768 ns in the functional mode at the slow corner (from the plan bank to a beam's
+position register) and +1.078 ns in shift, and the worst hold slack +0.093 ns in both modes at the fast corner.
+
+.. list-table:: Clock insertion delay in the timing models of bta16_160 (hand-off views of run s36)
+   :header-rows: 1
+
+   * - Clock
+     - Slow, earliest / latest
+     - Fast, earliest / latest
+   * - ``clk_core``
+     - 0.353 / 2.106 ns
+     - 0.154 / 0.821 ns
+   * - ``pclk``
+     - 1.801 / 1.922 ns
+     - 0.721 / 0.774 ns
+
+The table reads the models' clock tree paths at a transition of 0.097 ns at the clock pin (rising edge).
 
 Hand-off views of bta16_160
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make handoff`` writes ``build/handoff/bta16_160/``, every view named ``bta16_160`` as described for ``bta16``. The
-own views check read them back for a top that instantiates ``bta16_160`` (run s35, ``VIEWS PASS``), with the clock
-arrival above and the port budgets of ``bta16`` in nanoseconds at 6.25 ns.
+own views check read them back for a top that instantiates ``bta16_160`` (run s36, ``VIEWS PASS``), with the clock
+arrival above and the port budgets of ``bta16`` in nanoseconds at 6.25 ns. The footprint comparison with the abstract
+of ``bta16`` passed in the same run.
 
-.. list-table:: Slack of each port group of bta16_160 read back from the hand-off views of run s35
+.. list-table:: Slack of each port group of bta16_160 read back from the hand-off views of run s36
    :header-rows: 1
 
    * - Group
      - Setup, slow / fast
      - Hold, slow / fast
    * - west (``beam_valid``, ``beam_data``)
-     - 1.441 / 2.188 ns
-     - 0.389 / 0.141 ns
+     - 1.439 / 2.143 ns
+     - 0.489 / 0.216 ns
    * - ``slot_strobe``
-     - 1.133 / 1.792 ns
-     - 0.438 / 0.169 ns
+     - 0.956 / 1.654 ns
+     - 0.651 / 0.305 ns
    * - east (``demod_*``)
-     - 0.635 / 1.377 ns
-     - 0.558 / 0.149 ns
+     - 0.913 / 1.517 ns
+     - 0.364 / 0.053 ns
    * - APB
-     - 13.048 / 14.068 ns
-     - 0.357 / 0.107 ns
+     - 13.274 / 14.195 ns
+     - 0.322 / 0.133 ns
    * - memory test
-     - 1.237 / 2.244 ns
-     - 0.294 / 0.119 ns
+     - 1.138 / 2.175 ns
+     - 0.509 / 0.137 ns
    * - scan, shift mode
-     - 17.284 / 18.862 ns
-     - 0.508 / 0.148 ns
+     - 17.267 / 18.905 ns
+     - 0.508 / 0.101 ns
 
-The least hold margin lies at the APB inputs at the fast corner (0.107 ns), and the least setup margin at the east
-outputs (0.635 ns at the slow corner).
+The least hold margin lies at the east outputs at the fast corner (0.053 ns), less than in ``bta16`` (0.113 ns), so
+a chip whose registers behind the east outputs are clocked earlier than the block's mean arrival loses it first. The
+least setup margin also lies at the east outputs (0.913 ns at the slow corner), then at the strobe (0.956 ns).
 
 Power and supply of bta16_160
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Sign-off's power check (run s35) puts the workload power of ``bta16_160`` at 46.36 mW at the typical corner, of which
-the clock tree takes 10.23 mW, against 34.62 mW for ``bta16`` at 120 MHz in the same run: 4/3 of the clock rate takes
-1.34 times the power. At 160 MHz each beam's workload loads 0.128 samples a cycle, 20.48 Msps, a third above the
-product's 15.36 Msps, so the workload power overstates the data path's share. The static IR drop from its feed points,
-the same crossings of the chip's stripes as ``bta16``, is 5.13 mV (0.43%) on ``VDD`` and 3.42 mV (0.28%) on ``VSS``,
-against 3.03 mV (0.25%) and 2.05 mV (0.17%) for ``bta16`` in run s35.
+Sign-off's power check (run s36) puts the workload power of ``bta16_160`` at 45.82 mW at the typical corner, of which
+the clock tree takes 9.81 mW, against 34.62 mW for ``bta16`` at 120 MHz (run s35): 4/3 of the clock rate takes 1.32
+times the power. At 160 MHz each beam's workload loads 0.128 samples a cycle, 20.48 Msps, a third above the product's
+15.36 Msps, so the workload power overstates the data path's share. The static IR drop from its feed points, the same
+crossings of the chip's stripes as ``bta16``, is 3.27 mV (0.27%) on ``VDD`` and 2.60 mV (0.22%) on ``VSS``, against
+3.03 mV (0.25%) and 2.05 mV (0.17%) for ``bta16``, so the chip's grid may drop at most 32.7 mV (2.73%) on ``VDD`` and
+33.4 mV (2.78%) on ``VSS``.
 
 Open on bta16_160
 ~~~~~~~~~~~~~~~~~
 
 The locked ``clear`` run fails at 6.25 ns (``signoff/pending``), so the case of a loss after the clear's window is not
-exercised at 160 MHz, and the bench, coverage, mutants and gate-level checks of ``bta16_160`` stay open. Its final
-global route at the flow's seed ends with 1 track over the held-back capacity on Metal2; detailed routing leaves no
-violation.
+exercised at 160 MHz, and the bench, coverage, mutants and gate-level checks of ``bta16_160`` stay open.
 
 Revision B
 ----------
@@ -765,13 +780,14 @@ Open items
 
 Release 3.0 is revision C. Sign-off in run s35 (``make -j2 signoff SIGNOFF_FLAGS=--record`` from a clean checkout of
 commit ``6ac40f7``) ended with ``SIGNOFF PASS`` for ``bta`` and for ``bta16``, 30 checks each, and with ``SIGNOFF
-OPEN`` for ``bta16_160``, 26 checks passed and the checks that run the locked ``clear`` run at 6.25 ns open. The
-following stays open for chip integration:
+OPEN`` for ``bta16_160``, 26 checks passed and the checks that run the locked ``clear`` run at 6.25 ns open, which
+run s36 (commit ``d20f2c1``) gave again for its new layout. The following stays open for chip integration:
 
 * Metal density was not checked by the runs, and no build has metal fill. The chip's fill must cover the
   block's area, and the chip's density check must include it.
 * DRC and LVS treat the eight SRAM macros as black boxes and do not check inside them.
 * The equivalence check compares the netlist with the RTL with ``scan_en`` held low.
-* The final global routes of ``bta`` and ``bta16`` have no overflow at the flow's placement seed (run s35). That of
-  ``bta16_160`` has 1 track over the held-back capacity on Metal2 west of the macro column, and 0, 1 and 8 tracks at
-  seeds 2, 3 and 4, so a metal change on ``bta16_160`` has little room there (``runs/r34_core_reset.rst``).
+* The final global routes of all three builds have no overflow at the flow's placement seed (runs s35 and s36), nor
+  that of ``bta16_160`` at seeds 2, 3 and 4. At the density of ``bta16`` that of ``bta16_160`` kept 1 to 8 tracks at
+  three of the four seeds, so a metal change on ``bta16_160`` has less room than on the other builds
+  (``runs/r34_core_reset.rst``).
