@@ -6,8 +6,9 @@ its mend, and the new layout and sign-off of every level. Runs: p1 (proof of the
 extra benches on the mended RTL), s34 (``make -j3 signoff SIGNOFF_FLAGS=--record`` from a clean checkout of
 ``a6c03cc``), s35 (``make -j2 signoff SIGNOFF_FLAGS=--record`` from a clean checkout of ``6ac40f7``), g35 (global route
 of ``bta16_160`` at placement seeds 2, 3 and 4 on the same commit), s35r (``signoff run --release`` of ``bta`` and
-``bta16`` on the layouts of s35 with its record committed) and c35 (CI on ``e9109eb``). Build folders on the local
-disk.
+``bta16`` on the layouts of s35 with its record committed) c35 (CI on ``e9109eb``), d52 (trial of ``bta16_160`` through global route at placement density 0.52, four seeds) and
+s36 (``make signoff-bta16_160 SIGNOFF_FLAGS=--record`` from a clean checkout of ``d20f2c1``). Build folders on the
+local disk.
 
 The faults
 ----------
@@ -210,7 +211,7 @@ six banks, along the column's west flank. The router reports that the edge still
 detailed route of the flow's seed ends with 0 violations and 0 DRC markers. At placement seeds 2, 3 and 4 the final
 route ends with 0, 1 (Metal2, east field) and 8 tracks (seven horizontal, scattered over the die), so the overflow
 is marginal rather than one systematic spot. Run s33 of the RTL before the reset mends had none at all four seeds.
-It is left open: the target of no overflow at the flow's seed is missed for ``bta16_160`` by one track.
+So the target of no overflow at the flow's seed was missed by one track on that layout; run s36 below mends it.
 
 CI (run c35) passed in 669 s on ``e9109eb``, beside the last sign-off of run s35.
 
@@ -218,3 +219,77 @@ Run s35r. With run s35's record committed (``runs/signoff.csv``, commit ``4e04d1
 signoff/bta.toml --release`` and the same for ``bta16`` ran side by side in the clone of run s35, on its layouts,
 each with its own ``--out``: SIGNOFF PASS for ``bta`` (31 checks, 26 minutes) and for ``bta16`` (31 checks, 23
 minutes), the record check included, nothing open.
+
+Trial d52 and run s36
+---------------------
+
+The global placement of every level aims at a density of 0.55. ``bta16_160`` carries the buffers that the repair adds
+at 6.25 ns in the outline of ``bta16`` (cell area 897,794 um2 against 878,438 um2 in run s35), and its final route
+kept overflow at three of four seeds, on spots scattered over the die rather than at one channel or mouth. Trial d52
+gave ``bta16_160`` alone a density of 0.52 (``flow/bta16_160/setup.tcl``) and ran the flow through global route at the
+flow's seed and at seeds 2, 3 and 4, two at a time with the flow's 8 threads:
+
+.. list-table:: Final global route of bta16_160, tracks over the held-back capacity (first route / final route)
+   :header-rows: 1
+
+   * - Seed
+     - Density 0.55 (runs s35, g35)
+     - Density 0.52 (trial d52)
+   * - flow's seed
+     - 0 / 1
+     - 0 / 0
+   * - 2
+     - 0 / 0
+     - 0 / 0
+   * - 3
+     - 35 / 1
+     - 1 / 0
+   * - 4
+     - 0 / 8
+     - 0 / 0
+
+Setup on the global routes at the flow's seed went from +0.772 to +0.662 ns, and hold from +0.037 to +0.067 ns. The
+setting was committed (``d20f2c1``). Run s36 built ``bta16_160`` from a clean checkout of that commit; its global-route
+database equals that of the trial at the flow's seed byte for byte, so the seeds of the trial hold for it. Then the
+own checks, their spoiled inputs, the views read back and the whole sign-off ran, 41 minutes, and after it ``bta16``'s
+views and the footprint comparison (PASS, and FAIL on a moved pin and a grown size).
+
+.. list-table:: bta16_160, runs s35 and s36
+   :header-rows: 1
+
+   * - Figure
+     - s35 (density 0.55)
+     - s36 (density 0.52)
+   * - verdict
+     - SIGNOFF OPEN, 26 passed
+     - SIGNOFF OPEN, 26 passed (bench, coverage, mutants, gatesim open on the locked ``clear`` run)
+   * - setup slow, functional / shift
+     - +0.729 / +1.005 ns
+     - +0.768 / +1.078 ns
+   * - hold fast, functional / shift
+     - +0.077 / +0.073 ns
+     - +0.093 / +0.093 ns
+   * - workload power (clock)
+     - 46.36 mW (10.23)
+     - 45.82 mW (9.81)
+   * - static IR drop, VDD / VSS
+     - 0.428% / 0.285%
+     - 0.272% / 0.217%
+   * - cell area, utilization final
+     - 897,794 um2, 53.3%
+     - 885,846 um2, 52.9%
+   * - mean ``clk_core`` arrival slow, clock skew
+     - 1.891 ns, 0.435 ns
+     - 1.909 ns, 0.344 ns
+   * - least port margins read back, setup slow / hold fast
+     - east +0.635 ns / APB +0.107 ns
+     - east +0.913 ns / east +0.053 ns
+   * - final global route, flow's seed
+     - 1 track
+     - 0
+   * - DRC, LVS
+     - 0, match
+     - 0, match
+
+Its worst setup path runs from the plan bank to a beam's position register (+0.768 ns). Its record replaces that of
+run s35 in ``runs/signoff.csv`` for ``bta16_160``; ``bta`` and ``bta16`` keep run s35's layouts and record.
