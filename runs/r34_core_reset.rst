@@ -1,14 +1,14 @@
 Core reset: resend, status snapshot and feed points
 ====================================================
 
-Three faults found after the sign-off runs of revision C, their mends, the tests that show each one failing before
-its mend, and the new layout and sign-off of every level. Runs: p1 (proof of the RTL change), b2 (locked and
-extra benches on the mended RTL), s34 (``make -j3 signoff SIGNOFF_FLAGS=--record`` from a clean checkout of
-``a6c03cc``), s35 (``make -j2 signoff SIGNOFF_FLAGS=--record`` from a clean checkout of ``6ac40f7``), g35 (global route
-of ``bta16_160`` at placement seeds 2, 3 and 4 on the same commit), s35r (``signoff run --release`` of ``bta`` and
-``bta16`` on the layouts of s35 with its record committed) c35 (CI on ``e9109eb``), d52 (trial of ``bta16_160`` through global route at placement density 0.52, four seeds) and
-s36 (``make signoff-bta16_160 SIGNOFF_FLAGS=--record`` from a clean checkout of ``d20f2c1``). Build folders on the
-local disk.
+Three faults found after the sign-off runs of revision C, their mends, the tests that show each one failing before its
+mend, and the new layout and sign-off of every level. Runs: p1 (proof of the RTL change), b2 (locked and extra benches
+on the mended RTL), s34 (``make -j3 signoff SIGNOFF_FLAGS=--record`` from a clean checkout of ``a6c03cc``), s35 (``make
+-j2 signoff SIGNOFF_FLAGS=--record`` from a clean checkout of ``6ac40f7``), g35 (global route of ``bta16_160`` at
+placement seeds 2, 3 and 4 on the same commit), s35r (``signoff run --release`` of ``bta`` and ``bta16`` on the layouts
+of s35 with its record committed), c35 (CI on ``e9109eb``), d52 (trial of ``bta16_160`` through global route at
+placement density 0.52, four seeds) and s36 (``make signoff-bta16_160 SIGNOFF_FLAGS=--record`` from a clean checkout of
+``d20f2c1``). Build folders on the local disk.
 
 The faults
 ----------
