@@ -293,3 +293,6 @@ views and the footprint comparison (PASS, and FAIL on a moved pin and a grown si
 
 Its worst setup path runs from the plan bank to a beam's position register (+0.768 ns). Its record replaces that of
 run s35 in ``runs/signoff.csv`` for ``bta16_160``; ``bta`` and ``bta16`` keep run s35's layouts and record.
+
+CI (run c36) passed in 575 s on ``491e906``, with the placement density of ``bta16_160``, beside the three proofs of
+the next section.
