@@ -296,3 +296,13 @@ run s35 in ``runs/signoff.csv`` for ``bta16_160``; ``bta`` and ``bta16`` keep ru
 
 CI (run c36) passed in 575 s on ``491e906``, with the placement density of ``bta16_160``, beside the three proofs of
 the next section.
+
+Sequential proofs again
+-----------------------
+
+The three path fixes of revision C whose sequential proofs had used up budgets of 900 to 1,200 s were proved again
+with a budget of 3,600 s, each in a checkout of its own commit (``33705ae``, ``4d34b7d``, ``9bc71b8``) at ``bta16``
+against ``578f03b``, three side by side on 4 threads each (``make BLOCK=bta16 THREADS=4 EQUIV_BUDGET=3600
+REFERENCE=578f03b reference-equivalence-sequential``). All three ended INCONCLUSIVE (exit 2): the search for a
+relation between the registers used its share of the budget (2,481, 2,490 and 2,605 s) and found none. They stay
+undecided, not passed; the fixes remain held by the checks of ``make fix_checks`` bound into the locked testbench.

@@ -78,3 +78,4 @@ r34_reset_s35r,2026-12-25,signoff,,,,,,,signoff run --release of bta and bta16 o
 r34_reset_d52_bta16_160,2026-12-25,global_route,0.662,,0.067,0/0/0/0,,,placement density 0.52 for bta16_160 alone; final global route at the flow's seed and seeds 2 3 4
 r34_reset_s36_bta16_160,2026-12-25,signoff,0.768,0,0.093,0,0,885846,make signoff-bta16_160 --record of d20f2c1; SIGNOFF OPEN 26 passed (locked clear run); 45.82 mW; IR 0.272%; footprint PASS
 r34_reset_c36,2026-12-25,ci,,,,,,,CI on 491e906 (bta16_160 at density 0.52) passed in 575 s beside three sequential proofs
+r34_reset_p2,2026-12-25,equivalence,,,,,,,sequential proofs of 33705ae 4d34b7d 9bc71b8 against 578f03b at bta16 with 3600 s budgets: all INCONCLUSIVE (exit 2)
